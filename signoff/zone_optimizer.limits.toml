@@ -1,0 +1,62 @@
+# Zone optimizer: the specification's limits
+kind = "block"
+kit = "asap7"
+
+# Ceiling on the synthesized size: twice the planned 80,000 placed cells
+cells = 160000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw = { fakeram_256x128 = 3.0, fakeram_256x64 = 2.0 }
+
+# Functional clock: 1.41 GHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.7092
+uncertainty_ns = [0.008, 0.021]
+
+# Scan shift clock: 200 MHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.021]
+
+# Electrical boundary of every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Histogram and configuration stream
+[[timing.port]]
+name = ["hist_*"]
+modes = ["func"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+# Zone level stream
+[[timing.port]]
+name = ["level_*"]
+modes = ["func"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+
+# Backlight field and gain stream
+[[timing.port]]
+name = ["field_*"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+# Throughput: 12 iterations within 200 us at 709.2 ps
+[[goal]]
+figure = "bench_frame_cycles"
+max = 282000
