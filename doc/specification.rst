@@ -416,3 +416,70 @@ and 20 for the update pass), the closing pass, and the 1,024-beat field
 stream. At 8 lanes that is about 1,025 + 12 x (2,046 + 2,036) + 2,046 + 1,024,
 or 53,100 cycles (37.7 us). The specification's limit is 200 us, or 282,000
 cycles. At 4 lanes a frame takes about 91,000 cycles.
+
+Unit boundaries
+---------------
+
+Each unit is written against these ports, so units can be built and tested
+apart. All units import ``zone_pkg``. ``reset`` is the synchronized reset,
+active high. Cycle ``X`` below is the cycle in which a step's last kernel row
+is present at the lane inputs.
+
+Timing contract of the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read of a step's last kernel row is issued in cycle ``R``. The macro
+output is valid in ``R + 1`` and is captured beside the bank at the end of that
+cycle. The window shifts in ``R + 2`` into its broadcast register, so the lanes
+see the row in ``X = R + 3``. The lane's results are at its outputs in
+``X + LANE_GAIN_LATENCY`` (the error sum, gain and backlight) or
+``X + LANE_GATHER_LATENCY`` (the gathered error in the update pass). The
+updater's results follow ``UPDATER_LATENCY`` cycles after its inputs. The
+three figures are constants of ``zone_pkg`` that the sequencer uses by name.
+The error word is written at most 30 cycles after ``R``.
+
+===================  ===================================================================
+lane input           meaning
+===================  ===================================================================
+``pass``             ``PASS_GAIN``, ``PASS_UPDATE`` or ``PASS_CLOSING``, steady through a
+                     pass and its drain
+``row_valid``        a kernel row is at the inputs, in every cycle of a step
+``row_first``        the step's first kernel row, which restarts the accumulator
+``row_last``         the step's last kernel row (cycle ``X``)
+``block_active``     the lane has a block in this step, steady through the step
+``window``           7 signed 16-bit values, columns ``c - 3`` to ``c + 3`` of the row
+``weights``          the 7 weights of the row, already transposed in the update pass
+``histogram``        the block's 64-bit histogram, with ``histogram_load`` in ``X + 1``
+``active``           the frame's ``config_t``
+===================  ===================================================================
+
+The next step's ``histogram_load`` comes 7 cycles later, so the lane must hold
+the histogram through its own pipeline.
+
+Periphery units
+~~~~~~~~~~~~~~~
+
+``config_decoder`` takes the ``hist_`` stream. Its outputs ``beat_write``,
+``beat_index`` (0 to 1,023) and ``beat_data`` give one accepted histogram data
+beat a cycle, registered one cycle after the transfer. ``frame_good`` is high
+with the 1,024th beat when that beat carried ``hist_tlast``, and
+``frame_abort`` is high for one cycle when a histogram frame ends in error. It
+reads ``buffer_free`` and ``frame_waiting`` from the ingest for its hold-offs,
+and copies the shadow registers to ``active_config`` when the sequencer pulses
+``frame_start``.
+
+``histogram_ingest`` writes the beats into bank ``beat_index mod 4`` of the
+free buffer at address ``beat_index / 4``, through ``write_enable[3:0]``,
+``write_buffer``, ``write_address`` and ``write_data``. It keeps the two
+buffers' states. ``frame_start`` moves the full buffer at its read pointer to
+active and sets ``active_buffer``, and ``frame_release`` frees it.
+
+``level_streamer`` starts on a one-cycle ``start`` and reads the 256 level
+words in raster order through ``read_enable``, ``read_bank`` and
+``read_address`` from S0 and S1, taking the macros' outputs directly.
+``field_streamer`` does the same for the 1,024 field words of F0 to F3. Each
+keeps ``reading`` high from ``start`` until its last read has been issued, and
+each has a skid buffer so that ``tready`` may drop at any time.
+
+The top multiplexes every macro's ports between the units that use it. The
+schedule above guarantees that at most one unit drives a macro in any cycle.

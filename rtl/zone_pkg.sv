@@ -36,6 +36,17 @@ package zone_pkg;
   localparam logic [7:0] ADDR_ITERATIONS = 8'h5D;
   localparam logic [7:0] ADDR_NONE = 8'hFF;
 
+  // Passes
+  localparam logic [1:0] PASS_GAIN = 2'd0;
+  localparam logic [1:0] PASS_UPDATE = 2'd1;
+  localparam logic [1:0] PASS_CLOSING = 2'd2;
+
+  // Pipeline latencies from the lane inputs
+  localparam int LANE_GATHER_LATENCY = 4;
+  localparam int LANE_GAIN_LATENCY = 23;
+  localparam int UPDATER_LATENCY = 6;
+  localparam int LATENCY_LIMIT = 30;
+
   // Active configuration of one frame
   typedef struct packed {
     logic [48:0][7:0] weight;
