@@ -1,0 +1,180 @@
+// Field streamer
+
+module field_streamer (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+  input  logic             start,
+  output logic             read_enable,
+  output logic [1:0]       read_bank,
+  output logic [7:0]       read_address,
+  input  logic [3:0][63:0] read_data,
+  output logic             reading,
+  output logic [63:0]      field_tdata,
+  output logic             field_tvalid,
+  output logic             field_tlast,
+  input  logic             field_tready
+);
+
+  // A freed entry is refilled four cycles later, so four words are the
+  // fewest that keep one beat a cycle.
+  localparam int DEPTH = 4;
+
+  logic              gated_clk;
+  logic              clock_enable;
+  logic              more_q;
+  logic              reading_q;
+  logic [9:0]        word_q;
+  logic              issue;
+  logic [2:0]        reserved;
+  logic              read_enable_q;
+  logic [1:0]        read_bank_q;
+  logic [7:0]        read_address_q;
+  logic              read_last_q;
+  logic              capture_q;
+  logic [1:0]        capture_bank_q;
+  logic              capture_last_q;
+  logic [63:0]       capture_data;
+  logic [63:0]       entry_data_q [DEPTH];
+  logic              entry_last_q [DEPTH];
+  logic [1:0]        write_entry_q;
+  logic [1:0]        read_entry_q;
+  logic [2:0]        count_q;
+  logic              not_empty;
+  logic              load;
+  logic              pop;
+  logic              out_valid_q;
+  logic              out_last_q;
+  logic [63:0]       out_data_q;
+
+  // Clock only while a frame is read or sent, and during reset
+  assign clock_enable = start | more_q | read_enable_q | capture_q | not_empty | out_valid_q | reset;
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // Issue a read while an entry is free for its word
+  assign reserved = count_q + 3'(read_enable_q) + 3'(capture_q);
+  assign issue = more_q & (reserved < 3'(DEPTH));
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      more_q <= 1'b0;
+      word_q <= '0;
+      read_enable_q <= 1'b0;
+      read_bank_q <= '0;
+      read_address_q <= '0;
+      read_last_q <= 1'b0;
+    end
+    else begin
+      read_enable_q <= issue;
+      if (issue) begin
+        read_bank_q <= word_q[1:0];
+        read_address_q <= word_q[9:2];
+        read_last_q <= &word_q;
+        word_q <= word_q + 10'd1;
+      end
+      if (start) begin
+        more_q <= 1'b1;
+        word_q <= '0;
+      end
+      else if (issue && (&word_q)) begin
+        more_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      reading_q <= 1'b0;
+    end
+    else if (start) begin
+      reading_q <= 1'b1;
+    end
+    else if (read_enable_q && read_last_q) begin
+      reading_q <= 1'b0;
+    end
+  end
+
+  assign read_enable = read_enable_q;
+  assign read_bank = read_bank_q;
+  assign read_address = read_address_q;
+  assign reading = reading_q;
+
+  // Capture the macro output in the cycle after the read
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      capture_q <= 1'b0;
+    end
+    else begin
+      capture_q <= read_enable_q;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    capture_bank_q <= read_bank_q;
+    capture_last_q <= read_last_q;
+  end
+
+  assign capture_data = read_data[capture_bank_q];
+
+  always_ff @(posedge gated_clk) begin
+    if (capture_q) begin
+      entry_data_q[write_entry_q] <= capture_data;
+      entry_last_q[write_entry_q] <= capture_last_q;
+    end
+  end
+
+  // Send one beat a word
+  assign not_empty = count_q != 3'd0;
+  assign load = ~out_valid_q | field_tready;
+  assign pop = load & not_empty;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      write_entry_q <= '0;
+      read_entry_q <= '0;
+      count_q <= '0;
+    end
+    else begin
+      if (capture_q) begin
+        write_entry_q <= write_entry_q + 2'd1;
+      end
+      if (pop) begin
+        read_entry_q <= read_entry_q + 2'd1;
+      end
+      count_q <= count_q + 3'(capture_q) - 3'(pop);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      out_valid_q <= 1'b0;
+      out_last_q <= 1'b0;
+    end
+    else if (load) begin
+      out_valid_q <= not_empty;
+      out_last_q <= not_empty & entry_last_q[read_entry_q];
+    end
+  end
+
+  // Load the data whenever the output register is free, even with no word
+  // waiting, so that field_tready drives nothing but this enable.
+  always_ff @(posedge gated_clk) begin
+    if (load) begin
+      out_data_q <= entry_data_q[read_entry_q];
+    end
+  end
+
+  assign field_tdata = out_data_q;
+  assign field_tvalid = out_valid_q & ~reset;
+  assign field_tlast = out_last_q;
+
+  // Check the start contract
+  start_while_idle: assert property (@(posedge clk) disable iff (reset) start |-> !reading_q);
+
+endmodule

@@ -1,0 +1,28 @@
+// SRAM macro model, 256 words of 128 bits
+
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0] addr_in,
+  input  logic we_in,
+  input  logic [127:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [127:0] memory [256];
+
+  // Write the whole word and read the old one. The kit's own model ORs the
+  // written word into the old one, which breaks any rewrite with fewer bits set.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end
+    else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
