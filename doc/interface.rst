@@ -88,6 +88,8 @@ Malformed packets
 ~~~~~~~~~~~~~~~~~
 
 The decoder expects a header after reset and after every ``hist_tlast``.
+``hist_tready`` is low for one cycle after every header beat while the header
+is decoded, so a packet takes one cycle more than its beats.
 
 ===========================================  ======================================================
 case                                          outcome
@@ -138,9 +140,9 @@ address        register               bits    reset value        meaning
 0x5A           ``b1``                 12      0                  filter coefficient, signed
 0x5B           ``a1``                 12      0                  filter coefficient, signed
 0x5C           ``level_init``         10      512                level of every zone after reset
-0x5D           ``iterations``         4       12                 iterations a frame, 1 to 12. A
-                                                                 write of 0 stores 1 and a write
-                                                                 above 12 stores 12
+0x5D           ``iterations``         4       12                 iterations a frame, 1 to 12. The
+                                                                 low 4 data bits are taken, then 0
+                                                                 stores 1 and 13 to 15 store 12
 =============  =====================  ======  =================  ===================================
 
 Output streams
