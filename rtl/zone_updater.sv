@@ -1,0 +1,145 @@
+// Zone level updater
+
+module zone_updater
+  import zone_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic gather_valid,
+  input  logic signed [30:0] gather,
+  input  logic [9:0] level,
+  input  logic [9:0] history,
+  input  config_t active,
+  output logic update_valid,
+  output logic [9:0] new_level,
+  output logic [9:0] new_history
+);
+
+  // Delay the valid flag
+  logic [6:1] valid_q;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      valid_q <= '0;
+    else
+      valid_q <= {valid_q[5:1], gather_valid};
+  end
+
+  assign update_valid = valid_q[6];
+
+  // Take the zone, and mu * G as two half products
+  logic signed [34:0] step_low_q;
+  logic signed [34:0] step_high_q;
+  logic [9:0] level_q;
+  logic [9:0] history_q;
+
+  always_ff @(posedge clk) begin
+    step_low_q <= 35'(gather) * signed'({31'b0, active.mu[3:0]});
+    step_high_q <= 35'(gather) * signed'({31'b0, active.mu[7:4]});
+  end
+
+  always_ff @(posedge clk) begin
+    if (gather_valid) begin
+      level_q <= level;
+      history_q <= history;
+    end
+  end
+
+  // Join the halves of mu * G
+  logic signed [38:0] step_product_q;
+
+  always_ff @(posedge clk) begin
+    step_product_q <= 39'(step_low_q) + (39'(step_high_q) <<< 4);
+  end
+
+  // Shift the step. Only a step within 11 signed bits can leave the level
+  // inside 0 to 1023, so the rest is kept as two flags. A step fits when every
+  // product bit from step_shift + 10 up equals the sign bit, which spares the
+  // upper bits of the shifter.
+  logic signed [38:0] shifted;
+  logic [28:0] reach;
+  logic [28:0] disagrees;
+  logic signed [10:0] step_delta_q;
+  logic step_over_q;
+  logic step_under_q;
+
+  assign shifted = step_product_q >>> active.step_shift;
+  assign reach = {29{1'b1}} << active.step_shift;
+  assign disagrees = (step_product_q[38:10] ^ {29{step_product_q[38]}}) & reach;
+
+  always_ff @(posedge clk) begin
+    step_delta_q <= shifted[10:0];
+    step_over_q <= !step_product_q[38] && (|disagrees);
+    step_under_q <= step_product_q[38] && (|disagrees);
+  end
+
+  // Add the step to the level and clamp. The result is held, because it is
+  // also the new filter history.
+  logic signed [11:0] stepped;
+  logic [9:0] step_q;
+
+  assign stepped = signed'({2'b0, level_q}) + 12'(step_delta_q);
+
+  always_ff @(posedge clk) begin
+    if (valid_q[3]) begin
+      if (step_over_q)
+        step_q <= 10'd1023;
+      else if (step_under_q)
+        step_q <= '0;
+      else if (stepped < 0)
+        step_q <= '0;
+      else if (stepped > 12'sd1023)
+        step_q <= 10'd1023;
+      else
+        step_q <= stepped[9:0];
+    end
+  end
+
+  // Multiply the filter terms in turn on one multiplier: b1 * x_prev, then
+  // a1 * l, then b0 * x once the step is known
+  logic signed [11:0] coefficient;
+  logic [9:0] operand;
+  logic signed [21:0] filter_product_q;
+
+  assign coefficient = ({12{valid_q[1]}} & active.b1)
+                     | ({12{valid_q[2]}} & active.a1)
+                     | ({12{valid_q[4]}} & active.b0);
+  assign operand = ({10{valid_q[1]}} & history_q)
+                 | ({10{valid_q[2]}} & level_q)
+                 | ({10{valid_q[4]}} & step_q);
+
+  always_ff @(posedge clk) begin
+    filter_product_q <= coefficient * signed'({12'b0, operand});
+  end
+
+  // Collect b1 * x_prev - a1 * l with the rounding constant
+  logic signed [22:0] filter_offset_q;
+
+  always_ff @(posedge clk) begin
+    if (valid_q[2])
+      filter_offset_q <= 23'(filter_product_q) + 23'sd512;
+    else if (valid_q[3])
+      filter_offset_q <= filter_offset_q - 23'(filter_product_q);
+  end
+
+  // Add b0 * x, then round down and clamp
+  logic signed [23:0] filter_sum;
+  logic signed [13:0] filter_output;
+  logic [9:0] new_level_q;
+
+  assign filter_sum = 24'(filter_offset_q) + 24'(filter_product_q);
+  assign filter_output = filter_sum[23:10];
+
+  always_ff @(posedge clk) begin
+    if (filter_output < 0)
+      new_level_q <= '0;
+    else if (filter_output > 14'sd1023)
+      new_level_q <= 10'd1023;
+    else
+      new_level_q <= filter_output[9:0];
+  end
+
+  assign new_level = new_level_q;
+  assign new_history = step_q;
+
+endmodule
