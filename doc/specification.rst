@@ -214,9 +214,9 @@ broadcast register, a copy per side    1
 multiply, two stages                   2
 adder tree and accumulate              2
 shift and saturate to BL               1
-divider                                8
+divider                                7
 clip energy                            7
-error sum                              3
+error sum                              4
 word assembly and write                2
 total                                  28
 =====================================  ======
