@@ -4,7 +4,7 @@ BENCH_FOLDER = build/bench
 BENCH_BENCH = tb/zone_optimizer_tb.sv
 BENCH_MODELS = $(sort $(wildcard tb/models/*.sv))
 BENCH_TOP_FILE = rtl/zone_optimizer.sv
-BENCH_LANES = 4 5 7 10
+BENCH_LANES = 4 5 7 8 10
 
 # Take the RTL files, the runs and the clock period from design.json
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
