@@ -1,0 +1,94 @@
+# Zone optimizer build
+
+DESIGN_TOP := zone_optimizer
+LANES ?= 6
+BUILD := build
+SYNTH_DIR ?= $(BUILD)/$(DESIGN_TOP)
+LAYOUT_DIR ?= $(BUILD)/$(DESIGN_TOP)
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+FUNC_SDC := constraints/func.sdc
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+all: place
+
+include tools/tools.mk
+include tools/sim.mk
+include tb/bench.mk
+
+.PHONY: all synth floorplan global place picture check-floorplan check-slices early clean FORCE
+
+# Stage inputs
+# A stage reruns when the content of its inputs changes, not their dates. Each stage's .sha file is
+# rewritten only when the hash differs, and the stage's outputs depend on that file alone.
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/synth.v $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl \
+	flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+GLOBAL_INPUTS := $(LAYOUT_DIR)/floorplan.sha flow/global.tcl flow/slices.tcl flow/chains.tcl
+PLACE_INPUTS := $(LAYOUT_DIR)/global.sha flow/place.tcl flow/reports.tcl
+
+define stage_hash
+	mkdir -p $(@D)
+	{ echo LANES=$(LANES); sha256sum $(1); } | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(SYNTH_DIR)/synth.sha: FORCE
+	@$(call stage_hash,$(SYNTH_INPUTS))
+$(LAYOUT_DIR)/floorplan.sha: FORCE | $(SYNTH_DIR)/synth.v
+	@$(call stage_hash,$(FLOORPLAN_INPUTS))
+$(LAYOUT_DIR)/global.sha: FORCE | $(LAYOUT_DIR)/floorplan.odb
+	@$(call stage_hash,$(GLOBAL_INPUTS))
+$(LAYOUT_DIR)/place.sha: FORCE | $(LAYOUT_DIR)/global.odb
+	@$(call stage_hash,$(PLACE_INPUTS))
+
+# Synthesis
+synth: $(SYNTH_DIR)/synth.v
+$(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.sha
+	@echo "synthesis of $(DESIGN_TOP) at LANES=$(LANES)"
+	$(run_synthesis)
+
+# Floorplan: outline, macros, taps, pins, power grid and scan replacement
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.sha
+	@echo "floorplan"
+	$(call run_layout,flow/floorplan.tcl,$(LAYOUT_DIR)/floorplan.log)
+	grep -E '^(floorplan|macros|pdn|scan):' $(LAYOUT_DIR)/floorplan.log
+
+# Global placement: slices, timing-driven spreading and scan stitching
+global: $(LAYOUT_DIR)/global.odb
+$(LAYOUT_DIR)/global.odb: $(LAYOUT_DIR)/global.sha
+	@echo "global placement"
+	$(call run_layout,flow/global.tcl,$(LAYOUT_DIR)/global.log)
+	grep -E '^(slices|chains|global):' $(LAYOUT_DIR)/global.log
+
+# Placement: repair, legalization and the placed timing report
+place: $(LAYOUT_DIR)/place.odb
+$(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/place.sha
+	@echo "placement"
+	$(call run_layout,flow/place.tcl,$(LAYOUT_DIR)/place.log)
+	grep -E '^(place|report):' $(LAYOUT_DIR)/place.log
+
+# Clock tree, routing, final views and ECOs
+# Each of these stages reads the .odb of the stage before it and reruns on a .sha rule like those above.
+
+# Layout picture of the placed design
+picture: $(BUILD)/$(DESIGN_TOP)_placed.png
+$(BUILD)/$(DESIGN_TOP)_placed.png: $(LAYOUT_DIR)/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(LAYOUT_DIR)/place.def IMAGE_FILE=$@ \
+	openroad -exit -no_init -no_splash flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail $(LAYOUT_DIR)/picture.log; exit 1; }
+	@echo "picture: $@"
+
+# Checks of the placed design
+check-floorplan: $(LAYOUT_DIR)/place.odb
+	$(call run_layout,scripts/check_floorplan.tcl,$(LAYOUT_DIR)/check_floorplan.log)
+	grep -E '^(check|PASS|FAIL)' $(LAYOUT_DIR)/check_floorplan.log
+check-slices: $(LAYOUT_DIR)/place.odb
+	$(call run_layout,scripts/check_slices.tcl,$(LAYOUT_DIR)/check_slices.log)
+	grep -E '^(check|PASS|FAIL)' $(LAYOUT_DIR)/check_slices.log
+
+# Constraints and taps of the placed design, before routing
+early: $(LAYOUT_DIR)/place.odb
+	signoff run signoff/$(DESIGN_TOP).toml --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff/early
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/signoff/early $(BUILD)/$(DESIGN_TOP)_placed.png

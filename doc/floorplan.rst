@@ -1,0 +1,169 @@
+Floorplan
+=========
+
+The layout of the zone optimizer follows its data flow. Histogram words leave
+the eight histogram macros and go straight to the lanes beside them. The zone
+window reads the four state macros and broadcasts each kernel row to the lanes
+on both sides of it. The lanes write their results back into the state and
+field macros, and the streamers read the field and state macros and drive the
+east edge. The 16 macros therefore stand in seven columns with four lane
+channels, the window channel and the streamer channel between them::
+
+    west                                                                                      east
+    | H0/H4 | lanes A | H1/H5 | lanes B | S0/S1 | window | S2/S3 | lanes C | H2/H6 | lanes D | H3/H7 | F0-F3 | streamers |
+
+The floorplan stage (``make floorplan``) builds all of it from the synthesized
+netlist. It finds every macro, port and register by name, so a new netlist
+needs no edit to the scripts. The figures below come from the netlist of the
+current RTL at ``LANES`` = 6.
+
+Macro columns
+-------------
+
+Each column is 168 um high: two 84 um macros, or the four 42 um field macros,
+abutted. The lower macro faces its channel, and the upper one is its mirror
+image about the x axis, so the clock pins of both meet at the middle of the
+column and the read pins lie at its two ends.
+
+=========  ===========================  ===========  ===========  ===============
+column     lower, upper                 lower        upper        pins face
+=========  ===========================  ===========  ===========  ===============
+1          ``u_hist_ram0``, ``4``       MY           R180         lanes A
+2          ``u_hist_ram1``, ``5``       MY           R180         lanes B
+3          ``u_state_ram0``, ``1``      MY           R180         window
+4          ``u_state_ram2``, ``3``      R0           MX           window
+5          ``u_hist_ram2``, ``6``       R0           MX           lanes C
+6          ``u_hist_ram3``, ``7``       R0           MX           lanes D
+7          ``u_field_ram0`` to ``3``    MY, MY       R180, R180   streamers
+=========  ===========================  ===========  ===========  ===============
+
+Column 1 stands against the west edge of the core, and columns 6 and 7 stand
+back to back, so no short rows are left beside them. The columns are centred
+vertically on a 2.16 um step, which is a whole number of rows and of M4
+pitches. ``place_macro`` puts each upper macro 0.024 um above its lower one, so
+that its M4 pins sit on the routing tracks. The clock pins of a column then lie
+0.43 um either side of its middle, at y = 92.64 um.
+
+Sizes
+-----
+
+The core holds the standard cells, counted after scan replacement, and the
+macros at 63% utilization, 1.5 times as wide as it is high. The script measures
+the cell area from the netlist, counting each ``DFFHQN`` flop as the ``SDFH``
+flop that replaces it, and rounds the core to whole rows and sites.
+
+=================================  ===================
+figure                             value
+=================================  ===================
+standard cells after synthesis     80,720
+flops                              13,542
+cell area after scan replacement   12,506.1 um2
+macro area                         19,662.7 um2
+core                               276.642 x 184.410 um
+utilization                        63.06%
+aspect                             1.500
+die                                280.962 x 188.730 um
+=================================  ===================
+
+A margin of 2.16 um between core and die holds the pins. Rows stop 1.296 um
+short of a macro at its sides and 1.08 um at its ends, and every row piece
+starts and ends with a tap cell.
+
+Channels
+--------
+
+The width left between the columns is shared out by cell area. Each cell of the
+flat netlist carries the path of its unit, so the script adds up the lanes in
+each lane channel, the window, sequencer and result assembler in the window
+channel and the two streamers in the east channel. The lanes go to the four
+lane channels as evenly as ``LANES`` allows. The window feeds the first
+``LANES / 2`` lanes from its west copy and the others from its east copy, so the
+first half always lands in channels A and B.
+
+Every channel first gets 14.58 um, because a strap of each supply net must
+cross its rows: a strap step of 10 um, a strap of 1.6 um and a halo of
+1.296 um on each side come to 14.19 um. This base also holds the pin escape
+and the hold buffers in front of the macro pins. The rest is shared in
+proportion to area.
+
+=========  ==============  ==============  ==========
+channel    units           unit area       width
+=========  ==============  ==============  ==========
+lanes A    lane 0          1,316.2 um2     24.41 um
+lanes B    lanes 1 and 2   2,631.9 um2     34.24 um
+window     window units    1,307.1 um2     24.35 um
+lanes C    lane 3          1,315.5 um2     24.41 um
+lanes D    lanes 4 and 5   2,629.9 um2     34.18 um
+east       streamers       466.6 um2       18.01 um
+=========  ==============  ==============  ==========
+
+The decoder, the ingest, the crossbar and the capture registers (1,851.8 um2)
+belong to no channel, and the placer puts them where their connections pull
+them.
+
+Pins
+----
+
+================================  =====  ========  =========================================
+ports                             edge   layers    placement
+================================  =====  ========  =========================================
+``clk``                           south  M5        2.65 um from the die's southwest corner
+``rst_n``                         south  M5        0.96 um east of ``clk``
+``scan_in[k]``, ``scan_out[k]``   south  M5        together, under the middle of chain k's stripe
+``scan_en``                       south  M5        the middle of the edge
+``hist_*``                        north  M5, M7    by the pin placer
+``level_*``, ``field_*``          east   M4, M6    by the pin placer
+================================  =====  ========  =========================================
+
+Power grid
+----------
+
+M1 and M2 carry the rails. M9 straps, 1.6 um wide, run north to south with a
+strap of each net every 10 um and the two nets 5 um apart, centred in the core.
+They are the block's supply pins, and the step of 10 um lines up with the
+40 um bump pitch. Each M9 strap reaches every rail of its net through a via
+stack two cuts wide, with minimum pads on M5 to M8, so that the signal tracks
+under the straps stay free. The cuts are 0.114 um apart, which keeps the V6 and
+V8 cuts at the spacing that the rule deck asks. The macros' M4 supply pins
+join the M9 straps that cross them in the same way.
+
+The M8 straps run east to west along the rails, so a wide strap would cover the
+rails of the other net and cut their stacks. Each M8 strap is therefore
+0.36 um wide and lies over a rail of its own net, one every 10 um for each net.
+It joins M9 through the stacks on that rail, and it is cut around the other
+net's stacks over the macros.
+
+Bit slices
+----------
+
+Each histogram macro's capture register ``hist_capture_q[k]`` sits beside the
+macro's pin edge, one register in the row nearest its ``rd_out`` pin. The pin
+pitch of 0.288 um against the row pitch of 0.27 um leaves one row in 17 empty,
+and keeps every register within 0.13 um of its pin's height. Each lane's
+``histogram_q`` forms one column of 64 registers in bin and bit order, centred
+on the middle of the columns and spread across the lane's channel. The script
+places these 1,536 registers before global placement, fixes them, and writes
+their sites to ``slices.tsv`` in the build folder.
+
+Scan
+----
+
+After the floorplan every ``DFFHQN`` flop becomes the ``SDFH`` flop of the same
+strength, with its ``SE`` pin on ``scan_en``. The synchronizer's first stage is a
+``DFFASRHQN`` cell and stays as it is. After global placement the flops are
+sorted from west to east into 16 stripes of equal count, 846 or 847 flops
+each. Chain k takes stripe k, climbs its west half and comes down its east half,
+so it starts and ends at its ports on the south edge. A buffer in place of the
+RTL's tie cell drives ``scan_out[k]``, and no chain ends on the synchronizer.
+
+Checks
+------
+
+``make check-floorplan`` holds the placed design to the targets above: the
+utilization and aspect at the floorplan, the routing layers, the straps, the
+pin edges, the macro columns and orientations, the halos, the taps and the 16
+chains, which it traces from ``scan_in[k]`` to ``scan_out[k]``. ``make
+check-slices`` holds every scripted register to within 1 um of its site and
+0.3 um of its pin's height, and checks that a query of the database by name
+finds exactly the 1,024 capture and ``64 x LANES`` lane registers. Set
+``CHECK_DB`` to run either check on a later database.

@@ -1,0 +1,67 @@
+# Floorplan stage
+
+source flow/setup.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Measure the cells that the core must hold, counting every flop as its scan twin
+set cell_area 0.0
+set macro_area 0.0
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx(\d)(_ASAP7_75t_L)$} [$master getName] -> strength suffix]} {
+    set master [$db findMaster SDFHx$strength$suffix]
+    incr scan_flops
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "floorplan: %d cells, %d flops to scan, cell area %.1f um2 after scan replacement, macro area %.1f um2" \
+  [llength [$block getInsts]] $scan_flops $cell_area $macro_area]
+
+# Size the core for 63% utilization at 1.5:1, in whole rows and sites
+set utilization 0.63
+set aspect 1.5
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {round($aspect * $core_height / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+puts [format "floorplan: core %.3f x %.3f um (%d rows of %d sites), utilization %.2f%%, aspect %.3f" \
+  $core_width $core_height $rows $sites [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}] \
+  [expr {$core_width / $core_height}]]
+
+# Fail early if the macro columns cannot fit
+set column_height 168.0
+if {$core_height < $column_height + 2.0} {
+  error "floorplan: the core is [format %.1f $core_height] um high, too low for the 168 um macro columns"
+}
+
+# Leave a margin for the pins, a whole number of rows and of M4 and M5 pitches
+set margin 2.16
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+source flow/macros.tcl
+
+# Cut the rows around the macros and place the taps, ending every row piece with one
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance 25 \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+source flow/pins.tcl
+source flow/pdn.tcl
+source flow/scan.tcl
+
+write_db $layout_dir/floorplan.odb
+write_def $layout_dir/floorplan.def

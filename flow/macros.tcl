@@ -1,0 +1,98 @@
+# Macro columns
+
+set macro_width [expr {[[[ord::get_db] findMaster fakeram_256x128] getWidth] / double($dbu)}]
+set column_height 168.0
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+
+# Measure the cell area of the units that each channel holds
+# Lanes go to their lane channel, the window and sequencer to the middle channel and the streamers to the
+# east channel. The rest (decoder, ingest, glue) is shared out in proportion.
+set channel_names {lanes0 lanes1 window lanes2 lanes3 east}
+foreach name $channel_names { dict set channel_area $name 0.0 }
+set shared_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp $lane_unit_pattern $name -> lane]} {
+    dict set channel_area lanes[lindex $lane_channel $lane] \
+      [expr {[dict get $channel_area lanes[lindex $lane_channel $lane]] + $area}]
+  } elseif {[regexp $window_unit_pattern $name]} {
+    dict set channel_area window [expr {[dict get $channel_area window] + $area}]
+  } elseif {[regexp $east_unit_pattern $name]} {
+    dict set channel_area east [expr {[dict get $channel_area east] + $area}]
+  } else {
+    set shared_area [expr {$shared_area + $area}]
+  }
+}
+
+# Give each channel a base width and share the rest out by area, in whole sites
+# The base of 14.58 um holds the pin escape and the SRAM hold buffers, and lets a strap of each supply net
+# cross the channel's rows (a 10 um strap step, 1.6 um straps and a 1.296 um halo on each side).
+set free_width [expr {$core_width - 7 * $macro_width}]
+set base_width 14.58
+set spread_width [expr {$free_width - 6 * $base_width}]
+set unit_area [tcl::mathop::+ {*}[dict values $channel_area]]
+foreach name $channel_names {
+  if {[dict get $channel_area $name] <= 0} { error "macros: no cells matched the units of channel $name" }
+  set width [expr {$base_width + $spread_width * [dict get $channel_area $name] / $unit_area}]
+  dict set channel_width $name [expr {round($width / $site_width) * $site_width}]
+}
+dict set channel_width east [expr {$free_width - [tcl::mathop::+ {*}[lrange [dict values $channel_width] 0 end-1]]}]
+foreach name $channel_names {
+  puts [format "macros: channel %-7s %7.1f um2 of units, %6.2f um wide" $name [dict get $channel_area $name] [dict get $channel_width $name]]
+}
+puts [format "macros: %.1f um2 of other cells shared out" $shared_area]
+
+# Column order from west to east, with the channel that follows each column
+# Lower macros face their channel (MY east, R0 west) and the upper ones are their mirror images about x,
+# so both clock pins meet at the middle of the column.
+set columns {
+  {{u_hist_ram0 MY} {u_hist_ram4 R180}} lanes0
+  {{u_hist_ram1 MY} {u_hist_ram5 R180}} lanes1
+  {{u_state_ram0 MY} {u_state_ram1 R180}} window
+  {{u_state_ram2 R0} {u_state_ram3 MX}} lanes2
+  {{u_hist_ram2 R0} {u_hist_ram6 MX}} lanes3
+  {{u_hist_ram3 R0} {u_hist_ram7 MX}} {}
+  {{u_field_ram0 MY} {u_field_ram1 MY} {u_field_ram2 R180} {u_field_ram3 R180}} east
+}
+
+# Centre the columns vertically on a 2.16 um step, a whole number of rows and of M4 pitches
+set column_y0 [expr {$core_y0 + floor(($core_height - $column_height) / 2 / 2.16) * 2.16}]
+
+# Find each macro by instance name and master, and place it
+set x $core_x0
+set placed 0
+foreach {column channel} $columns {
+  set y $column_y0
+  foreach entry $column {
+    lassign $entry unit orient
+    set inst [$block findInst $unit.u_macro]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} { error "macros: no macro $unit.u_macro in the netlist" }
+    set master [[$inst getMaster] getName]
+    if {![string match fakeram_256x* $master]} { error "macros: $unit.u_macro is a $master" }
+    place_macro -macro_name $unit.u_macro -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+    incr placed
+  }
+  set x [expr {$x + $macro_width}]
+  if {$channel ne ""} {
+    set x [expr {$x + [dict get $channel_width $channel]}]
+  }
+}
+set macro_count 0
+foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { incr macro_count } }
+if {$placed != 16 || $macro_count != 16} { error "macros: placed $placed of $macro_count macros, expected 16" }
+
+# Report the macros as placed
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  puts [format "macros: %-20s %-16s %-4s x %7.3f .. %7.3f  y %7.3f .. %7.3f" [$inst getName] [[$inst getMaster] getName] \
+    [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+    [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}

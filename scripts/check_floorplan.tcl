@@ -1,0 +1,266 @@
+# Floorplan and scan check
+
+set layout_dir $::env(LAYOUT_DIR)
+set checked_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$layout_dir/place.odb"}]
+set failures 0
+proc check {ok text} {
+  global failures
+  if {$ok} {
+    puts "check: ok   $text"
+  } else {
+    puts "check: FAIL $text"
+    incr failures
+  }
+}
+proc microns {value} { return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
+
+# Utilization and aspect at the floorplan, cells after scan replacement and macros over the core
+read_db $layout_dir/floorplan.odb
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_WELLTAP"} continue
+  set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set utilization [expr {100 * $used / $core_area}]
+set aspect [expr {double([$core dx]) / [$core dy]}]
+check [expr {abs($utilization - 63.0) <= 0.5}] [format "utilization at the floorplan %.2f%%, 63%% within 0.5" $utilization]
+check [expr {abs($aspect - 1.5) <= 0.01}] [format "core aspect %.3f, 1.5 within 0.01" $aspect]
+ord::clear
+
+# Everything below reads the placed design
+puts "check: reading $checked_db"
+read_db $checked_db
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Routing layers and supply straps
+set tech [[ord::get_db] getTech]
+check [expr {[$block getMinRoutingLayer] >= 1 && [$block getMaxRoutingLayer] == 7}] \
+  "signal routing on routing layers [$block getMinRoutingLayer] to [$block getMaxRoutingLayer] (M1 to M7)"
+# Pads of the via stacks are the only supply shapes allowed between the rails and the straps
+set strap_layers {}
+set long [expr {2 * [$block getDbUnitsPerMicron]}]
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      if {$layer in {M1 M2} || max([$box getDX], [$box getDY]) < $long} continue
+      dict set strap_layers $layer 1
+    }
+  }
+}
+check [expr {[lsort [dict keys $strap_layers]] eq {M8 M9}}] "supply straps only on M8 and M9 (found: [lsort [dict keys $strap_layers]])"
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} { incr high_wires }
+  }
+}
+check [expr {$high_wires == 0}] "no signal wire above M7 ($high_wires found)"
+
+# Pin sides
+set sides {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [$bterm getBBox]
+  set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+  if {$layer ni {M4 M5 M6 M7}} { check 0 "pin $name on $layer, not M4 to M7" }
+  if {[$box yMax] == [$die yMax]} {
+    set side north
+  } elseif {[$box yMin] == [$die yMin]} {
+    set side south
+  } elseif {[$box xMax] == [$die xMax]} {
+    set side east
+  } elseif {[$box xMin] == [$die xMin]} {
+    set side west
+  } else {
+    set side inside
+  }
+  dict set sides $name $side
+  dict set pin_x $name [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set wrong {}
+dict for {name side} $sides {
+  if {[string match hist_* $name]} { set want north } \
+  elseif {[string match level_* $name] || [string match field_* $name]} { set want east } \
+  else { set want south }
+  if {$side ne $want} { lappend wrong "$name $side" }
+}
+check [expr {![llength $wrong]}] "[dict size $sides] pins on their edges: hist_ north, level_ and field_ east, the rest south [lrange $wrong 0 4]"
+set clock_offset [microns [expr {[dict get $pin_x clk] - [$die xMin]}]]
+check [expr {[dict get $sides clk] eq "south" && $clock_offset < 5.0}] [format "clk at the southwest corner, %.2f um from the west edge" $clock_offset]
+set reset_gap [microns [expr {abs([dict get $pin_x rst_n] - [dict get $pin_x clk])}]]
+check [expr {$reset_gap < 2.0}] [format "rst_n beside clk, %.2f um away" $reset_gap]
+
+# Macros: seven columns of 168 um, lower R0 or MY, upper MX or R180, clock pins meeting at the middle
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+check [expr {[llength $macros] == 16}] "[llength $macros] macros, 16 expected"
+set columns {}
+foreach inst $macros { dict lappend columns [[$inst getBBox] xMin] $inst }
+check [expr {[dict size $columns] == 7}] "[dict size $columns] macro columns, 7 expected"
+dict for {x members} $columns {
+  set members [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} $members]
+  set bottom [[[lindex $members 0] getBBox] yMin]
+  set top [[[lindex $members end] getBBox] yMax]
+  set height [microns [expr {$top - $bottom}]]
+  set names [lmap inst $members { $inst getName }]
+  check [expr {abs($height - 168.0) < 0.1}] [format "column at x %.3f (%s) is %.3f um high" [microns $x] [join $names {, }] $height]
+  set middle [expr {($bottom + $top) / 2}]
+  set faces {}
+  foreach inst $members {
+    set box [$inst getBBox]
+    set lower [expr {[$box yMax] <= $middle}]
+    set orient [$inst getOrient]
+    set allowed [expr {$lower ? {R0 MY} : {MX R180}}]
+    check [expr {$orient in $allowed}] "[$inst getName] [expr {$lower ? "lower" : "upper"}] half in $orient"
+    lappend faces [expr {$orient in {R0 MX} ? "west" : "east"}]
+    set clock [[$inst findITerm clk] getBBox]
+    set clock_y [expr {([$clock yMin] + [$clock yMax]) / 2}]
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+      check [expr {abs([microns [expr {$clock_y - $middle}]]) < 1.0}] \
+        [format "[$inst getName] clock pin %.2f um from the column middle" [microns [expr {$clock_y - $middle}]]]
+    }
+  }
+  check [expr {[llength [lsort -unique $faces]] == 1}] "column at x [format %.3f [microns $x]] has its pins on one side ([lsort -unique $faces])"
+
+  # The pin side must face standard-cell rows, not the core edge or another macro
+  set probe [expr {[lindex $faces 0] eq "west" ? $x - 1 : [[[lindex $members 0] getBBox] xMax] + 1}]
+  set facing 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $bottom && [$box yMax] <= $top && [$box xMin] <= $probe + 3000 && [$box xMax] >= $probe - 3000} { set facing 1; break }
+  }
+  check $facing "column at x [format %.3f [microns $x]] faces a channel of rows on its pin side"
+}
+
+# Keep-outs: no row and no standard cell within the halo that the flow's settings give
+set settings [open flow/setup.tcl]
+set text [read $settings]
+close $settings
+if {![regexp {set halo_x ([0-9.]+)} $text -> halo_x] || ![regexp {set halo_y ([0-9.]+)} $text -> halo_y]} {
+  check 0 "flow/setup.tcl gives the macro halo"
+  set halo_x 0
+  set halo_y 0
+}
+puts "check: macro halo $halo_x um at the sides and $halo_y um at the ends"
+set halo_x [expr {round($halo_x * [$block getDbUnitsPerMicron])}]
+set halo_y [expr {round($halo_y * [$block getDbUnitsPerMicron])}]
+set intruders 0
+set rows_inside 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - $halo_x + 1}]
+  set x2 [expr {[$box xMax] + $halo_x - 1}]
+  set y1 [expr {[$box yMin] - $halo_y + 1}]
+  set y2 [expr {[$box yMax] + $halo_y - 1}]
+  foreach row [$block getRows] {
+    set r [$row getBBox]
+    if {[$r xMin] < $x2 && [$r xMax] > $x1 && [$r yMin] < $y2 && [$r yMax] > $y1} { incr rows_inside }
+  }
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} continue
+    set o [$other getBBox]
+    if {[$o xMin] < $x2 && [$o xMax] > $x1 && [$o yMin] < $y2 && [$o yMax] > $y1} { incr intruders }
+  }
+}
+check [expr {$rows_inside == 0}] "no row within the macro halos ($rows_inside found)"
+check [expr {$intruders == 0}] "no cell within the macro halos ($intruders found)"
+
+# Taps in every row piece
+set untapped 0
+set rows_at {}
+foreach row [$block getRows] {
+  set r [$row getBBox]
+  dict lappend rows_at [$r yMin] [list [$r xMin] [$r xMax]]
+  dict set row_taps [$r xMin],[$r yMin] 0
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+  set o [$inst getBBox]
+  if {![dict exists $rows_at [$o yMin]]} continue
+  foreach span [dict get $rows_at [$o yMin]] {
+    if {[$o xMin] >= [lindex $span 0] && [$o xMax] <= [lindex $span 1]} { dict set row_taps [lindex $span 0],[$o yMin] 1 }
+  }
+}
+dict for {row tapped} $row_taps { if {!$tapped} { incr untapped } }
+check [expr {$untapped == 0}] "every one of [dict size $row_taps] row pieces holds a tap ($untapped without)"
+
+# Scan: no plain flop left but the synchronizer's first stage, 16 balanced chains
+set plain {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} { dict set scan_flops [$inst getName] 0 }
+  if {[string match DFF* $master]} { lappend plain [$inst getName] }
+}
+check [expr {[llength $plain] == 1 && [string match u_reset_sync.* [lindex $plain 0]]}] "non-scan flops: $plain"
+
+# Find the SI pins and scan outputs that a net reaches, through buffers and inverters
+proc scan_loads {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+      lappend found {*}[scan_loads [[$inst getFirstOutput] getNet]]
+    }
+  }
+  return $found
+}
+
+# Follow each chain from scan_in[k] through SI and QN to scan_out[k]
+set lengths {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set net [[$block findBTerm scan_in\[$chain\]] getNet]
+  set length 0
+  set last ""
+  set end ""
+  while {$end eq ""} {
+    set loads [scan_loads $net]
+    set flops [lsearch -all -inline -index 0 $loads flop]
+    set ports [lsearch -all -inline -index 0 $loads port]
+    if {[llength $flops] == 1 && ![llength $ports]} {
+      set inst [lindex $flops 0 1]
+      if {[dict get $scan_flops [$inst getName]]} { set end "a loop at [$inst getName]"; break }
+      dict set scan_flops [$inst getName] 1
+      incr length
+      set last [$inst getName]
+      set net [[$inst findITerm QN] getNet]
+    } elseif {![llength $flops] && [llength $ports] == 1} {
+      set end [lindex $ports 0 1]
+    } else {
+      set end "[llength $flops] SI pins and ports [lmap p $ports { lindex $p 1 }] after $last"
+    }
+  }
+  check [expr {$end eq "scan_out\[$chain\]" && $length > 0}] "chain $chain runs from scan_in\[$chain\] through $length flops to $end"
+  check [expr {![string match u_reset_sync.* $last]}] "chain $chain ends on $last, not on the synchronizer"
+  lappend lengths $length
+}
+set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
+check [expr {$unchained == 0}] "every scan flop is on a chain ($unchained left out of [dict size $scan_flops])"
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+check [expr {$spread <= 4}] "chains balanced: [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+
+if {$failures} {
+  puts "FAIL: check_floorplan, $failures failed"
+  exit 1
+}
+puts "PASS: check_floorplan"
