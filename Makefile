@@ -92,3 +92,17 @@ early: $(LAYOUT_DIR)/place.odb
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/signoff/early $(BUILD)/$(DESIGN_TOP)_placed.png
+
+# Reference model tests
+model-tests:
+	python3 -m unittest discover -s tests/model -v
+
+# Sign-off groups that need only the sources
+signoff-front:
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants -j $(TOOL_THREADS) --out $(BUILD)/signoff/front
+
+# Continuous integration, the README's test command
+CI_STEPS := model-tests unit four-state signoff-front place check-floorplan check-slices early
+ci:
+	@for step in $(CI_STEPS); do echo "ci: $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

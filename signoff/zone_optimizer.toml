@@ -44,3 +44,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into 16 chains after global placement"
+
+# Scan ports in functional mode, at 40% of the period like the streams
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.284]
+output_ns = [0.0, 0.284]
+
+# Every port in shift mode, at 40% of the 5 ns period
+[[timing.port]]
+name = ["hist_*", "level_*", "field_*", "scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -69,3 +69,41 @@ four-state: $(BENCH_RTL) $(BENCH_MODELS) tests/four_state/four_state_tb.sv
 	@echo "four-state: reset and idle run in four states"
 	@$(SIM_FOUR_STATE) $(SIM_FOUR_STATE_TOP) four_state_tb $(SIM_FOUR_STATE_SEED) 1 $^ > $(BENCH_FOLDER)/four_state/run.log 2>&1; \
 	  status=$$?; cat $(BENCH_FOLDER)/four_state/run.log; test $$status -eq 0 && grep -qx 'four_state: PASS' $(BENCH_FOLDER)/four_state/run.log
+
+# Unit benches in four states
+UNIT_FOLDER = $(BENCH_FOLDER)/unit
+UNIT_BENCHES = config_decoder_tb histogram_ingest_tb streamers_tb sram_model_tb gain_lane_tb zone_updater_tb
+UNIT_FILES_config_decoder_tb = rtl/zone_pkg.sv tb/models/kit_cells.sv rtl/clock_gate.sv rtl/config_decoder.sv \
+  rtl/histogram_ingest.sv
+UNIT_FILES_histogram_ingest_tb = tb/models/kit_cells.sv rtl/clock_gate.sv rtl/histogram_ingest.sv
+UNIT_FILES_streamers_tb = tb/models/kit_cells.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
+  rtl/clock_gate.sv rtl/sram_256x128.sv rtl/sram_256x64.sv rtl/level_streamer.sv rtl/field_streamer.sv
+UNIT_FILES_sram_model_tb = rtl/sram_256x128.sv tb/models/fakeram_256x128.sv
+UNIT_FILES_gain_lane_tb = rtl/zone_pkg.sv rtl/carry_save_tree.sv rtl/gain_lane.sv
+UNIT_FILES_zone_updater_tb = rtl/zone_pkg.sv rtl/zone_updater.sv
+
+.PHONY: unit unit-vectors
+unit-vectors:
+	python3 tests/unit/make_vectors.py
+
+unit: unit-vectors
+	@mkdir -p $(UNIT_FOLDER)
+	@failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  case $$bench in \
+	    config_decoder_tb) files="$(UNIT_FILES_config_decoder_tb)";; \
+	    histogram_ingest_tb) files="$(UNIT_FILES_histogram_ingest_tb)";; \
+	    streamers_tb) files="$(UNIT_FILES_streamers_tb)";; \
+	    sram_model_tb) files="$(UNIT_FILES_sram_model_tb)";; \
+	    gain_lane_tb) files="$(UNIT_FILES_gain_lane_tb)";; \
+	    zone_updater_tb) files="$(UNIT_FILES_zone_updater_tb)";; \
+	  esac; \
+	  if $(SIM_FOUR_STATE) $(SIM_FOUR_STATE_TOP) $$bench $(SIM_FOUR_STATE_SEED) 1 $$files tests/unit/$$bench.sv \
+	      > $(UNIT_FOLDER)/$$bench.log 2>&1 && grep -q "PASS" $(UNIT_FOLDER)/$$bench.log \
+	      && ! grep -q "FAIL" $(UNIT_FOLDER)/$$bench.log; then \
+	    echo "unit: $$bench passed"; \
+	  else \
+	    echo "unit: $$bench FAILED, see $(UNIT_FOLDER)/$$bench.log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "unit: $$failed failed"; test $$failed -eq 0
