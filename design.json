@@ -41,7 +41,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 4,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=level_stall +seed=2",
@@ -53,7 +53,8 @@
       "+test=extremes +seed=8",
       "+test=reset_hist +seed=9",
       "+test=reset_streams +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=kernels +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,7 +19,7 @@ command                what it does
 =====================  ===================================================================
 ``make bench``         builds the testbench on the RTL as sign-off does and runs every run
                        listed in ``design.json``
-``make bench-lanes``   the same runs at 4, 5, 7 and 10 lanes
+``make bench-lanes``   the same runs at 4, 5, 7, 8 and 10 lanes
 ``make four-state``    the four-state reset run
 =====================  ===================================================================
 
@@ -131,7 +131,8 @@ sequencer, which covers findings 2 and 16.
      - workload
      - input valid and both ``tready`` always high
      - A 12-iteration frame, a configuration setting 1 iteration and a second
-       frame. Prints both figures and holds the first frame to its limit.
+       frame. Prints both figures, holds the first frame to its limit and holds
+       both figures to the schedule (see below).
      - 1
    * - ``+test=level_stall +seed=2``
      - backpressure
@@ -157,7 +158,8 @@ sequencer, which covers findings 2 and 16.
    * - ``+test=malformed +seed=6``
      - malformed
      - random
-     - Bad packets of every kind around two good frames.
+     - Bad packets of every kind around two good frames, among them whole
+       frames behind a wrong sync word and an unknown type.
      - 6, 17
    * - ``+test=iterations +seed=7``
      - iterations
@@ -186,6 +188,12 @@ sequencer, which covers findings 2 and 16.
      - random
      - Two frames of random histograms and registers.
      -
+   * - ``+test=kernels +seed=12``
+     - kernels
+     - random
+     - Every bit of every weight in the backlight, and negative error sums
+       under every tap of every lane in the update pass.
+     -
 
 Throughput figures
 ~~~~~~~~~~~~~~~~~~
@@ -207,6 +215,13 @@ The workload run prints two figures:
    sent at once. Note that frame 1 also carries the 256-cycle initialization
    after reset, so the figure is about 23 cycles above the cost of one
    iteration.
+
+The run fails unless the two figures are exactly one of the pairs in the
+table of lane counts under Results. The testbench cannot see ``LANES``, so it
+accepts the pair of any lane count, but a pass or a drain that takes a single
+cycle longer than the RTL's schedule fails the run. When you change the
+pipeline latencies or the pass schedule, measure the figures again at every
+lane count and update the table here and in the testbench.
 
 Other lane counts
 ~~~~~~~~~~~~~~~~~
@@ -233,47 +248,119 @@ random starts.
 Results
 -------
 
-Sign-off's bench check passed every run on the RTL at 8 lanes. All 11 runs
-took 3.6 s to 4.7 s of processor time in three sign-off runs on a busy
-machine, and the table gives one of them. Sign-off's coverage check over the
-same runs gave 99.6% of the RTL's lines and 99.2% of its branches. Its mutant
-check caught 25 of the 30 mutants drawn over all modules, one short of its bar
-of 26, and 17 of the 20 drawn in control logic (bar 14). The surviving mutants change no
-output in the current cases, and the miss stands in ``tb/pending``.
+Sign-off's bench check passed all 12 runs on the RTL at 6 lanes, in 4.7 s and
+4.8 s of processor time together in two sign-off runs. The table gives, for
+the first of them, the cycle at which the last expected beat passed, the
+cycles of the whole run with its drain, and the processor time of each run.
 
 ====================  ==============  ==============  ================  ==============
 run                   last beat at    cycles in all   frames            processor time
 ====================  ==============  ==============  ================  ==============
-workload              61,452          71,318          2                 0.48 s
-level_stall           118,566         228,213         2                 0.72 s
-field_stall           125,039         232,611         2                 0.75 s
-config_change         33,123          55,253          3                 0.25 s
-config_first          9,442           20,271          1                 0.08 s
-malformed             20,094          37,902          2                 0.16 s
-iterations            62,028          129,138         2                 0.51 s
-extremes              36,864          58,951          4                 0.25 s
-reset_hist            10,137          20,980          1, cut once       0.08 s
-reset_streams         26,124          36,962          1, cut twice      0.15 s
-random                17,176          34,941          2                 0.14 s
+workload              80,268          92,351          2                 0.47 s
+level_stall           120,394         229,808         2                 0.97 s
+field_stall           137,725         259,000         2                 0.77 s
+config_change         41,806          69,812          3                 0.37 s
+config_first          11,467          24,524          1                 0.11 s
+malformed             28,228          50,418          2                 0.21 s
+iterations            80,917          168,805         2                 0.63 s
+extremes              46,105          73,930          4                 0.32 s
+reset_hist            12,121          25,146          1, cut once       0.13 s
+reset_streams         32,226          45,328          1, cut twice      0.23 s
+random                21,203          43,398          2                 0.33 s
+kernels               21,265          43,609          2                 0.21 s
 ====================  ==============  ==============  ================  ==============
 
-``make bench-lanes`` passed every run at each lane count. The workload figures
-were:
+``make bench-lanes`` passed every run at each lane count. The workload figures,
+which the workload run holds the block to, are:
 
 =======  ==============  ==================
 LANES    frame_cycles    iteration_cycles
 =======  ==============  ==================
-4        92,447          7,233
-5        92,447          7,233
+4, 5     92,447          7,233
+6        70,047          5,441
 7        64,447          4,993
-8        53,247          4,097
-10       53,247          4,097
+8 to 10  53,247          4,097
 =======  ==============  ==================
 
-The four-state run passed. Sign-off's gate-level check passed every run on
-the synthesized netlist from three random starts and from all ones, in 232 s
-of processor time for the 44 runs. The final netlist did not exist yet, so
-that half of the check was not run.
+9 lanes was not built. It has the pass schedule of 8 and 10 lanes.
+
+Coverage
+~~~~~~~~
+
+Sign-off's coverage check over the 12 runs reached 99.6% of the RTL's lines
+(1,068 of 1,072) and 99.5% of its branches (378 of 380), with no exclusion.
+The two branches not reached are the ``default`` state code of
+``config_decoder``, which no input leads to, and the clamp at 1,023 in
+``zone_updater`` of a step that fits in 11 bits (``stepped > 1023``), which
+no case reaches.
+
+Mutants
+~~~~~~~
+
+At 6 lanes sign-off's mutant check draws 30 mutants over all modules and 20
+more in control logic. Four mutants that survived the earlier cases now have
+tests, each of which fails with its mutant switched on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - mutant
+     - change that reaches an output
+     - failure
+   * - ``pass_last_event`` compare of the update pass, bit 1 inverted
+     - The update pass drains 28 cycles instead of 15, so every iteration
+       takes 13 cycles more.
+     - workload: ``frame_cycles 70203 and iteration_cycles 5454 are the
+       figures of no lane count``
+   * - ``weight[3]`` bit 5 in the gain and closing row select, stuck at 0
+     - A kernel with bit 5 set in ``weight[3]`` and a backlight below
+       saturation.
+     - kernels: ``field beat 1031: expected 000001932000016b2, got
+       000001991000016b2``
+   * - Sign term of tap 5 in lane 0 for weight bit 5, stuck at 1
+     - A negative error sum in column ``c + 2`` of a zone ``c`` of lane 0,
+       under a weight with bit 5 set.
+     - kernels: ``field beat 0: expected 00fff35110fff2e31, got
+       00fff38900fff3091``
+   * - ``histogram_header`` decode, sync and type terms stuck at 1
+     - A whole frame with count 1,024 behind a wrong sync word or type
+       ``8'h03``.
+     - malformed: ``level beat 0: expected 001e401e601ea01f1, got
+       001f401fd0206020a``
+
+The check then caught 29 of 30 over all modules (bar 26) and 18 of 20 in
+control logic (bar 14), against 26 and 17 before. One further mutant was set
+aside by sign-off's rule for RAM pins. The three survivors change no output,
+but sign-off's proofs did not decide them in their time on a design of this
+size:
+
+* ``capture_valid_q`` stuck at 1 in ``histogram_crossbar``. The flag only
+  stops a staging register from being loaded in a cycle without a read. Slot
+  ``k`` of a step is loaded at the end of the step's cycle ``k + 3``, and the
+  lanes take the previous step's histograms at the end of cycle 3. Slot 0 is
+  read in every step, so an extra load of slot 1 or above always comes after
+  the lanes have taken it, and a slot that the step does not read serves only
+  lanes that are idle in that step.
+* The constant of the reset loop of ``chain_valid`` in
+  ``iteration_sequencer``, bit 0 inverted. At the end of an update pass the
+  mutant keeps the pass's last step (row 31, blocks 59 to 63) in the chain,
+  so the next gain or closing pass writes that step's word once, early, with
+  stale data (S2 address 127, or F0 to F3 address 255). The same pass's own
+  last step rewrites the whole word before anything reads it.
+* ``gather_valid`` inverted as the load enable of ``level_q`` in lane 3's
+  ``zone_updater``. ``level_q`` is read two and three cycles after
+  ``gather_valid``, and the updater's level input changes only one cycle
+  after ``distribute``, which comes one cycle before ``gather_valid`` and
+  every 7 cycles. The mutant therefore loads the same level a cycle later.
+
+Other checks
+~~~~~~~~~~~~
+
+The four-state run passed. The gate-level check was not run again with the
+12 runs at 6 lanes. The last one, on 11 runs at 8 lanes, passed every run on
+the synthesized netlist from three random starts and from all ones. The
+final netlist did not exist yet, so that half of the check was not run.
 
 Each check was seen to fail on a bad input. A scratch copy of the cases with
 one data bit flipped in field beat 500 of the workload failed with
@@ -293,5 +380,5 @@ What is not covered here
 * Gate-level behaviour, which sign-off's gate-level runs cover on the
   synthesized and the final netlist.
 * The 30-cycle latency, which only the RTL assertion in the sequencer can
-  see. The testbench fails when that assertion fires but does not time the
-  passes itself.
+  see. The testbench fails when that assertion fires. The workload's exact
+  figures catch a longer pass or drain, but not the latency of one step.

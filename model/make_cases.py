@@ -136,12 +136,14 @@ def shift_for(values, scale):
     return int(np.clip(np.ceil(np.log2(np.percentile(values, 90) / scale)), 0, 31))
 
 
-def random_config(rng, histograms, levels=None, iterations=1):
+def random_config(rng, histograms, levels=None, iterations=1, weight=None):
     """Any register value is legal. The target and the shifts are drawn around the scale of
-    the backlight and of the error sums, so that only some results saturate."""
-    weight = rng.integers(0, 13, 49)
-    weight[rng.random(49) < 0.3] = 0
-    weight[24] = rng.integers(0, 97)
+    the backlight and of the error sums, so that only some results saturate. A kernel given
+    as weight is taken as it is."""
+    if weight is None:
+        weight = rng.integers(0, 13, 49)
+        weight[rng.random(49) < 0.3] = 0
+        weight[24] = rng.integers(0, 97)
 
     # Stable filter with a DC gain near 1, b1 sometimes negative
     a1 = int(rng.integers(-900, 600))
@@ -353,9 +355,13 @@ def check_config_first(optimizer, beats):
     require_varied(frame, "frame")
 
 
-MALFORMED_OUTCOMES = ["config", "bad sync", "unknown type", "bad count", "bad count", "bad count", "early tlast",
+MALFORMED_OUTCOMES = ["config", "bad sync", "unknown type", "bad count", "bad count", "bad count", "bad sync",
+                      "unknown type", "early tlast",
                       "config", "late tlast", "frame", "early tlast", "late tlast", "bad count", "config",
                       "early tlast", "config", "early tlast", "config", "frame"]
+
+# Packets that are whole frames but for a wrong sync word or type
+MALFORMED_FRAMES = ["bad sync frame", "unknown type frame"]
 
 # Packets whose writes must each change the streamed frames. Each follows a malformed
 # packet, so a decoder that runs on past the malformed packet's end loses it.
@@ -388,6 +394,12 @@ def malformed_parts(rng):
                          (1, config_beats([slot(0x50, 1)])[0])]
     parts["count 1025"] = histogram_frame(random_histograms(rng))
     parts["count 1025"][0] = header(model.TYPE_HISTOGRAM, 1025)
+
+    # A whole frame behind a wrong sync word, and behind type 8'h03, which shares bit 0 with a histogram
+    frame_data = [(int(n == model.HISTOGRAM_BEATS - 1), data[n]) for n in range(model.HISTOGRAM_BEATS)]
+    parts["bad sync frame"] = [header(model.TYPE_HISTOGRAM, model.HISTOGRAM_BEATS, sync=model.SYNC_WORD ^ 1 << 20)]
+    parts["bad sync frame"] += frame_data
+    parts["unknown type frame"] = [header(0x03, model.HISTOGRAM_BEATS)] + frame_data
 
     parts["early frame"] = histogram_frame(random_histograms(rng))[:701]
     parts["early frame"][-1] = (1, parts["early frame"][-1][1])
@@ -443,6 +455,13 @@ def check_malformed(optimizer, beats):
     require(optimizer.frames[1].config == second, "the second frame's configuration is not the expected one")
     for frame in optimizer.frames:
         require_varied(frame, "frame")
+
+    # Show that each frame behind a bad header would stream with a legal one
+    for name in MALFORMED_FRAMES:
+        legal = dict(parts)
+        legal[name] = [header(model.TYPE_HISTOGRAM, model.HISTOGRAM_BEATS)] + parts[name][1:]
+        alternative = simulate([beat for part in legal.values() for beat in part])
+        require(len(alternative.frames) == 3, f"{name} is not a whole frame behind its header")
 
     # Show that every write that stands changes the streams
     for name in MALFORMED_VISIBLE:
@@ -612,6 +631,121 @@ def check_random(optimizer, beats):
     require_streams_differ(optimizer)
 
 
+# Lane count of the built block. The kernel case is checked against its step schedule.
+BUILT_LANES = 6
+KERNELS_LEVEL_INIT = 40
+
+
+def step_blocks(lanes):
+    """First and last block of each step of a row, found greedily as the block's schedule does."""
+    steps = []
+    first = 0
+    while first < model.ZONE_COLUMNS:
+        base_word = (first - 3) // 8
+        last = min(first + lanes - 1, 8 * base_word + 12, model.ZONE_COLUMNS - 1)
+        steps.append((first, last))
+        first = last + 1
+    return steps
+
+
+def lane_columns(lanes):
+    """Columns of the blocks that each lane computes."""
+    columns = [[] for _ in range(lanes)]
+    for first, last in step_blocks(lanes):
+        for lane in range(last - first + 1):
+            columns[lane].append(first + lane)
+    return columns
+
+
+def shifted(values, dy, dx):
+    """values[r + dy][c + dx] at [r][c], with zeros off the grid."""
+    reach = model.KERNEL_REACH
+    padded = np.zeros((model.ZONE_ROWS + 2 * reach, model.ZONE_COLUMNS + 2 * reach), dtype=np.int64)
+    padded[reach:-reach, reach:-reach] = values
+    return padded[reach + dy:reach + dy + model.ZONE_ROWS, reach + dx:reach + dx + model.ZONE_COLUMNS]
+
+
+def hidden_weight_bits(frames):
+    """Weight bits that are set in no frame where clearing them changes the streamed backlight."""
+    shown = set()
+    for frame in frames:
+        closing = frame.passes[-1][1]
+        for address, weight in enumerate(frame.config.weight):
+            plane = shifted(frame.levels, address // 7 - 3, address % 7 - 3)
+            for bit in range(8):
+                if weight >> bit & 1:
+                    backlight = np.minimum((closing["acc"] - (plane << bit)) >> 2, model.BACKLIGHT_MAX)
+                    if (backlight != closing["backlight"]).any():
+                        shown.add((address, bit))
+    return [(address, bit) for address in range(49) for bit in range(8) if (address, bit) not in shown]
+
+
+def hidden_negative_products(frames, lanes):
+    """Lane, tap and weight bit for which no update pass multiplies a negative error sum.
+
+    A product row of a lane carries 2^(15 + bit) more when the sign of a negative error sum
+    is lost. The row counts only if raising the zone's gather by that much changes its level.
+    """
+    columns = lane_columns(lanes)
+    shown = set()
+    for frame in frames:
+        config = frame.config
+        kernel = config.kernel()
+        for position, (name, update) in enumerate(frame.passes):
+            if not name.startswith("update"):
+                continue
+            errors = frame.passes[position - 1][1]["error"]
+            for tap in range(7):
+                dx = tap - 3
+                for bit in range(8):
+                    rows = np.zeros((model.ZONE_ROWS, model.ZONE_COLUMNS), dtype=np.int64)
+                    for dy in range(-3, 4):
+                        if kernel[3 - dy, 3 - dx] >> bit & 1:
+                            rows += shifted(errors, dy, dx) < 0
+                    raised = update["gather"] + (rows << (15 + bit))
+                    step_raw = update["level_in"] + ((config.mu * raised) >> config.step_shift)
+                    x = np.clip(step_raw, 0, model.LEVEL_MAX)
+                    y = np.clip((config.b0 * x + config.b1 * update["history_in"] - config.a1 * update["level_in"]
+                                 + 512) >> 10, 0, model.LEVEL_MAX)
+                    changed = (rows > 0) & (y != update["y"])
+                    for lane in range(lanes):
+                        if changed[:, columns[lane]].any():
+                            shown.add((lane, tap, bit))
+    return [(lane, tap, bit) for lane in range(lanes) for tap in range(7) for bit in range(8)
+            if (lane, tap, bit) not in shown]
+
+
+def build_kernels(rng):
+    weight = rng.integers(0, 256, 49)
+    levels = np.full((model.ZONE_ROWS, model.ZONE_COLUMNS), KERNELS_LEVEL_INIT)
+    beats = []
+    for kernel in (weight, 255 - weight):
+        histograms = random_histograms(rng)
+        config = random_config(rng, histograms, levels, weight=kernel)
+        config.level_init = KERNELS_LEVEL_INIT
+        beats += config_packet(register_slots(config, rng=rng))
+        beats += histogram_frame(histograms)
+        levels = simulate(beats).frames[-1].levels
+    return beats
+
+
+def check_kernels(optimizer, beats):
+    require_frames(optimizer, [1, 1])
+    first, second = optimizer.frames
+    require(all(a + b == 255 for a, b in zip(first.config.weight, second.config.weight)),
+            "the second kernel is not the complement of the first")
+    require(first.initialized and (first.start_levels == KERNELS_LEVEL_INIT).all(),
+            f"the first frame does not start from level {KERNELS_LEVEL_INIT}")
+    errors = np.concatenate([detail["error"].ravel() for frame in optimizer.frames for detail in passes_of(frame, "gain")])
+    require((errors < 0).any() and (errors > 0).any(), "error sums of one sign only")
+    hidden = hidden_weight_bits(optimizer.frames)
+    require(not hidden, f"weight bits (address, bit) {hidden} never show in the streamed backlight")
+    hidden = hidden_negative_products(optimizer.frames, BUILT_LANES)
+    require(not hidden, f"at {BUILT_LANES} lanes, (lane, tap, bit) {hidden} never multiply a negative error sum"
+                        " that shows in the levels")
+    require_streams_differ(optimizer)
+
+
 CASES = {
     "workload": (build_workload, check_workload, 101),
     "backpressure": (build_backpressure, check_backpressure, 102),
@@ -622,6 +756,7 @@ CASES = {
     "extremes": (build_extremes, check_extremes, 107),
     "short": (build_short, check_short, 108),
     "random": (build_random, check_random, 109),
+    "kernels": (build_kernels, check_kernels, 110),
 }
 
 

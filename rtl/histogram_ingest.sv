@@ -112,8 +112,19 @@ module histogram_ingest (
   assign write_address = write_address_q;
   assign write_data = write_data_q;
 
-  // Check the decoder's contract
-  frame_good_with_free_buffer: assert property (@(posedge clk) disable iff (reset) frame_good |-> buffer_free);
-  frame_good_not_aborted: assert property (@(posedge clk) disable iff (reset) !(frame_good && frame_abort));
+  // Check the decoder's contract from the first reset on. The decoder's flags
+  // are unknown or random until a reset has cleared them, and reset itself is
+  // unknown at the first edge. reset_seen feeds only the assertions, so
+  // synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  frame_good_with_free_buffer: assert property (@(posedge clk) disable iff (reset || !reset_seen) frame_good |-> buffer_free);
+  frame_good_not_aborted: assert property (@(posedge clk) disable iff (reset || !reset_seen) !(frame_good && frame_abort));
 
 endmodule

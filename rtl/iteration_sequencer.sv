@@ -707,6 +707,17 @@ module iteration_sequencer
     end
   end
 
+  // Hold the checks off until the first reset has cleared the state, since
+  // reset itself is unknown at the first edge. reset_seen feeds only the
+  // assertions, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the gain pass latency. These registers feed only the assertions
   // below, so synthesis drops them.
   logic [7:0] check_cycle;
@@ -746,7 +757,7 @@ module iteration_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       schedule_within_limit: assert (ERROR_WRITE_OFFSET <= LATENCY_LIMIT);
       feed_before_gather: assert (FEED_READ_OFFSET >= 2);
       feed_apart_from_writes: assert ((LEVEL_WRITE_OFFSET - FEED_READ_OFFSET) % 7 > 1

@@ -183,6 +183,17 @@ module level_streamer (
   assign level_tlast = out_last_q;
 
   // Check the start contract
-  start_while_idle: assert property (@(posedge clk) disable iff (reset) start |-> !reading_q);
+  // Hold the checks off until the first reset has cleared the state, since
+  // reset itself is unknown at the first edge. reset_seen feeds only the
+  // assertions, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  start_while_idle: assert property (@(posedge clk) disable iff (reset || !reset_seen) start |-> !reading_q);
 
 endmodule

@@ -585,9 +585,20 @@ module zone_optimizer
     .field_tready (field_tready)
   );
 
+  // Hold the checks off until the first reset has cleared the state, since
+  // reset itself is unknown at the first edge. reset_seen feeds only the
+  // assertions, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that lane results arrive when the schedule takes them
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       gain_result_on_time: assert (!(merge && pass != PASS_UPDATE) || lane_result_valid[0]);
       update_result_on_time: assert (!(merge && pass == PASS_UPDATE) || lane_update_valid[0]);
     end

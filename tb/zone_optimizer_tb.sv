@@ -24,6 +24,12 @@ module zone_optimizer_tb;
   // The workload's frames run 12 and 1 iterations.
   localparam int WORKLOAD_ITERATION_DIFFERENCE = 11;
 
+  // Workload figures of the RTL at 4 and 5, 6, 7, and 8 to 10 lanes. A run must
+  // give exactly one of these pairs, so that a longer drain or pass fails.
+  localparam int SCHEDULES = 4;
+  localparam int SCHEDULE_FRAME_CYCLES [SCHEDULES] = '{92447, 70047, 64447, 53247};
+  localparam int SCHEDULE_ITERATION_CYCLES [SCHEDULES] = '{7233, 5441, 4993, 4097};
+
   typedef enum int {
     ALWAYS,
     RANDOM,
@@ -533,10 +539,11 @@ module zone_optimizer_tb;
     wait (phase == RUNNING);
   endtask
 
-  // Print the workload's figures and hold the frame to the limit
+  // Print the workload's figures and hold them to the limit and the schedule
   task automatic report_workload();
     int frame_cycles [2];
     int iteration_cycles;
+    bit scheduled;
     if (level_frames < 2) fail("the workload case needs two frames");
     for (int frame = 0; frame < 2; frame++) begin
       frame_cycles[frame] = (level_end_cycle[frame] > field_end_cycle[frame] ? level_end_cycle[frame]
@@ -551,6 +558,20 @@ module zone_optimizer_tb;
     if (frame_cycles[0] > FRAME_CYCLE_LIMIT) begin
       fail($sformatf("frame 1 took %0d cycles, over the limit of %0d", frame_cycles[0], FRAME_CYCLE_LIMIT));
     end
+
+    // Match the figures of one lane count
+    scheduled = 1'b0;
+    for (int schedule = 0; schedule < SCHEDULES; schedule++) begin
+      if (frame_cycles[0] == SCHEDULE_FRAME_CYCLES[schedule]
+          && iteration_cycles == SCHEDULE_ITERATION_CYCLES[schedule]) begin
+        scheduled = 1'b1;
+      end
+    end
+    if (!scheduled) begin
+      fail($sformatf("frame_cycles %0d and iteration_cycles %0d are the figures of no lane count", frame_cycles[0],
+                     iteration_cycles));
+    end
+    $display("bench: the workload figures match the schedule");
   endtask
 
   // Scenario of each run
@@ -581,7 +602,7 @@ module zone_optimizer_tb;
         level_mode = ALWAYS;
         field_mode = LONG_STALLS;
       end
-      "config_change", "config_first", "malformed", "iterations", "extremes", "random": begin
+      "config_change", "config_first", "malformed", "iterations", "extremes", "random", "kernels": begin
         case_name = test_name;
       end
       "reset_hist", "reset_streams": begin
