@@ -69,7 +69,7 @@ $(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/place.sha
 	grep -E '^(place|report):' $(LAYOUT_DIR)/place.log
 
 # Clock tree, routing, final views and ECOs
-# Each of these stages reads the .odb of the stage before it and reruns on a .sha rule like those above.
+include flow/backend.mk
 
 # Layout picture of the placed design
 picture: $(BUILD)/$(DESIGN_TOP)_placed.png
@@ -91,7 +91,7 @@ early: $(LAYOUT_DIR)/place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff/early
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/signoff/early $(BUILD)/$(DESIGN_TOP)_placed.png
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/signoff/early $(BUILD)/$(DESIGN_TOP)_placed.png $(BUILD)/$(DESIGN_TOP)_routed.png
 
 # Reference model tests
 model-tests:

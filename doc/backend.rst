@@ -1,0 +1,209 @@
+Back end
+========
+
+The back end takes the placed database to a routed, filled and extracted
+layout, writes the GDS and the hand-off views, and runs the project's own
+post-layout checks. Each stage is a make target that reads the database of the
+stage before it and reruns only when the content of its inputs changes.
+
+=======================  ===============================================  ==================================
+command                  what it does                                     writes
+=======================  ===============================================  ==================================
+``make cts``             clock trunk, gate copies, trees, balance,        ``cts.odb``
+                         repair at the slow and fast corners
+``make route``           global route, repair, detailed route, fill,      ``route.odb``, ``.def``, ``.spef``
+                         extraction
+``make eco``             repair of what the routed layout still misses    ``eco.odb``, ``.def``, ``.spef``
+``make final``           final database, netlist, parasitics, timing      ``final.odb``, ``.def``, ``.v``,
+                         report at three corners, GDS                     ``.spef``, ``.gds``
+``make views``           hand-off views                                   ``views/``
+``make picture-routed``  picture of the final layout                      ``../zone_optimizer_routed.png``
+``make check-clock``     insertion delay and skew at every corner
+``make check-vt``        SLVT share of the final netlist
+``make scan-shift``      shift through all 16 chains at 200 MHz           ``scan/``
+``make signoff``         everything above and the sign-off command
+=======================  ===============================================  ==================================
+
+The files are written to ``build/zone_optimizer``.
+
+Every session reads the slow corner through the flow's set-up and adds the
+fast corner, and the typical one where it reports, as scenes of their own
+(``flow/corners.tcl``). The SRAM macros have a typical view only, so every scene
+uses it.
+
+Clock structure
+---------------
+
+The clock enters at the southwest corner and must reach every register and
+every SRAM clock pin within 380 ps at the slow corner. The macro columns put
+both clock pins of a column at its middle, so the tree is built around a
+trunk at that height.
+
+#. A root buffer stands at the clock pin.
+#. A riser runs up the west lane channel to the height of the column clock
+   pins.
+#. The spine runs east along that height to the channel nearest the middle of
+   the core, where two branch buffers drive the west and the east channels.
+#. Every channel between the columns has a tap buffer at its centre, at the
+   same height.
+
+Every trunk buffer is a ``BUFx24`` in SLVT. The script finds the columns,
+channels and pin height from the placed macros, so it needs no coordinates.
+The trunk nets have a non-default rule of double spacing, and every clock net
+above the leaves is routed on M5 to M7. Clock wires are estimated with the
+resistance of M5, less than half of the platform's default for clock wires.
+
+Each register joins the tap of the channel it stands in. The placement spreads
+the registers of a clock gate's domain (a lane, the window, the ingest, each
+streamer) over several channels, so every channel gets its own copy of each
+gate that has registers in it, placed among them. A copy has the same enable and
+test enable as its original. The tree builder then builds the gated trees under the copies,
+and afterwards the trees under the taps, which balance the gated branches
+against the free registers. It is held to 25 ps of skew, since without a bound
+it spends skew on slack.
+
+The SRAM clock pins are taken off the clock before the trees are built, since
+the tree builder would give them a macro tree of their own, clocked far ahead
+of the registers. Each pin is then hung on the register tree by a ``BUFx12f``
+of its own, driven from the same parent net as the leaf buffer of the nearest
+register of its domain. The pin loads 25 fF, as much as a whole leaf.
+
+The tree builder balances each tap's tree but not the taps against each other.
+The script therefore measures the latest register arrival behind every tap at
+the slow corner and puts ``BUFx2`` delay buffers in front of the early taps
+until each is within 8 ps of the latest. The trunk and these buffers are kept
+out of timing repair.
+
+After the tree, the SDC is read again with ``::clock_tree_built`` set, so that
+the port budgets count from the mean arrival of the built tree. Repair then
+runs with both corners loaded. The flow adds 18 ps of hold uncertainty at the
+SRAM clock pins, because the macros ask for 50 ps of hold and lose some of it
+to routing. The SDC that sign-off reads has no such margin.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and reach M1 only at the cell pins. M8 and M9
+carry the power grid alone.
+
+=======  ==========  ========================================================
+layer    adjustment  reason
+=======  ==========  ========================================================
+M2       0.45        cell pin access crowds it
+M3       0.25        pin access and the vertical hot spot in the window channel
+M4       0.20        the usual margin
+M5, M7   0.15        little pin access
+M6       0.10        the only horizontal layer over the macro columns, where
+                     the macro grid's via stacks under each M9 strap leave about
+                     four tracks a gcell. With no share kept, detailed routing
+                     left shorts over the macros
+=======  ==========  ========================================================
+
+The route stage stops with an error when global routing leaves any overflow
+over the adjusted capacity, since the router writes its congestion report
+(``route_congestion.rpt``) only then. After repair on the global routes, it
+stops also when setup misses by more than 5% of the period at the slow corner
+or hold by more than 10 ps at the fast corner, because a detailed route so far
+from closure is wasted. The kit has no antenna rules and no diode cell, so
+antennas are counted and repaired by layer jumps only. Detailed routing must
+end with no violation in ``route_drc.rpt``. The rows are then filled with decap
+and filler cells of each cell's own threshold flavour, and the database and the
+DEF are written before extraction.
+
+The ECO stage reads the routed database with its extracted wires. When setup,
+hold, slew, capacitance and fanout all pass, it passes the routed layout on
+unchanged. Otherwise it runs up to three rounds of repair, each with margins
+on slack, slew and load, with the unchanged cells locked during legalization
+and every net on a changed cell rerouted.
+
+Final layout and views
+----------------------
+
+The final stage writes ``final.odb``, ``final.def`` and the netlist
+``final.v`` (without fill, decap and tap cells), then extracts the wires and
+reports setup and hold at the slow, typical and fast corners in
+``final_timing.rpt``. The GDS merge (``flow/gds_merge.py``, run with KLayout's
+Python) reads the DEF with the platform's layer map, gives the LEF files by
+their full paths, and replaces each cell's LEF view by the kit's layout. The
+SRAM macros have no layout and stay as outlines. It fails when a cell has no
+layout or the routing lost its vias.
+
+Note that the platform's technology file names its LEF files relative to the
+folder of the DEF. A DEF read from anywhere else then loses its vias with no
+more than a warning, which is why the script checks for them.
+
+The views are written from the final layout into ``views/``:
+
+==============================  ==============================================
+file                            contents
+==============================  ==============================================
+``zone_optimizer_slow.lib``     timing view at the slow corner
+``zone_optimizer_typical.lib``  timing view at the typical corner
+``zone_optimizer_fast.lib``     timing view at the fast corner
+``zone_optimizer.lef``          abstract, with every used layer blocked
+``zone_optimizer.v``            final netlist
+``zone_optimizer.spef``         extracted parasitics
+``zone_optimizer.sdc``          functional constraints as timed
+``func.sdc``, ``shift.sdc``     the constraints of both modes
+``zone_optimizer.gds``          the final GDS
+==============================  ==============================================
+
+Each timing view comes from a session with that corner alone, because with
+several corners loaded the faster views take the slow clock-to-output delays.
+The SDC for the views has no ``set_driving_cell``, whose delay would otherwise
+enter every arc.
+
+Power sources
+-------------
+
+The chip feeds the block over its M9 straps at its bump sites, with a 40 um
+bump pitch for each rail. ``scripts/power_sources.py`` reads the M9 straps of
+``VDD`` and ``VSS`` from the final DEF and prints the feed points in the form
+that the sign-off configuration takes (``sources.VDD = [["M9", x, y], ...]``):
+
+* The bumps of each rail lie on a 40 um grid about the die centre, and the
+  ``VSS`` grid is offset by 20 um in both directions.
+* A bump is a 16 um pad, centred between two straps of its own net at the
+  nearest such place to its grid site.
+* The pad feeds both straps at its centre and 6 um above and below it.
+
+The whole strap is never a source, because a grid fed along all its straps
+shows almost no drop.
+
+Checks
+------
+
+``make check-clock`` reads the final database with its extracted wires at the
+slow, typical and fast corners. It takes the late arrival of the rising clock,
+with the SDC's derates, at every clock pin of an edge-triggered register and
+at the 16 SRAM clock pins. The insertion delay is the latest arrival and the
+skew is the latest less the earliest, both from the same arrival, so the skew
+leaves out the spread of the derates. It prints a table and fails when the
+insertion delay exceeds 380 ps or the skew exceeds 60 ps at any corner, when a
+sink has no arrival, or when it finds other than 16 SRAM clock pins.
+
+``make check-vt`` counts the standard cells of ``final.v`` by threshold
+flavour and fails when SLVT cells are more than 28% of them. Macros are
+listed and not counted.
+
+``make scan-shift`` traces each chain in the final database from
+``scan_in[k]`` through buffers, inverters and the ``SI`` pins of the scan flops
+to ``scan_out[k]``. It fails on a fork, a break, a chain that ends at another
+port, or a scan flop on no chain. It writes the chain order (``chains.tsv``),
+the length and polarity of each chain for the testbench, and the delays of the
+shift mode at the slow and fast corners as SDF. The testbench
+(``tests/scan/scan_shift_tb.sv``) runs the final netlist with the kit's cell
+models (copies of its RVT files renamed to the LVT and SLVT cells) and the
+project's SRAM models, in four states from unknown, once with each corner's
+delays and the timing checks on. It shifts a pattern at 200 MHz with
+``scan_en`` high, driving each bit at the falling edge, and checks every
+output bit of every chain once the chain is full. Each ``SDFH`` flop has only
+an inverted output, so a chain of odd length inverts. Any mismatch, unknown
+bit or timing check violation fails the run.
+
+``make signoff`` builds the flow from the netlist to GDS, the views and the
+picture, then runs the sign-off command and the project's own checks: the
+three above, the slice check and the floorplan check on the final database, and
+the four-state run. Each runs even if an earlier one fails, and the target
+fails if any did. A whole run takes about 20 minutes and 36 GB, so run one at a
+time.

@@ -1,0 +1,130 @@
+# Back-end stages and checks
+
+include tools/backend.mk
+
+PYTHON_EXE ?= /opt/eda/bin/python
+SHIFT_SDC ?= constraints/shift.sdc
+VIEWS_DIR := $(LAYOUT_DIR)/views
+SCAN_DIR := $(LAYOUT_DIR)/scan
+ROUTED_PICTURE := $(BUILD)/$(DESIGN_TOP)_routed.png
+
+.PHONY: cts route eco final views picture-routed check-clock check-vt scan-shift signoff
+
+# Stage inputs, hashed as the Makefile's stages are
+CTS_INPUTS := $(LAYOUT_DIR)/place.sha flow/cts.tcl flow/corners.tcl
+ROUTE_INPUTS := $(LAYOUT_DIR)/cts.sha flow/route.tcl
+ECO_INPUTS := $(LAYOUT_DIR)/route.sha flow/eco.tcl
+FINAL_INPUTS := $(LAYOUT_DIR)/eco.sha flow/final.tcl
+VIEWS_INPUTS := $(LAYOUT_DIR)/final.sha flow/views.tcl
+
+$(LAYOUT_DIR)/cts.sha: FORCE | $(LAYOUT_DIR)/place.odb
+	@$(call stage_hash,$(CTS_INPUTS))
+$(LAYOUT_DIR)/route.sha: FORCE | $(LAYOUT_DIR)/cts.odb
+	@$(call stage_hash,$(ROUTE_INPUTS))
+$(LAYOUT_DIR)/eco.sha: FORCE | $(LAYOUT_DIR)/route.odb
+	@$(call stage_hash,$(ECO_INPUTS))
+$(LAYOUT_DIR)/final.sha: FORCE | $(LAYOUT_DIR)/eco.odb
+	@$(call stage_hash,$(FINAL_INPUTS))
+$(VIEWS_DIR)/views.sha: FORCE | $(LAYOUT_DIR)/final.odb
+	@$(call stage_hash,$(VIEWS_INPUTS))
+
+# Clock tree: trunk, gate copies, trees, tap balance and repair
+cts: $(LAYOUT_DIR)/cts.odb
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.sha
+	@echo "clock tree"
+	$(call run_layout,flow/cts.tcl,$(LAYOUT_DIR)/cts.log)
+	grep -E '^cts:|^Clock |latency$$|skew$$' $(LAYOUT_DIR)/cts.log
+
+# Routing: global route, repair, detailed route, fill and extraction
+route: $(LAYOUT_DIR)/route.odb
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.sha
+	@echo "routing"
+	$(call run_layout,flow/route.tcl,$(LAYOUT_DIR)/route.log)
+	grep -E '^route:' $(LAYOUT_DIR)/route.log
+
+# ECO: repair of what the routed layout still misses
+eco: $(LAYOUT_DIR)/eco.odb
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.sha
+	@echo "ECO"
+	$(call run_layout,flow/eco.tcl,$(LAYOUT_DIR)/eco.log)
+	grep -E '^eco:' $(LAYOUT_DIR)/eco.log
+
+# Final layout, netlist, parasitics and timing report
+final: $(LAYOUT_DIR)/final.gds
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sha
+	@echo "final layout"
+	$(call run_layout,flow/final.tcl,$(LAYOUT_DIR)/final.log)
+	grep -E '^final:' $(LAYOUT_DIR)/final.log
+
+# GDS of the final layout, with the cells' layouts merged in
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds_merge.py
+	@echo "GDS"
+	$(PYTHON_EXE) flow/gds_merge.py --def $(LAYOUT_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(abspath $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef) \
+	  $(foreach vt,L SL R,--lef $(abspath $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)) \
+	  $(foreach macro,fakeram_256x128 fakeram_256x64,--lef $(abspath $(PLATFORM_DIR)/lef/$(macro).lef)) \
+	  $(foreach vt,L SL R,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --allow-empty '^fakeram' --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { cat $(LAYOUT_DIR)/gds.log; exit 1; }
+	cat $(LAYOUT_DIR)/gds.log
+
+# Hand-off views: a timing view per corner, each from a session of its own, then LEF, SDC, netlist, SPEF and GDS
+# The views' SDC leaves out the driving cell of the ports, whose delay would otherwise enter every arc.
+views: $(VIEWS_DIR)/$(DESIGN_TOP).lef
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(VIEWS_DIR)/views.sha $(LAYOUT_DIR)/final.gds
+	@echo "hand-off views"
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_DIR)/views.sdc
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+	$(call run_layout_with,flow/views.tcl,$(VIEWS_DIR)/views_fast.log,\
+	  VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_DIR)/views.sdc)
+	$(call run_layout_with,flow/views.tcl,$(VIEWS_DIR)/views_typical.log,\
+	  VIEW_CORNER=typical VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_DIR)/views.sdc)
+	$(call run_layout_with,flow/views.tcl,$(VIEWS_DIR)/views_slow.log,\
+	  VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_DIR)/views.sdc)
+	grep -hE '^views:' $(VIEWS_DIR)/views_*.log
+
+# Picture of the routed layout
+picture-routed: $(ROUTED_PICTURE)
+$(ROUTED_PICTURE): $(LAYOUT_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(LAYOUT_DIR)/final.def IMAGE_FILE=$@ \
+	openroad -exit -no_init -no_splash flow/picture.tcl > $(LAYOUT_DIR)/picture_routed.log 2>&1 \
+	  || { tail $(LAYOUT_DIR)/picture_routed.log; exit 1; }
+	@echo "picture: $@"
+
+# Clock insertion delay and skew over every sink at every corner, on the final extracted layout
+check-clock: $(LAYOUT_DIR)/final.odb
+	$(call run_layout,scripts/check_clock.tcl,$(LAYOUT_DIR)/check_clock.log)
+	sed -n '/^check: /p; /^corner /,/^$$/p; /^PASS/p' $(LAYOUT_DIR)/check_clock.log
+
+# SLVT share of the final netlist
+check-vt: $(LAYOUT_DIR)/final.odb
+	python3 scripts/check_vt.py $(LAYOUT_DIR)/final.v
+
+# Scan shift through every chain of the routed netlist, with the late delays of the slow corner and the
+# early ones of the fast corner
+SCAN_FILES = $(LAYOUT_DIR)/final.v $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v \
+  $(sort $(wildcard tb/models/fakeram_*.sv)) tests/scan/scan_shift_tb.sv
+scan-shift: $(LAYOUT_DIR)/final.odb tests/scan/chains.tcl tests/scan/scan_shift_tb.sv
+	@echo "scan: chains of the final layout"
+	mkdir -p $(SCAN_DIR)
+	$(call run_layout_with,tests/scan/chains.tcl,$(SCAN_DIR)/chains.log,SDC_FILE=$(SHIFT_SDC) SCAN_DIR=$(SCAN_DIR))
+	grep -E '^scan:' $(SCAN_DIR)/chains.log
+	@echo "scan: cell models renamed from the kit's RVT files"
+	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v > $(SCAN_DIR)/cells_L.v
+	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v > $(SCAN_DIR)/cells_SL.v
+	@failed=0; for run in slow:max fast:min; do \
+	  corner=$${run%%:*}; delays=$${run##*:}; \
+	  echo "scan: shift at 200 MHz with the $$corner corner's $$delays delays"; \
+	  $(call run_scan_shift,$$corner,$$delays,$(SCAN_FILES),$(SCAN_DIR)) || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0
+
+# Sign-off: the whole flow to GDS, the sign-off command and the project's own checks
+# Every check runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_CHECKS := check-clock check-vt scan-shift check-slices check-floorplan four-state
+signoff: $(LAYOUT_DIR)/final.gds views picture-routed
+	@failed=""; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(TOOL_THREADS) || failed="$$failed signoff"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  CHECK_DB=$(LAYOUT_DIR)/final.odb $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off command and every own check passed"

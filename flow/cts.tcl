@@ -1,0 +1,344 @@
+# Clock tree stage
+
+set stage_input place
+source flow/setup.tcl
+set corners {slow fast}
+source flow/corners.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Keep the clock nets above the leaves on M5 to M7, and estimate clock wires on M5
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_wire_rc -clock -layer M5
+
+# Find the clock net and its sinks other than the macros
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} { lappend sinks $iterm }
+}
+
+# Take the SRAM clock pins off the net, on the clock and on every gated clock
+# The tree builder would put them on a macro tree of their own, clocked well before the registers, so
+# each pin is hung on a leaf net of its own domain once the register tree stands.
+set macro_domains {}
+set domain_registers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { error "cts: the clock pin of [$inst getName] is open" }
+  lappend macro_domains [list $iterm [$net getName]]
+  if {![dict exists $domain_registers [$net getName]]} {
+    set registers {}
+    foreach load [$net getITerms] {
+      set register [$load getInst]
+      set master [$register getMaster]
+      if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        lappend registers $register
+      }
+    }
+    if {![llength $registers]} { error "cts: no register shares the clock net [$net getName] of [$inst getName]" }
+    dict set domain_registers [$net getName] $registers
+  }
+  $iterm disconnect
+}
+puts "cts: [llength $macro_domains] macro clock pins taken off for the register tree, [llength $sinks] sinks on clk"
+
+# Find the macro columns, the channels between them and the height where the column clock pins meet
+set columns {}
+set pin_heights {}
+foreach entry $macro_domains {
+  set iterm [lindex $entry 0]
+  set box [[$iterm getInst] getBBox]
+  lappend columns [list [$box xMin] [$box xMax]]
+  lappend pin_heights [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+}
+set core_x0 [$core xMin]
+set core_x1 [$core xMax]
+set channels {}
+set x $core_x0
+foreach column [lsort -integer -index 0 -unique $columns] {
+  lassign $column left right
+  if {$left - $x > 2 * $dbu} { lappend channels [list $x $left] }
+  set x [expr {max($x, $right)}]
+}
+if {$core_x1 - $x > 2 * $dbu} { lappend channels [list $x $core_x1] }
+set pin_heights [lsort -integer $pin_heights]
+set trunk_y [lindex $pin_heights [expr {[llength $pin_heights] / 2}]]
+puts [format "cts: %d channels, trunk at y %.3f um" [llength $channels] [expr {double($trunk_y) / $dbu}]]
+
+# Add one trunk buffer, driving a new clock net
+proc add_trunk_buffer {name master input_net output_name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {int($x - $width / 2)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output [odb::dbNet_create $block $output_name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Build the trunk: the root at the clock pin, a riser up the west side to the trunk height, two
+# centre buffers at the middle channel and one tap in every channel, each stage as strong as the kit has
+set trunk_master BUFx24_ASAP7_75t_SL
+set pin_box [$clock_port getBBox]
+set root_x [expr {max([$pin_box xMin], $core_x0 + $dbu)}]
+set root_y [expr {[$core yMin] + $dbu / 10}]
+set riser [add_trunk_buffer clock_root $trunk_master $clock_net clock_riser $root_x $root_y]
+lassign [lindex $channels 0] west_left west_right
+set spine [add_trunk_buffer clock_spine_driver $trunk_master $riser clock_spine [expr {$west_left + 2 * $dbu}] $trunk_y]
+set middle [expr {($core_x0 + $core_x1) / 2}]
+set centre_channel [lindex [lsort -real -index 1 [lmap channel $channels {
+  list $channel [expr {abs(([lindex $channel 0] + [lindex $channel 1]) / 2 - $middle)}]
+}]] 0 0]
+set centre_x [expr {([lindex $centre_channel 0] + [lindex $centre_channel 1]) / 2}]
+set branch(west) [add_trunk_buffer clock_branch_west_driver $trunk_master $spine clock_branch_west \
+  [expr {$centre_x - 2 * $dbu}] $trunk_y]
+set branch(east) [add_trunk_buffer clock_branch_east_driver $trunk_master $spine clock_branch_east \
+  [expr {$centre_x + 2 * $dbu}] $trunk_y]
+set tap_nets {}
+set index 0
+foreach channel $channels {
+  set x [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
+  set side [expr {$x < $centre_x ? "west" : "east"}]
+  lappend tap_nets [add_trunk_buffer clock_tap_$index $trunk_master $branch($side) clock_tap_$index $x $trunk_y]
+  puts [format "cts: tap %d at x %.3f um on the %s branch" $index [expr {double($x) / $dbu}] $side]
+  incr index
+}
+
+# Give the index of the channel nearest to a point
+proc channel_of {x} {
+  set best 0
+  set best_distance inf
+  set index 0
+  foreach channel $::channels {
+    lassign $channel left right
+    set distance [expr {$x < $left ? $left - $x : ($x > $right ? $x - $right : 0)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+# Give every channel its own copy of each clock gate whose registers it holds
+# The placement spreads a lane's registers over the whole width, and one gate for all of them puts
+# a tree of some 300 um behind it. A copy next to its registers keeps every gated tree inside one
+# channel, so the gated and free trees stay alike in depth.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set gate_copies 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set groups {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    dict lappend groups [channel_of [expr {([$box xMin] + [$box xMax]) / 2}]] $iterm
+  }
+  set sizes [dict map {channel members} $groups { llength $members }]
+  set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 $sizes] 0]
+  dict for {channel members} $groups {
+    if {$channel == $largest} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_channel$channel"]
+      foreach pin {ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+      [$copy findITerm CLK] connect $clock_net
+      lappend sinks [$copy findITerm CLK]
+      set net [odb::dbNet_create $block "[$gated getName]_channel$channel"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_copies
+    }
+    set x 0
+    set y 0
+    foreach iterm $members {
+      set box [[$iterm getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    $copy setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $copy setPlacementStatus PLACED
+  }
+}
+puts "cts: [llength $gates] clock gates, $gate_copies copies added to keep each gated tree in its channel"
+
+# Move every sink of clk to the tap of its channel
+foreach iterm $sinks {
+  set box [[$iterm getInst] getBBox]
+  set tap [lindex $tap_nets [channel_of [expr {([$box xMin] + [$box xMax]) / 2}]]]
+  $iterm disconnect
+  $iterm connect $tap
+}
+foreach net $tap_nets {
+  puts "cts: [$net getName] drives [expr {[llength [$net getITerms]] - 1}] sinks"
+}
+global_connect
+
+# Legalize the trunk, keep the repairs off it and give its nets a wider spacing
+detailed_placement
+set trunk_insts [get_cells {clock_root clock_spine_driver clock_branch_*_driver clock_tap_*}]
+set_dont_touch $trunk_insts
+create_ndr -name clock_trunk -spacing *2
+foreach net [concat [list $riser $spine $branch(west) $branch(east)] $tap_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Collect the gated clocks, which get trees of their own under their gates
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL"} { lappend gated_nets $net }
+}
+puts "cts: [llength $gated_nets] gated clocks"
+
+# Build the gated trees first, then the trees under the taps, which balance the gates' sinks against the free ones
+# The tree builder leaves a gated net without a tree unless it is listed, and balances a listed net only
+# against the trees that stand when it is built. The skew bound keeps it from trading skew for slack.
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -clk_nets [lmap net $gated_nets { $net getName }] \
+  -buf_list $tree_buffers -max_skew 25 -apply_ndr half
+clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] \
+  -buf_list $tree_buffers -max_skew 25 -apply_ndr half
+
+# Hang each SRAM clock pin on the register tree, beside the leaf buffer of the nearest register of its own domain
+# The pin loads 25 fF, as much as a whole leaf, so it gets a strong leaf buffer of its own from the same parent net.
+foreach entry $macro_domains {
+  lassign $entry iterm domain
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best_distance inf
+  foreach register [dict get $domain_registers $domain] {
+    set location [$register getLocation]
+    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $register
+      set best_distance $distance
+    }
+  }
+  set leaf_driver [[[$best findITerm CLK] getNet] getFirstOutput]
+  if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+    error "cts: the clock of [$best getName] comes from no leaf buffer"
+  }
+  set parent [[[$leaf_driver getInst] findITerm A] getNet]
+  set name "[[$iterm getInst] getName]_clock"
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] $name]
+  $buffer setLocation [expr {$pin_x < [lindex [$best getLocation] 0] ? $pin_x : $pin_x - [[$buffer getMaster] getWidth]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts [format "cts: %s clock from %s, beside %s %.1f um away" [[$iterm getInst] getName] [$parent getName] \
+    [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+global_connect
+detailed_placement
+
+# Time the built tree with the port budgets that count from it
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Collect the register sinks behind each tap, through the tree's buffers and the gates
+proc tap_sinks {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|ICG)} $master]} {
+      set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      if {$output ne "NULL"} { lappend pins {*}[tap_sinks $output] }
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
+# Give the latest arrival at the slow corner among a tap's sinks
+proc latest_arrival {pins} {
+  set latest 0
+  foreach name $pins {
+    set latest [expr {max($latest, [get_property [get_pins $name] arrival_max_rise])}]
+  }
+  return $latest
+}
+
+# Delay each early tap by buffers ahead of it, to within half a buffer of the latest
+# The tree builder balances each tap's tree but not the taps against each other.
+set tap_pins {}
+foreach net $tap_nets {
+  dict set tap_pins [$net getName] [tap_sinks $net]
+}
+unset_dont_touch $trunk_insts
+set delay_master BUFx2_ASAP7_75t_SL
+set tolerance 8.0
+set delay_buffers 0
+set arrivals [dict map {net pins} $tap_pins { latest_arrival $pins }]
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+for {set round 0} {$round < 12} {incr round} {
+  set added 0
+  dict for {net arrival} $arrivals {
+    if {$target - $arrival <= $tolerance} continue
+    set input [[[[$block findNet $net] getFirstOutput] getInst] findITerm A]
+    set location [[$input getInst] getLocation]
+    set delayed [add_trunk_buffer clock_delay_${net}_$round $delay_master [$input getNet] clock_delay_${net}_$round \
+      [lindex $location 0] [expr {[lindex $location 1] + ($round + 1) * $dbu * 27 / 100}]]
+    $input disconnect
+    $input connect $delayed
+    incr added
+  }
+  if {!$added} break
+  incr delay_buffers $added
+  global_connect
+  estimate_parasitics -placement
+  set arrivals [dict map {net pins} $tap_pins { latest_arrival $pins }]
+}
+dict for {net arrival} $arrivals {
+  puts [format "cts: %s registers latest at %.1f ps at the slow corner" $net $arrival]
+}
+puts [format "cts: %d delay buffers ahead of the taps, aiming at %.1f ps" $delay_buffers $target]
+detailed_placement
+set_dont_touch [get_cells {clock_root clock_spine_driver clock_branch_*_driver clock_tap_* clock_delay_*}]
+
+# Add a hold margin at the SRAM inputs, which ask for 50 ps and lose some of it to the routed wires
+set_clock_uncertainty -hold 18 [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+
+# Repair the enables that now reach several gate copies, setup at the slow corner and hold at both, then legalize
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -hold -hold_margin 3
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Report the tree and the slack at each corner
+foreach corner $corners {
+  report_clock_latency -scenes $corner -digits 1
+  puts [format "cts: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
+    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+
+write_db $layout_dir/cts.odb

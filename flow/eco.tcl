@@ -1,0 +1,110 @@
+# ECO stage
+
+set stage_input route
+source flow/setup.tcl
+set corners {slow fast}
+source flow/corners.tcl
+set block [ord::get_db_block]
+
+# Time the routed layout on its extracted wires at each corner, with the flow's hold margin at the SRAMs
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_clock_uncertainty -hold 18 [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+foreach corner $corners {
+  read_spef -corner $corner $layout_dir/route.spef
+}
+
+# Count what is left to repair
+proc report_misses {label} {
+  set setup [expr {min([worst_slack -max -scene slow], [worst_slack -max -scene fast])}]
+  set hold [expr {min([worst_slack -min -scene slow], [worst_slack -min -scene fast])}]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
+    [sta::max_fanout_violation_count]}]
+  puts [format "eco: %s, setup WNS %.1f ps, hold WNS %.1f ps, %d slew, capacitance or fanout violations" \
+    $label $setup $hold $electrical]
+  return [list $setup $hold $electrical]
+}
+# Repair in up to three rounds, each on the wires extracted after the last
+# A round repairs with margins on slack, slew and load, so that its own new wires do not undo it, and
+# repairs setup after every other repair, which can cost it.
+set rounds 0
+while {$rounds < 3} {
+  lassign [report_misses [expr {$rounds ? "after round $rounds" : "routed"}]] setup hold electrical
+  if {$setup >= 0 && $hold >= 0 && $electrical == 0} break
+  incr rounds
+
+  # Note each cell's master, so that new and resized cells can be told apart after the repair
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # Repair inside an incremental session of the global router
+  remove_fillers
+  global_route -start_incremental
+  if {$electrical > 0} { repair_design -slew_margin 10 -cap_margin 10 }
+  repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_pin_swap
+  if {$hold < 0} { repair_timing -hold -hold_margin 3 }
+
+  # Legalize with the unchanged cells locked, so that only new and resized cells move
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  # Reroute every net on a changed cell
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco: round $rounds, [llength $changed] new or resized cells, [dict size $nets] nets rerouted"
+  global_route -end_incremental
+  detailed_route -output_drc $layout_dir/eco_drc.rpt -verbose 1
+  if {![file exists $layout_dir/eco_drc.rpt]} { error "eco: the router wrote no violation report" }
+  set report [open $layout_dir/eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  if {$violations > 0} { error "eco: $violations violations left, see $layout_dir/eco_drc.rpt" }
+
+  # Fill the rows again
+  filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+  global_connect
+  check_placement
+
+  # Write the layout before extraction, then time it again
+  write_db $layout_dir/eco.odb
+  write_def $layout_dir/eco.def
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $layout_dir/eco.spef
+  foreach corner $corners {
+    read_spef -corner $corner $layout_dir/eco.spef
+  }
+}
+
+# Pass the routed layout on unchanged when nothing missed
+if {!$rounds} {
+  puts "eco: nothing to repair, the routed layout passes on unchanged"
+  foreach extension {odb def spef} {
+    file copy -force $layout_dir/route.$extension $layout_dir/eco.$extension
+  }
+} else {
+  lassign [report_misses "after round $rounds"] setup hold electrical
+  if {$setup < 0 || $hold < 0 || $electrical > 0} { puts "eco: misses are left after $rounds rounds" }
+}

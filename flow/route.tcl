@@ -1,0 +1,104 @@
+# Routing stage
+
+set stage_input cts
+source flow/setup.tcl
+set corners {slow fast}
+source flow/corners.tcl
+set block [ord::get_db_block]
+
+# Time the built tree, with the hold margin at the SRAM inputs that the clock tree stage set
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_clock_uncertainty -hold 18 [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+
+# Report setup and hold at each corner under one label
+proc report_slack {label} {
+  foreach corner $::corners {
+    puts [format "route: %s, %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+  }
+}
+
+# Route signals on M2 to M7, reaching M1 only at the pins, and the clock above its leaves on M5 to M7
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# Keep free a share of each layer's tracks for detailed routing, the most where the cell pins crowd
+# M6 is the only horizontal layer over the macro columns, where the macro grid's via stacks under every
+# M9 strap leave it about four tracks a gcell. With no share kept there, global routing filled those
+# tracks and detailed routing left shorts over the macros, so M6 keeps a small share.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.15
+
+# Route globally and stop on any overflow
+# The router writes its congestion report only when routes are left over the adjusted capacity.
+set congestion_report $layout_dir/route_congestion.rpt
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report -verbose
+if {[file exists $congestion_report]} {
+  set report [open $congestion_report]
+  set overflow [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  error "route: global routing left overflow at $overflow places, see $congestion_report"
+}
+puts "route: no overflow after global routing"
+estimate_parasitics -global_routing
+report_slack "global route"
+
+# Repair on the global routes, keeping a margin on slew and load for the detailed wires
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -hold -hold_margin 3
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_slack "repaired"
+
+# Route in detail only when timing is nearly met, since a route far from closure is wasted
+set period [get_property [get_clocks clk] period]
+set slow_setup [worst_slack -max -scene slow]
+set fast_hold [worst_slack -min -scene fast]
+if {$slow_setup < -0.05 * $period || $fast_hold < -10} {
+  error [format "route: setup WNS %.1f ps or hold WNS %.1f ps is too far from closure for detailed routing" $slow_setup $fast_hold]
+}
+
+# Repair antennas on the global routes by layer jumps, since the kit has no diode cell
+set antennas [check_antennas]
+puts "route: $antennas antenna violations on the global routes"
+if {$antennas > 0} {
+  repair_antennas -jumper_only
+}
+
+# Route in detail and allow no violation
+detailed_route -output_drc $layout_dir/route_drc.rpt -verbose 1
+if {![file exists $layout_dir/route_drc.rpt]} { error "route: the router wrote no violation report" }
+set report [open $layout_dir/route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "route: $violations violations after detailed routing"
+if {$violations > 0} {
+  write_db $layout_dir/route_failed.odb
+  error "route: $violations violations left, see $layout_dir/route_drc.rpt"
+}
+puts "route: [check_antennas] antenna violations on the detailed routes"
+
+# Fill the rows, each with the cells of its own threshold flavour
+filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+global_connect
+check_placement
+
+# Write the layout before any extraction, which drops the router's patches
+write_db $layout_dir/route.odb
+write_def $layout_dir/route.def
+
+# Extract and time the routed layout at each corner
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $layout_dir/route.spef
+foreach corner $corners {
+  read_spef -corner $corner $layout_dir/route.spef
+}
+report_slack "routed"
