@@ -399,6 +399,11 @@ instance and nothing else.
 Sizes
 -----
 
+At 6 lanes the first synthesis gave 80,736 cells and 12,506 um2 of standard
+cells after scan replacement. With the macros' 19,663 um2 that is a core of
+51,016 um2 at 63%, or 276.6 x 184.4 um, which leaves 16 um above the 168 um
+macro columns. The derivation in general:
+
 The outline is fixed from the standard-cell area measured at the first
 synthesis: core area = (cells + macros) / 0.63, width = sqrt(1.5 area),
 height = width / 1.5. ``LANES`` is set within 4 to 10 so that the placed

@@ -32,7 +32,9 @@ foreach inst [$block getInsts] {
 # Give each channel a base width and share the rest out by area, in whole sites
 # The base of 14.58 um holds the pin escape and the SRAM hold buffers, and lets a strap of each supply net
 # cross the channel's rows (a 10 um strap step, 1.6 um straps and a 1.296 um halo on each side).
-set free_width [expr {$core_width - 7 * $macro_width}]
+# The two columns that stand back to back are two sites apart, to keep the spacing of their M4 obstructions.
+set column_gap [expr {2 * $site_width}]
+set free_width [expr {$core_width - 7 * $macro_width - $column_gap}]
 set base_width 14.58
 set spread_width [expr {$free_width - 6 * $base_width}]
 set unit_area [tcl::mathop::+ {*}[dict values $channel_area]]
@@ -64,10 +66,15 @@ set columns {
 set column_y0 [expr {$core_y0 + floor(($core_height - $column_height) / 2 / 2.16) * 2.16}]
 
 # Find each macro by instance name and master, and place it
+# A macro keeps the 0.072 um spacing of wide M4 from its neighbours, since its M4 obstruction fills the
+# outline. place_macro moves a macro onto the M4 tracks, so the gap above the macro below is measured
+# after it and widened by half a pitch until it is enough.
+set macro_gap 0.072
 set x $core_x0
 set placed 0
 foreach {column channel} $columns {
   set y $column_y0
+  set below ""
   foreach entry $column {
     lassign $entry unit orient
     set inst [$block findInst $unit.u_macro]
@@ -75,13 +82,21 @@ foreach {column channel} $columns {
     set master [[$inst getMaster] getName]
     if {![string match fakeram_256x* $master]} { error "macros: $unit.u_macro is a $master" }
     place_macro -macro_name $unit.u_macro -location [list $x $y] -orientation $orient
+    for {set step 1} {$below ne "" && [[$inst getBBox] yMin] - [[$below getBBox] yMax] < round($macro_gap * $dbu)} {incr step} {
+      if {$step > 4} { error "macros: no gap of $macro_gap um found under $unit.u_macro" }
+      set y [expr {$y + 0.024}]
+      place_macro -macro_name $unit.u_macro -location [list $x $y] -orientation $orient
+    }
     $inst setPlacementStatus FIRM
-    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+    set y [expr {[[$inst getBBox] yMax] / double($dbu) + $macro_gap}]
+    set below $inst
     incr placed
   }
   set x [expr {$x + $macro_width}]
   if {$channel ne ""} {
     set x [expr {$x + [dict get $channel_width $channel]}]
+  } else {
+    set x [expr {$x + $column_gap}]
   }
 }
 set macro_count 0

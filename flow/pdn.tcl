@@ -17,34 +17,65 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset $x_offset
 
-# Stack vias from the M9 straps down to the rails, and to the macros' M4 supply pins
+# Stack vias from the M9 straps down to the rails
 # Each stack carries only tens of microamps, so two cut columns and minimum-width pads on M5 to M8 leave
 # the signal tracks under the straps free. The 0.114 um cut pitch keeps V6 and V8 cuts apart, as the
 # rule deck asks.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114 -min_width_layers {M5 M6 M7 M8}
-define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} -halo {0 0}
-add_pdn_connect -grid sram -layers {M4 M9} -max_columns 2 -cut_pitch 0.114 -min_width_layers {M5 M6 M7 M8}
+
+# Join each macro to the M9 straps through M8 stripes over a few of its own supply rows
+# A stack on every M4 supply row under every strap leaves M6, the only signal layer that crosses a macro
+# column, a few tracks a gcell. The stripes instead lie over one VDD and one VSS row every 42.24 um
+# (55 rows), and each joins its row over the whole macro width, about 145 cuts a via layer. The rows
+# lie at other heights in a macro that is mirrored about x, so each master and mirror has its own grid.
+set row_pitch 0.768
+set stripe_width 0.288
+set stripe_pitch [expr {55 * $row_pitch}]
+foreach master {fakeram_256x128 fakeram_256x64} {
+  set height [expr {double([[$db findMaster $master] getHeight]) / $dbu}]
+  set rows {}
+  foreach mpin [[[$db findMaster $master] findMTerm VDD] getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend rows [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    }
+  }
+  set first_row [tcl::mathfunc::min {*}$rows]
+  set last_row [tcl::mathfunc::max {*}$rows]
+  foreach {group orients row} [list upright {R0 MY} $first_row mirrored {MX R180} [expr {$height - $last_row}]] {
+    set grid ${master}_$group
+    set offset [expr {$row + 27 * $row_pitch}]
+    define_pdn_grid -name $grid -macro -cells $master -orient $orients -halo {0 0} -starts_with POWER
+    add_pdn_stripe -grid $grid -layer M8 -width $stripe_width -pitch $stripe_pitch \
+      -spacing [expr {$row_pitch / 2 - $stripe_width}] -offset $offset -starts_with POWER
+    add_pdn_connect -grid $grid -layers {M4 M8} -cut_pitch 0.114 -fixed_vias {VIA56}
+    add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
+  }
+}
 pdngen
 
-# Add the M8 straps by hand
+# Add the M8 straps of the core by hand
 # pdngen treats M8 straps, which run along the rails, as a layer that the rails must reach and then fails
 # its channel repair. Each strap is drawn instead over a rail of its own net, narrow enough to clear the
-# other net's stacks on the rails beside it, and it joins M9 through the stacks on its own rail. Over the
-# macros it is cut around the other net's stacks.
+# other net's stacks on the rails beside it, and it joins M9 through the stacks on its own rail. It stops
+# at the macro halos, since the macros have stripes of their own.
 set m8 [[$db getTech] findLayer M8]
 set m8_width 0.36
-set m8_spacing 0.04
 set m8_half [expr {round($m8_width * $dbu / 2)}]
-set m8_clear [expr {round($m8_spacing * $dbu)}]
-foreach net_name {VDD VSS} other_name {VSS VDD} first {0 1} {
+set macro_clear [expr {round($halo_x * $dbu)}]
+set cuts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend cuts [list [expr {[$box xMin] - $macro_clear}] [expr {[$box yMin] - $macro_clear}] \
+    [expr {[$box xMax] + $macro_clear}] [expr {[$box yMax] + $macro_clear}]]
+}
+foreach net_name {VDD VSS} first {0 1} {
   set net [$block findNet $net_name]
-  set other [$block findNet $other_name]
 
-  # Find the rails and stack pads of this net and the M8 shapes of the other
+  # Find the rails and the stack pads of this net
   set rails {}
   set pads {}
-  set blocked {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
@@ -53,17 +84,6 @@ foreach net_name {VDD VSS} other_name {VSS VDD} first {0 1} {
         }
       } elseif {[[$box getTechLayer] getName] eq "M2"} {
         lappend rails [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-    }
-  }
-  foreach swire [$other getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        foreach shape [$box getViaBoxes] {
-          if {[$shape getTechLayer] eq $m8} { lappend blocked [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] }
-        }
-      } elseif {[$box getTechLayer] eq $m8} {
-        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
@@ -80,10 +100,10 @@ foreach net_name {VDD VSS} other_name {VSS VDD} first {0 1} {
     foreach rail $rails { if {abs($rail - $target) < abs($best - $target)} { set best $rail } }
     set low [expr {$best - $m8_half}]
     set high [expr {$best + $m8_half}]
-    set cuts {}
-    foreach shape $blocked {
-      lassign $shape x1 y1 x2 y2
-      if {$y2 + $m8_clear > $low && $y1 - $m8_clear < $high} { lappend cuts [list [expr {$x1 - $m8_clear}] [expr {$x2 + $m8_clear}]] }
+    set gaps {}
+    foreach cut $cuts {
+      lassign $cut x1 y1 x2 y2
+      if {$y2 > $low && $y1 < $high} { lappend gaps [list $x1 $x2] }
     }
     set joins {}
     foreach shape $pads {
@@ -92,10 +112,10 @@ foreach net_name {VDD VSS} other_name {VSS VDD} first {0 1} {
     }
     set pieces {}
     set x [$core_box xMin]
-    foreach cut [lsort -integer -index 0 $cuts] {
-      lassign $cut cut_low cut_high
-      if {$cut_low > $x} { lappend pieces [list $x $cut_low] }
-      set x [expr {max($x, $cut_high)}]
+    foreach gap [lsort -integer -index 0 $gaps] {
+      lassign $gap gap_low gap_high
+      if {$gap_low > $x} { lappend pieces [list $x $gap_low] }
+      set x [expr {max($x, $gap_high)}]
     }
     if {$x < [$core_box xMax]} { lappend pieces [list $x [$core_box xMax]] }
 
