@@ -9,7 +9,8 @@ router DRC count and standard-cell area.
 ================  ========  =======  =========  =====  ==========  ========  ===========  =========================
 run               LANES     stage    WNS (ps)   TNS    hold (ps)   overflow  DRC          cell area (um2)
 ================  ========  =======  =========  =====  ==========  ========  ===========  =========================
-first-place-8     8         place    0.0        0.0    n/a         n/a       n/a          16,416.7 (106,437 cells)
+first-place-8     8         place    +19.5      0.0    n/a         n/a       n/a          16,416.7 (106,437 cells)
+place-6           6         place    +34.8      0.0    n/a         n/a       n/a          13,298.3 (86,109 cells)
 ================  ========  =======  =========  =====  ==========  ========  ===========  =========================
 
-Records: ``sizing.rst`` (the lane count).
+Records: ``sizing.rst`` (the lane count), ``first_placement.rst`` (the first placements).
