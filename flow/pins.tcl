@@ -29,4 +29,6 @@ set_io_pin_constraint -pin_names [port_names {hist_*}] -region top:*
 set_io_pin_constraint -pin_names [port_names {level_* field_*}] -region right:*
 
 # Place the streams on M4 and M6 at the east edge, M5 and M7 at the north edge
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+# Pins of one layer stand at least 1.5 um apart. Packed at two tracks, the 131 histogram pins took 30 um
+# of the north edge, and the input registers and the write bus behind them overflowed the north strip.
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1.5

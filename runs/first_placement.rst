@@ -12,10 +12,12 @@ Cause and fix
 The first two placements at 8 lanes missed setup. Both worst paths were
 chains of the single full-adder cell inside the gain lane, first from the
 product carry registers into the adder tree and then from the window's west
-broadcast copy into the product sums. The lane RTL was reworked so that each
-product is kept as a carry-save pair and the tree reduces 15 rows in 3:2
-steps, and the placer's target density was raised from 0.70 to 0.80, which
-kept the lane channels compact enough that the window broadcast stayed short.
+broadcast copy into the product sums. The lane RTL was still being finished
+between these runs (its final form keeps each product as a carry-save pair
+and reduces the 15 rows in 3:2 steps), so the runs do not separate the effect
+of the RTL from that of the next change. The placer's target density was then
+raised from 0.70 to 0.80, which kept the lane channels compact, and the
+design met setup.
 
 Barring the full-adder cell in synthesis also met timing, but it raised the
 count to about 130,000 cells at 8 lanes, which is beyond what the sign-off
@@ -25,8 +27,8 @@ command fits on this machine, so the cell stays allowed.
 run                                 LANES        WNS (ps)        cells placed
 =================================  ===========  ==============  ============
 first RTL, density 0.70             8            -111            about 107,900
-reworked lane, density 0.70         8            -79             about 107,900
-reworked lane, density 0.80         8            +19.5           106,437
+later RTL, density 0.70         8            -79             about 107,900
+later RTL, density 0.80         8            +19.5           106,437
 6 lanes, density 0.80               6            +34.8           86,109
 =================================  ===========  ==============  ============
 
