@@ -43,6 +43,7 @@ module level_streamer (
   logic [1:0]        count_q;
   logic              not_empty;
   logic              half_q;
+  logic [1:0]        head_entry;
   logic [127:0]      head_data;
   logic              load;
   logic              pop;
@@ -134,7 +135,10 @@ module level_streamer (
 
   // Send the low half of each word, then the high half
   assign not_empty = count_q != 2'd0;
-  assign head_data = entry_data_q[read_entry_q];
+  // Read entry 2 for pointer value 3, which only a power-up state holds, so
+  // the buffer read is never outside the array
+  assign head_entry = (read_entry_q == 2'd3) ? 2'd2 : read_entry_q;
+  assign head_data = entry_data_q[head_entry];
   assign load = ~out_valid_q | level_tready;
   assign pop = load & not_empty & half_q;
 
@@ -163,7 +167,7 @@ module level_streamer (
     end
     else if (load) begin
       out_valid_q <= not_empty;
-      out_last_q <= not_empty & half_q & entry_last_q[read_entry_q];
+      out_last_q <= not_empty & half_q & entry_last_q[head_entry];
       if (not_empty) begin
         half_q <= ~half_q;
       end
