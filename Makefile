@@ -12,6 +12,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 all: place
 
 include tools/tools.mk
+-include tools/equiv.mk
 include tools/sim.mk
 include tb/bench.mk
 
@@ -102,7 +103,7 @@ signoff-front:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants -j $(TOOL_THREADS) --out $(BUILD)/signoff/front
 
 # Continuous integration, the README's test command
-CI_STEPS := model-tests unit four-state signoff-front place check-floorplan check-slices early
+CI_STEPS := model-tests unit four-state signoff-front place check-floorplan check-slices early equiv
 ci:
 	@for step in $(CI_STEPS); do echo "ci: $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

@@ -382,3 +382,31 @@ What is not covered here
 * The 30-cycle latency, which only the RTL assertion in the sequencer can
   see. The testbench fails when that assertion fires. The workload's exact
   figures catch a longer pass or drain, but not the latency of one step.
+
+Equivalence
+-----------
+
+``make equiv`` proves that the flow's last netlist computes what the RTL
+computes. CI runs it on the placed netlist. After routing you run it on the
+final netlist with ``NETLIST=build/zone_optimizer/final.v``. Every output of the
+block is compared, and the 16 SRAM macros are compared at their pins. Registers
+are matched by behaviour from any power-up state, so no reset is assumed.
+
+==========================================  ==============================================
+condition                                   reason
+==========================================  ==============================================
+``scan_en`` held at 0                       functional mode, where every scan flop loads D
+``scan_out`` removed on both sides          the RTL ties it to 0 and the chains drive it
+an x of the RTL may take any value          case defaults that an enable masks
+==========================================  ==============================================
+
+=====================================================  ==================  ========
+netlist                                                result              time
+=====================================================  ==================  ========
+placed (86,125 cells, 13,541 scan flops, 16 chains)    equivalent          32-43 s
+placed, one AND2 in ``g_lane[1].u_updater`` as OR2     no answer, fails    425 s
+placed, ``level_tdata[0]`` buffer inverted             no answer, fails    427 s
+=====================================================  ==================  ========
+
+The check does not cover the scan path with ``scan_en`` at 1, which the scan
+shift simulation covers, nor glitches and clock crossings.

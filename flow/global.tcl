@@ -9,8 +9,11 @@ set dbu [$block getDbUnitsPerMicron]
 source flow/slices.tcl
 source flow/regions.tcl
 
-# Spread the cells, weighting late nets
-global_placement -timing_driven -routability_driven -density 0.80
+# Spread the cells, weighting late nets and crowded gcells
+# The channel regions fill 44 to 59% on average. At a target density of 0.8 the placer packed the window
+# channel to 80% beside the middle of the state columns and global routing overflowed there, so the
+# target is 0.7.
+global_placement -timing_driven -routability_driven -density 0.70
 
 # Drop the regions once the units stand in their channels
 # Repair and clock buffers join no group, and the legalizer keeps every cell outside a group out of its

@@ -7,8 +7,9 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 
 # Measure the cell area of the units that each channel holds
-# Lanes go to their lane channel, the window and sequencer to the middle channel and the streamers to the
-# east channel. The rest (decoder, ingest, glue) is shared out in proportion.
+# Lanes go to their lane channel, the window, sequencer, result assembler, decoder and state macro wrappers
+# to the middle channel and the streamers to the east channel. The rest (ingest, crossbar, glue) is
+# shared out in proportion.
 set channel_names {lanes0 lanes1 window lanes2 lanes3 east}
 foreach name $channel_names { dict set channel_area $name 0.0 }
 set shared_area 0.0
@@ -20,7 +21,7 @@ foreach inst [$block getInsts] {
   if {[regexp $lane_unit_pattern $name -> lane]} {
     dict set channel_area lanes[lindex $lane_channel $lane] \
       [expr {[dict get $channel_area lanes[lindex $lane_channel $lane]] + $area}]
-  } elseif {[regexp $window_unit_pattern $name]} {
+  } elseif {[regexp $window_unit_pattern $name] || [regexp $middle_unit_pattern $name]} {
     dict set channel_area window [expr {[dict get $channel_area window] + $area}]
   } elseif {[regexp $east_unit_pattern $name]} {
     dict set channel_area east [expr {[dict get $channel_area east] + $area}]
@@ -31,16 +32,18 @@ foreach inst [$block getInsts] {
 
 # Give each channel a base width and share the rest out by area, in whole sites
 # The base of 14.58 um holds the pin escape and the SRAM hold buffers, and lets a strap of each supply net
-# cross the channel's rows (a 10 um strap step, 1.6 um straps and a 1.296 um halo on each side).
+# cross the channel's rows (a 10 um strap step, 1.6 um straps and a 1.296 um halo on each side). The
+# window channel gets two, since the pins of both state columns face it.
 # The two columns that stand back to back are two sites apart, to keep the spacing of their M4 obstructions.
 set column_gap [expr {2 * $site_width}]
 set free_width [expr {$core_width - 7 * $macro_width - $column_gap}]
 set base_width 14.58
-set spread_width [expr {$free_width - 6 * $base_width}]
+set base_count {lanes0 1 lanes1 1 window 2 lanes2 1 lanes3 1 east 1}
+set spread_width [expr {$free_width - [tcl::mathop::+ {*}[dict values $base_count]] * $base_width}]
 set unit_area [tcl::mathop::+ {*}[dict values $channel_area]]
 foreach name $channel_names {
   if {[dict get $channel_area $name] <= 0} { error "macros: no cells matched the units of channel $name" }
-  set width [expr {$base_width + $spread_width * [dict get $channel_area $name] / $unit_area}]
+  set width [expr {[dict get $base_count $name] * $base_width + $spread_width * [dict get $channel_area $name] / $unit_area}]
   dict set channel_width $name [expr {round($width / $site_width) * $site_width}]
 }
 dict set channel_width east [expr {$free_width - [tcl::mathop::+ {*}[lrange [dict values $channel_width] 0 end-1]]}]

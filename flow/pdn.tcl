@@ -25,13 +25,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114 -min_width_layers {M5 M6 M7 M8}
 
 # Join each macro to the M9 straps through M8 stripes over a few of its own supply rows
-# A stack on every M4 supply row under every strap leaves M6, the only signal layer that crosses a macro
-# column, a few tracks a gcell. The stripes instead lie over one VDD and one VSS row every 42.24 um
-# (55 rows), and each joins its row over the whole macro width, about 145 cuts a via layer. The rows
-# lie at other heights in a macro that is mirrored about x, so each master and mirror has its own grid.
+# A stack on every M4 supply row under every strap left M6, the only signal layer that crosses a macro
+# column, a few tracks a gcell. The stripes instead lie over one VDD and one VSS row every 20.74 um
+# (27 rows), and each joins its row through a via array of 64 cuts a layer, 7.2 um long in the middle
+# of the macro, so that vertical wires can still pass over the outer 4.7 um of the macro on each side. The rows lie at other
+# heights in a macro that is mirrored about x, so each master and mirror has its own grid.
 set row_pitch 0.768
 set stripe_width 0.288
-set stripe_pitch [expr {55 * $row_pitch}]
+set stripe_pitch [expr {27 * $row_pitch}]
 foreach master {fakeram_256x128 fakeram_256x64} {
   set height [expr {double([[$db findMaster $master] getHeight]) / $dbu}]
   set rows {}
@@ -44,11 +45,10 @@ foreach master {fakeram_256x128 fakeram_256x64} {
   set last_row [tcl::mathfunc::max {*}$rows]
   foreach {group orients row} [list upright {R0 MY} $first_row mirrored {MX R180} [expr {$height - $last_row}]] {
     set grid ${master}_$group
-    set offset [expr {$row + 27 * $row_pitch}]
     define_pdn_grid -name $grid -macro -cells $master -orient $orients -halo {0 0} -starts_with POWER
     add_pdn_stripe -grid $grid -layer M8 -width $stripe_width -pitch $stripe_pitch \
-      -spacing [expr {$row_pitch / 2 - $stripe_width}] -offset $offset -starts_with POWER
-    add_pdn_connect -grid $grid -layers {M4 M8} -cut_pitch 0.114 -fixed_vias {VIA56}
+      -spacing [expr {$row_pitch / 2 - $stripe_width}] -offset [expr {$row + 13 * $row_pitch}] -starts_with POWER
+    add_pdn_connect -grid $grid -layers {M4 M8} -cut_pitch 0.114 -max_columns 64 -fixed_vias {VIA56}
     add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
   }
 }

@@ -23,15 +23,17 @@ proc report_slack {label} {
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 # Keep free a share of each layer's tracks for detailed routing, the most where the cell pins crowd
-# M6 is the only horizontal layer over the macro columns, where the macro grid's via stacks under every
-# M9 strap leave it about four tracks a gcell. With no share kept there, global routing filled those
-# tracks and detailed routing left shorts over the macros, so M6 keeps a small share.
+# M6 keeps all of its tracks. It is the only horizontal layer over the macro columns, where the macros'
+# supply rows block it only at a few rows, and the gcells at the pin edges of the state columns, where
+# both macros of a column bring their address and control pins, need every track of it. M5 and M7 keep
+# 0.10, since the read data of each upper state macro runs down the window channel on them to the
+# multiplexers beside the lower macro's read pins, and they have little pin access.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.10
-set_global_routing_layer_adjustment M7 0.15
+set_global_routing_layer_adjustment M5 0.05
+set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M7 0.05
 
 # Route globally and stop on any overflow
 # The router writes its congestion report only when routes are left over the adjusted capacity.

@@ -75,4 +75,5 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 # Unit names in the netlist, matched against instance names without escapes
 set lane_unit_pattern {^g_lane\[(\d+)\]\.}
 set window_unit_pattern {^(u_window|u_sequencer|u_results)\.}
+set middle_unit_pattern {^(u_config|u_state_ram\d)\.}
 set east_unit_pattern {^(u_level_out|u_field_out)\.}
