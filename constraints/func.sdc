@@ -4,6 +4,11 @@
 create_clock -name clk -period 709.2 [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# SRAM hold margin
+# Every SRAM input asks for 50 ps of hold, and the wires at the macro pin edges gain delay from placement
+# to extraction, so paths into the macros keep 18 ps of hold margin beyond the clock's own uncertainty.
+set_clock_uncertainty -hold 26 [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }

@@ -76,9 +76,55 @@ out of timing repair.
 
 After the tree, the SDC is read again with ``::clock_tree_built`` set, so that
 the port budgets count from the mean arrival of the built tree. Repair then
-runs with both corners loaded. The flow adds 18 ps of hold uncertainty at the
-SRAM clock pins, because the macros ask for 50 ps of hold and lose some of it
-to routing. The SDC that sign-off reads has no such margin.
+runs with both corners loaded. The functional SDC gives the SRAM clock pins
+26 ps of hold uncertainty, 18 ps more than the clock's own, because the macros
+ask for 50 ps of hold and their inputs gain wire delay between placement and
+extraction. The flow and sign-off read the same SDC, so the margin holds in
+both.
+
+Macro supply
+------------
+
+Each 256x128 macro draws 3.0 mW and each 256x64 macro 2.0 mW at 0.7 V, that
+is 4.3 mA and 2.9 mA on each rail. The static drop is limited to 2% of the
+supply on each rail, 14 mV, which the macros share with the standard cells. The
+macro connection is given at most 2 mV of it, and the rest is left to the M9
+and M8 straps and the rails.
+
+A macro joins the grid through M8 stripes over some of its M4 supply rows (see
+the floorplan document, Power grid). With the kit's via resistances, one row
+of a net costs:
+
+=======================================  ===========  =============
+part                                     cuts         resistance
+=======================================  ===========  =============
+V4 and V5, 11.8 ohm a cut                64 each      0.369 ohm
+V6 and V7, 8.2 ohm a cut                 64 each      0.256 ohm
+V8 to one M9 strap, 6.3 ohm a cut        28           0.225 ohm
+row total                                             0.85 ohm
+=======================================  ===========  =============
+
+The M9 straps of each net stand 10 um apart and a macro is 16.72 um wide, so a
+strap of each net crosses the 7.2 um via array of a macro or lies close to its
+end. In the present floorplan that holds for every macro but the VDD rows of
+``u_state_ram2`` and ``u_state_ram3``, whose nearest VDD strap lies 0.52 um
+beyond the array end. That length of the 0.288 um stripe adds 0.72 ohm a row.
+The drop at the macro's own current is then:
+
+============================  ========  ==========  ============  ========
+macro                         current   rows a net  resistance    drop
+============================  ========  ==========  ============  ========
+256x128, strap on the array   4.3 mA    4           0.21 ohm      0.9 mV
+256x128, strap 0.52 um off    4.3 mA    4           0.39 ohm      1.7 mV
+256x64                        2.9 mA    2           0.43 ohm      1.2 mV
+============================  ========  ==========  ============  ========
+
+With one row fewer a 256x64 macro would drop 2.4 mV and the state macros
+2.3 mV, both over the share, so the stripes stand every 27 rows, which gives a
+256x64 macro two rows and a 256x128 macro four. The connection that stacked
+vias on every row under every strap had 109 stacks of two cuts under each
+strap (0.5 to 0.9 mV on a 256x128 macro) and took half of the M6 tracks over
+the macros.
 
 Routing
 -------
@@ -92,11 +138,12 @@ layer    adjustment  reason
 M2       0.45        cell pin access crowds it
 M3       0.25        pin access and the vertical hot spot in the window channel
 M4       0.20        the usual margin
-M5, M7   0.15        little pin access
-M6       0.10        the only horizontal layer over the macro columns, where
-                     the macro grid's via stacks under each M9 strap leave about
-                     four tracks a gcell. With no share kept, detailed routing
-                     left shorts over the macros
+M5, M7   0.05        no pin access. The read data of the upper state macros
+                     runs down the window channel on them
+M6       0           the only horizontal layer over the macro columns. The
+                     traffic between the window channel and the east half
+                     crosses the S2 and S3 column on it, which needs every
+                     track
 =======  ==========  ========================================================
 
 The route stage stops with an error when global routing leaves any overflow

@@ -20,8 +20,8 @@ current RTL at ``LANES`` = 6.
 Macro columns
 -------------
 
-Each column is 168 um high: two 84 um macros, or the four 42 um field macros,
-abutted. The lower macro faces its channel, and the upper one is its mirror
+Each column holds 168 um of macros: two 84 um macros, or the four 42 um field
+macros, stacked. The lower macro faces its channel, and the upper one is its mirror
 image about the x axis, so the clock pins of both meet at the middle of the
 column and the read pins lie at its two ends.
 
@@ -40,9 +40,15 @@ column     lower, upper                 lower        upper        pins face
 Column 1 stands against the west edge of the core, and columns 6 and 7 stand
 back to back, so no short rows are left beside them. The columns are centred
 vertically on a 2.16 um step, which is a whole number of rows and of M4
-pitches. ``place_macro`` puts each upper macro 0.024 um above its lower one, so
-that its M4 pins sit on the routing tracks. The clock pins of a column then lie
-0.43 um either side of its middle, at y = 92.64 um.
+pitches.
+
+The M4 obstruction of a macro fills its outline, and M4 wider than 0.072 um
+must keep 0.072 um from its neighbours. Every macro therefore stands at least
+that far above the one below it, on the first position where its M4 pins sit
+on the routing tracks. That is 0.072 um in the histogram and state columns and
+0.096, 0.072 and 0.096 um in the field column. Columns 6 and 7 stand two sites
+(0.108 um) apart. The clock pins of a column then lie 0.46 um either side of
+its middle, at y = 92.22 and 93.13 um.
 
 Sizes
 -----
@@ -55,12 +61,12 @@ flop that replaces it, and rounds the core to whole rows and sites.
 =================================  ===================
 figure                             value
 =================================  ===================
-standard cells after synthesis     80,720
+standard cells after synthesis     80,665
 flops                              13,542
-cell area after scan replacement   12,506.1 um2
+cell area after scan replacement   12,511.3 um2
 macro area                         19,662.7 um2
 core                               276.642 x 184.410 um
-utilization                        63.06%
+utilization                        63.07%
 aspect                             1.500
 die                                280.962 x 188.730 um
 =================================  ===================
@@ -74,46 +80,67 @@ Channels
 
 The width left between the columns is shared out by cell area. Each cell of the
 flat netlist carries the path of its unit, so the script adds up the lanes in
-each lane channel, the window, sequencer and result assembler in the window
-channel and the two streamers in the east channel. The lanes go to the four
+each lane channel, the field streamer in the east channel and, in the window
+channel, the window, sequencer, result assembler, configuration decoder, level
+streamer and the wrappers of the state macros. The decoder feeds every lane from
+the middle of the die. The level streamer reads two 128-bit words from S0 and S1
+but drives only 66 wires to the east edge, so it stands beside the macros it
+reads rather than beside its ports. The lanes go to the four
 lane channels as evenly as ``LANES`` allows. The window feeds the first
 ``LANES / 2`` lanes from its west copy and the others from its east copy, so the
 first half always lands in channels A and B.
 
-Every channel first gets 14.58 um, because a strap of each supply net must
-cross its rows: a strap step of 10 um, a strap of 1.6 um and a halo of
+Every channel first gets a base of 14.58 um, because a strap of each supply net
+must cross its rows: a strap step of 10 um, a strap of 1.6 um and a halo of
 1.296 um on each side come to 14.19 um. This base also holds the pin escape
-and the hold buffers in front of the macro pins. The rest is shared in
-proportion to area.
+and the hold buffers in front of the macro pins. The window channel gets two
+bases, since the pins of both state columns face it and the read data of each
+upper state macro runs down its length to the multiplexers beside the read pins
+of the lower one. The rest is shared in proportion to area.
 
-=========  ==============  ==============  ==========
-channel    units           unit area       width
-=========  ==============  ==============  ==========
-lanes A    lane 0          1,316.2 um2     24.41 um
-lanes B    lanes 1 and 2   2,631.9 um2     34.24 um
-window     window units    1,307.1 um2     24.35 um
-lanes C    lane 3          1,315.5 um2     24.41 um
-lanes D    lanes 4 and 5   2,629.9 um2     34.18 um
-east       streamers       466.6 um2       18.01 um
-=========  ==============  ==============  ==========
+=========  ===========================  ==============  ==========
+channel    units                        unit area       width
+=========  ===========================  ==============  ==========
+lanes A    lane 0                       1,315.0 um2     21.76 um
+lanes B    lanes 1 and 2                2,631.8 um2     28.94 um
+window     window, sequencer, results,  2,403.3 um2     42.28 um
+           decoder, level streamer,
+           state wrappers
+lanes C    lane 3                       1,316.4 um2     21.76 um
+lanes D    lanes 4 and 5                2,636.4 um2     29.00 um
+east       field streamer               204.6 um2       15.75 um
+=========  ===========================  ==============  ==========
 
-The decoder, the ingest, the crossbar and the capture registers (1,851.8 um2)
-belong to no channel, and the placer puts them where their connections pull
-them.
+The ingest, the crossbar, the capture registers and the glue logic
+(1,016.7 um2) belong to no channel.
+
+Global placement keeps each unit in its channel. The placement stage gives
+every channel a region over its whole height and puts the cells of its units
+into the region's group, then removes the regions once global placement is
+done, so that repair, clock and fill cells can go anywhere. The placer keeps
+every cell of no group out of all regions. Each region therefore stops 2 um
+short of the halo on both sides, and the capture registers, the crossbar and
+the histogram write bus stand in these margins beside the macro pins and in the
+strips above and below the columns. The window region has no margin, because
+only the state macros, which the window itself reads and writes, face it.
+
+The regions fill 50 to 68% (lanes) and 40% (window) on average, so the target
+density of global placement is 0.7, and the cells of the window channel keep a
+free site on their right. Placement is routability driven.
 
 Pins
 ----
 
-================================  =====  ========  =========================================
+================================  =====  ========  ============================================
 ports                             edge   layers    placement
-================================  =====  ========  =========================================
+================================  =====  ========  ============================================
 ``clk``                           south  M5        2.65 um from the die's southwest corner
 ``rst_n``                         south  M5        0.96 um east of ``clk``
 ``scan_in[k]``, ``scan_out[k]``   south  M5        together, under the middle of chain k's stripe
 ``scan_en``                       south  M5        the middle of the edge
-``hist_*``                        north  M5, M7    by the pin placer
-``level_*``, ``field_*``          east   M4, M6    by the pin placer
-================================  =====  ========  =========================================
+``hist_*``                        north  M5, M7    by the pin placer, 1.5 um apart on a layer
+``level_*``, ``field_*``          east   M4, M6    by the pin placer, 1.5 um apart on a layer
+================================  =====  ========  ============================================
 
 Power grid
 ----------
@@ -124,14 +151,27 @@ They are the block's supply pins, and the step of 10 um lines up with the
 40 um bump pitch. Each M9 strap reaches every rail of its net through a via
 stack two cuts wide, with minimum pads on M5 to M8, so that the signal tracks
 under the straps stay free. The cuts are 0.114 um apart, which keeps the V6 and
-V8 cuts at the spacing that the rule deck asks. The macros' M4 supply pins
-join the M9 straps that cross them in the same way.
+V8 cuts at the spacing that the rule deck asks.
 
-The M8 straps run east to west along the rails, so a wide strap would cover the
-rails of the other net and cut their stacks. Each M8 strap is therefore
-0.36 um wide and lies over a rail of its own net, one every 10 um for each net.
-It joins M9 through the stacks on that rail, and it is cut around the other
-net's stacks over the macros.
+The macros' supply pins are M4 rows across the macro, a VDD and a VSS row every
+0.768 um. M6 is the only signal layer that crosses a macro column, so the
+macros do not take a stack on every row under every strap. Each macro instead
+has pairs of M8 stripes, 0.288 um wide, one over a VDD row and one over the VSS
+row above it, every 27 row pairs (20.74 um) from the 14th pair: four pairs on a
+256x128 macro and two on a 256x64 one. A via array of 64 cuts a layer, 7.2 um
+long in the middle of the macro, joins the row to its stripe, and the stripe
+joins every M9 strap of its net that crosses the macro. The array takes two or
+three M6 tracks at its row, and it leaves the outer 4.7 um of the macro free on
+M5 and M7. The rows lie at other heights in a macro that is mirrored about the
+x axis, so each master and mirror image has a grid of its own. The sizing is in
+the back-end document (Macro supply).
+
+The M8 straps of the core run east to west along the rails, so a wide strap
+would cover the rails of the other net and cut their stacks. Each M8 strap is
+therefore 0.36 um wide and lies over a rail of its own net, one every 10 um for
+each net. It joins M9 through the stacks on that rail. It stops at the macro
+halos and 0.08 um short of any macro stripe that reaches out to a strap beside
+the macro, so that every piece is a plain rectangle.
 
 Bit slices
 ----------

@@ -322,9 +322,6 @@ puts [format "cts: %d delay buffers ahead of the taps, aiming at %.1f ps" $delay
 detailed_placement
 set_dont_touch [get_cells {clock_root clock_spine_driver clock_branch_*_driver clock_tap_* clock_delay_*}]
 
-# Add a hold margin at the SRAM inputs, which ask for 50 ps and lose some of it to the routed wires
-set_clock_uncertainty -hold 18 [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
-
 # Repair the enables that now reach several gate copies, setup at the slow corner and hold at both, then legalize
 estimate_parasitics -placement
 repair_design

@@ -6,10 +6,9 @@ set corners {slow fast}
 source flow/corners.tcl
 set block [ord::get_db_block]
 
-# Time the routed layout on its extracted wires at each corner, with the flow's hold margin at the SRAMs
+# Time the routed layout on its extracted wires at each corner
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-set_clock_uncertainty -hold 18 [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
 foreach corner $corners {
   read_spef -corner $corner $layout_dir/route.spef
 }

@@ -10,7 +10,7 @@ source flow/slices.tcl
 source flow/regions.tcl
 
 # Spread the cells, weighting late nets and crowded gcells
-# The channel regions fill 44 to 59% on average. At a target density of 0.8 the placer packed the window
+# The channel regions fill 40 to 68% on average. At a target density of 0.8 the placer packed the window
 # channel to 80% beside the middle of the state columns and global routing overflowed there, so the
 # target is 0.7.
 global_placement -timing_driven -routability_driven -density 0.70

@@ -7,9 +7,9 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 
 # Measure the cell area of the units that each channel holds
-# Lanes go to their lane channel, the window, sequencer, result assembler, decoder and state macro wrappers
-# to the middle channel and the streamers to the east channel. The rest (ingest, crossbar, glue) is
-# shared out in proportion.
+# Lanes go to their lane channel, the window, sequencer, result assembler, decoder, level streamer and
+# state macro wrappers to the middle channel and the field streamer to the east channel. The rest
+# (ingest, crossbar, glue) is shared out in proportion.
 set channel_names {lanes0 lanes1 window lanes2 lanes3 east}
 foreach name $channel_names { dict set channel_area $name 0.0 }
 set shared_area 0.0

@@ -27,9 +27,10 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114 -min_
 # Join each macro to the M9 straps through M8 stripes over a few of its own supply rows
 # A stack on every M4 supply row under every strap left M6, the only signal layer that crosses a macro
 # column, a few tracks a gcell. The stripes instead lie over one VDD and one VSS row every 20.74 um
-# (27 rows), and each joins its row through a via array of 64 cuts a layer, 7.2 um long in the middle
-# of the macro, so that vertical wires can still pass over the outer 4.7 um of the macro on each side. The rows lie at other
-# heights in a macro that is mirrored about x, so each master and mirror has its own grid.
+# (27 rows), and each joins its row through a via array of 64 cuts a layer, 7.2 um long in the middle of
+# the macro, so that vertical wires still pass over the outer 4.7 um on each side. The kit's M5 to M6 via
+# rule gives one cut, so the array uses its fixed via. The rows lie at other heights in a macro that is
+# mirrored about x, so each master and mirror has its own grid.
 set row_pitch 0.768
 set stripe_width 0.288
 set stripe_pitch [expr {27 * $row_pitch}]
@@ -58,17 +59,28 @@ pdngen
 # pdngen treats M8 straps, which run along the rails, as a layer that the rails must reach and then fails
 # its channel repair. Each strap is drawn instead over a rail of its own net, narrow enough to clear the
 # other net's stacks on the rails beside it, and it joins M9 through the stacks on its own rail. It stops
-# at the macro halos, since the macros have stripes of their own.
+# at the macro halos and short of the macro stripes, which reach out to the nearest M9 strap, so that it
+# never meets a stripe edge to edge.
 set m8 [[$db getTech] findLayer M8]
 set m8_width 0.36
 set m8_half [expr {round($m8_width * $dbu / 2)}]
 set macro_clear [expr {round($halo_x * $dbu)}]
+set stripe_clear [expr {round(0.08 * $dbu)}]
 set cuts {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   lappend cuts [list [expr {[$box xMin] - $macro_clear}] [expr {[$box yMin] - $macro_clear}] \
     [expr {[$box xMax] + $macro_clear}] [expr {[$box yMax] + $macro_clear}]]
+}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m8 || [$box getDX] < 2 * $dbu} continue
+      lappend cuts [list [expr {[$box xMin] - $stripe_clear}] [expr {[$box yMin] - $stripe_clear}] \
+        [expr {[$box xMax] + $stripe_clear}] [expr {[$box yMax] + $stripe_clear}]]
+    }
+  }
 }
 foreach net_name {VDD VSS} first {0 1} {
   set net [$block findNet $net_name]

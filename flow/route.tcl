@@ -6,10 +6,9 @@ set corners {slow fast}
 source flow/corners.tcl
 set block [ord::get_db_block]
 
-# Time the built tree, with the hold margin at the SRAM inputs that the clock tree stage set
+# Time the built tree, with the port budgets that count from it
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-set_clock_uncertainty -hold 18 [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
 
 # Report setup and hold at each corner under one label
 proc report_slack {label} {
@@ -23,11 +22,10 @@ proc report_slack {label} {
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 # Keep free a share of each layer's tracks for detailed routing, the most where the cell pins crowd
-# M6 keeps all of its tracks. It is the only horizontal layer over the macro columns, where the macros'
-# supply rows block it only at a few rows, and the gcells at the pin edges of the state columns, where
-# both macros of a column bring their address and control pins, need every track of it. M5 and M7 keep
-# 0.10, since the read data of each upper state macro runs down the window channel on them to the
-# multiplexers beside the lower macro's read pins, and they have little pin access.
+# M6 keeps all of its tracks. It is the only horizontal layer over the macro columns, and over the S2 and
+# S3 column, which the traffic between the window channel and the east half crosses, it needs every
+# track. M5 and M7 keep 0.05, since the read data of each upper state macro runs down the window channel
+# on them to the multiplexers beside the lower macro's read pins, and they have no pin access.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.20

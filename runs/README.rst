@@ -11,6 +11,12 @@ run               LANES     stage    WNS (ps)   TNS    hold (ps)   overflow  DRC
 ================  ========  =======  =========  =====  ==========  ========  ===========  =========================
 first-place-8     8         place    +19.5      0.0    n/a         n/a       n/a          16,416.7 (106,437 cells)
 place-6           6         place    +34.8      0.0    n/a         n/a       n/a          13,298.3 (86,109 cells)
+route-6-stacks    6         route    +14.1      0.0    +3.1        1,673     n/a          n/a
+route-6-first     6         route    -12.8      -23.6  +7.7        0         1,139        n/a
+route-6           6         final    +24.0      0.0    +6.1        0         0            14,334.5 (96,773 cells)
 ================  ========  =======  =========  =====  ==========  ========  ===========  =========================
 
-Records: ``sizing.rst`` (the lane count), ``first_placement.rst`` (the first placements).
+Records: ``sizing.rst`` (the lane count), ``first_placement.rst`` (the first placements),
+``route_closure.rst`` (the three route runs). In the route rows WNS, TNS and hold
+are the flow's figures after the clock tree (route-6-stacks), after repair on the
+global routes (route-6-first) and on the final extracted layout (route-6).

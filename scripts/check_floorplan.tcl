@@ -43,29 +43,48 @@ set tech [[ord::get_db] getTech]
 check [expr {[$block getMinRoutingLayer] >= 1 && [$block getMaxRoutingLayer] == 7}] \
   "signal routing on routing layers [$block getMinRoutingLayer] to [$block getMaxRoutingLayer] (M1 to M7)"
 # Pads of the via stacks are the only supply shapes allowed between the rails and the straps
+# A stack onto a macro's supply row is a long thin bar over the macro, no wider than the row.
 set strap_layers {}
 set long [expr {2 * [$block getDbUnitsPerMicron]}]
+set row_width [expr {round(0.096 * [$block getDbUnitsPerMicron])}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} continue
       set layer [[$box getTechLayer] getName]
       if {$layer in {M1 M2} || max([$box getDX], [$box getDY]) < $long} continue
+      set over_macro 0
+      foreach macro $macro_boxes {
+        if {[$box xMin] >= [$macro xMin] && [$box xMax] <= [$macro xMax] && [$box yMin] >= [$macro yMin] && [$box yMax] <= [$macro yMax]} {
+          set over_macro 1
+        }
+      }
+      if {$over_macro && $layer in {M5 M6 M7} && [$box getDY] <= $row_width} continue
       dict set strap_layers $layer 1
     }
   }
 }
 check [expr {[lsort [dict keys $strap_layers]] eq {M8 M9}}] "supply straps only on M8 and M9 (found: [lsort [dict keys $strap_layers]])"
+# Decode the routed wire of every signal net and note the layers it reaches
 set high_wires 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} { incr high_wires }
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {[[$decoder getLayer] getRoutingLevel] > 7} {
+      incr high_wires
+      break
+    }
   }
 }
-check [expr {$high_wires == 0}] "no signal wire above M7 ($high_wires found)"
+check [expr {$high_wires == 0}] "no signal net above M7 ($high_wires found)"
 
 # Pin sides
 set sides {}
@@ -102,7 +121,7 @@ check [expr {[dict get $sides clk] eq "south" && $clock_offset < 5.0}] [format "
 set reset_gap [microns [expr {abs([dict get $pin_x rst_n] - [dict get $pin_x clk])}]]
 check [expr {$reset_gap < 2.0}] [format "rst_n beside clk, %.2f um away" $reset_gap]
 
-# Macros: seven columns of 168 um, lower R0 or MY, upper MX or R180, clock pins meeting at the middle
+# Macros: seven columns of 168 um of macros with small gaps, lower R0 or MY, upper MX or R180, clock pins meeting at the middle
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
@@ -115,9 +134,19 @@ dict for {x members} $columns {
   set members [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} $members]
   set bottom [[[lindex $members 0] getBBox] yMin]
   set top [[[lindex $members end] getBBox] yMax]
-  set height [microns [expr {$top - $bottom}]]
   set names [lmap inst $members { $inst getName }]
-  check [expr {abs($height - 168.0) < 0.1}] [format "column at x %.3f (%s) is %.3f um high" [microns $x] [join $names {, }] $height]
+  set macro_height 0
+  foreach inst $members { incr macro_height [[$inst getMaster] getHeight] }
+  check [expr {abs([microns $macro_height] - 168.0) < 0.01}] \
+    [format "column at x %.3f (%s) holds %.3f um of macros" [microns $x] [join $names {, }] [microns $macro_height]]
+
+  # Each macro keeps the 0.072 um spacing of wide M4 from the one below, and no more than 0.2 um
+  set gaps {}
+  foreach lower [lrange $members 0 end-1] upper [lrange $members 1 end] {
+    lappend gaps [microns [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+  }
+  check [expr {[tcl::mathfunc::min {*}$gaps] >= 0.072 && [tcl::mathfunc::max {*}$gaps] <= 0.2}] \
+    [format "column at x %.3f has gaps of %s um between its macros" [microns $x] [join [lmap gap $gaps { format %.3f $gap }] {, }]]
   set middle [expr {($bottom + $top) / 2}]
   set faces {}
   foreach inst $members {
@@ -145,6 +174,15 @@ dict for {x members} $columns {
   }
   check $facing "column at x [format %.3f [microns $x]] faces a channel of rows on its pin side"
 }
+
+# Columns that stand back to back keep the spacing of wide M4 too
+set spans [lsort -integer -index 0 [lmap {x members} $columns { list $x [[[lindex $members 0] getBBox] xMax] }]]
+set side_gaps {}
+foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
+  lappend side_gaps [microns [expr {[lindex $right 0] - [lindex $left 1]}]]
+}
+check [expr {[tcl::mathfunc::min {*}$side_gaps] >= 0.072}] \
+  [format "columns at least 0.072 um apart, closest %.3f um" [tcl::mathfunc::min {*}$side_gaps]]
 
 # Keep-outs: no row and no standard cell within the halo that the flow's settings give
 set settings [open flow/setup.tcl]
