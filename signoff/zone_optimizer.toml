@@ -1,4 +1,4 @@
-include = "signoff/zone_optimizer.limits.toml"
+include = ["signoff/zone_optimizer.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
