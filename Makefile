@@ -17,6 +17,7 @@ include tools/sim.mk
 include tb/bench.mk
 
 .PHONY: all synth floorplan global place picture check-floorplan check-slices early clean FORCE
+.PHONY: ci model-tests signoff-front flow-slack final-checks final-equiv
 
 # Stage inputs
 # A stage reruns when the content of its inputs changes, not their dates. Each stage's .sha file is
@@ -100,10 +101,20 @@ model-tests:
 
 # Sign-off groups that need only the sources
 signoff-front:
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants -j $(TOOL_THREADS) --out $(BUILD)/signoff/front
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage -j $(TOOL_THREADS) --out $(BUILD)/signoff/front
+
+# Slack and electrical figures of the flow's final layout, and the checks on its database
+flow-slack:
+	scripts/listed_miss.sh flow-slack python3 scripts/check_flow_slack.py $(LAYOUT_DIR)/final.log
+final-checks:
+	CHECK_DB=$(LAYOUT_DIR)/final.odb $(MAKE) --no-print-directory check-floorplan check-slices
+
+# Equivalence of the flow's last netlist with the RTL
+final-equiv:
+	scripts/listed_miss.sh flow-equiv $(MAKE) --no-print-directory equiv NETLIST=$(LAYOUT_DIR)/final.v
 
 # Continuous integration, the README's test command
-CI_STEPS := model-tests unit four-state signoff-front place check-floorplan check-slices early equiv
+CI_STEPS := model-tests unit four-state signoff-front place early final flow-slack final-checks final-equiv
 ci:
 	@for step in $(CI_STEPS); do echo "ci: $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

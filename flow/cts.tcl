@@ -72,6 +72,7 @@ set trunk_y [lindex $pin_heights [expr {[llength $pin_heights] / 2}]]
 puts [format "cts: %d channels, trunk at y %.3f um" [llength $channels] [expr {double($trunk_y) / $dbu}]]
 
 # Add one trunk buffer, driving a new clock net
+# Instance and net names differ, because a netlist reader refuses a cell named like a net
 proc add_trunk_buffer {name master input_net output_name x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -108,7 +109,7 @@ set index 0
 foreach channel $channels {
   set x [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
   set side [expr {$x < $centre_x ? "west" : "east"}]
-  lappend tap_nets [add_trunk_buffer clock_tap_$index $trunk_master $branch($side) clock_tap_$index $x $trunk_y]
+  lappend tap_nets [add_trunk_buffer clock_tap_${index}_buffer $trunk_master $branch($side) clock_tap_$index $x $trunk_y]
   puts [format "cts: tap %d at x %.3f um on the %s branch" $index [expr {double($x) / $dbu}] $side]
   incr index
 }
@@ -240,7 +241,7 @@ foreach entry $macro_domains {
   }
   set parent [[[$leaf_driver getInst] findITerm A] getNet]
   set name "[[$iterm getInst] getName]_clock"
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] $name]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] ${name}_buffer]
   $buffer setLocation [expr {$pin_x < [lindex [$best getLocation] 0] ? $pin_x : $pin_x - [[$buffer getMaster] getWidth]}] $pin_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent
@@ -303,7 +304,7 @@ for {set round 0} {$round < 12} {incr round} {
     if {$target - $arrival <= $tolerance} continue
     set input [[[[$block findNet $net] getFirstOutput] getInst] findITerm A]
     set location [[$input getInst] getLocation]
-    set delayed [add_trunk_buffer clock_delay_${net}_$round $delay_master [$input getNet] clock_delay_${net}_$round \
+    set delayed [add_trunk_buffer clock_delay_${net}_${round}_buffer $delay_master [$input getNet] clock_delay_${net}_$round \
       [lindex $location 0] [expr {[lindex $location 1] + ($round + 1) * $dbu * 27 / 100}]]
     $input disconnect
     $input connect $delayed

@@ -9,16 +9,24 @@ set block [ord::get_db_block]
 # Time the routed layout on its extracted wires at each corner
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+
+# Hold slews 10% under the library's limit, because sign-off's extraction reads up to about 5% more
+# slew than the flow's on the long scan enable branches
+set_max_transition 290 [current_design]
 foreach corner $corners {
   read_spef -corner $corner $layout_dir/route.spef
 }
 
 # Count what is left to repair
+# Count slews with scan_en free, because the case analysis hides the scan enable tree from the repair,
+# while sign-off holds its slews to the limit in both modes
 proc report_misses {label} {
   set setup [expr {min([worst_slack -max -scene slow], [worst_slack -max -scene fast])}]
   set hold [expr {min([worst_slack -min -scene slow], [worst_slack -min -scene fast])}]
+  unset_case_analysis [get_ports scan_en]
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
     [sta::max_fanout_violation_count]}]
+  set_case_analysis 0 [get_ports scan_en]
   puts [format "eco: %s, setup WNS %.1f ps, hold WNS %.1f ps, %d slew, capacitance or fanout violations" \
     $label $setup $hold $electrical]
   return [list $setup $hold $electrical]
@@ -26,10 +34,13 @@ proc report_misses {label} {
 # Repair in up to three rounds, each on the wires extracted after the last
 # A round repairs with margins on slack, slew and load, so that its own new wires do not undo it, and
 # repairs setup after every other repair, which can cost it.
+# Aim hold 10 ps above zero, because sign-off's extraction has read up to 4 ps less hold slack at the
+# SRAM data pins than the flow's
+set hold_target 10
 set rounds 0
 while {$rounds < 3} {
   lassign [report_misses [expr {$rounds ? "after round $rounds" : "routed"}]] setup hold electrical
-  if {$setup >= 0 && $hold >= 0 && $electrical == 0} break
+  if {$setup >= 0 && $hold >= $hold_target && $electrical == 0} break
   incr rounds
 
   # Note each cell's master, so that new and resized cells can be told apart after the repair
@@ -41,9 +52,13 @@ while {$rounds < 3} {
   # Repair inside an incremental session of the global router
   remove_fillers
   global_route -start_incremental
-  if {$electrical > 0} { repair_design -slew_margin 10 -cap_margin 10 }
+  if {$electrical > 0} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+  }
   repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_pin_swap
-  if {$hold < 0} { repair_timing -hold -hold_margin 3 }
+  if {$hold < $hold_target} { repair_timing -hold -hold_margin [expr {$hold_target + 2}] }
 
   # Legalize with the unchanged cells locked, so that only new and resized cells move
   set changed {}
@@ -105,5 +120,5 @@ if {!$rounds} {
   }
 } else {
   lassign [report_misses "after round $rounds"] setup hold electrical
-  if {$setup < 0 || $hold < 0 || $electrical > 0} { puts "eco: misses are left after $rounds rounds" }
+  if {$setup < 0 || $hold < $hold_target || $electrical > 0} { puts "eco: misses are left after $rounds rounds" }
 }

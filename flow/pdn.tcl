@@ -29,8 +29,10 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114 -min_
 # column, a few tracks a gcell. The stripes instead lie over one VDD and one VSS row every 20.74 um
 # (27 rows), and each joins its row through a via array of 64 cuts a layer, 7.2 um long in the middle of
 # the macro, so that vertical wires still pass over the outer 4.7 um on each side. The kit's M5 to M6 via
-# rule gives one cut, so the array uses its fixed via. The rows lie at other heights in a macro that is
-# mirrored about x, so each master and mirror has its own grid.
+# rule gives one cut, so the array uses its fixed via. The cuts on M5 and M7 stand apart at twice the cut
+# pitch, because a merged pad 7.2 um wide breaks the deck's limit of 0.64 um on the width of a vertical
+# layer. The rows lie at other heights in a macro that is mirrored about x, so each master and mirror has
+# its own grid.
 set row_pitch 0.768
 set stripe_width 0.288
 set stripe_pitch [expr {27 * $row_pitch}]
@@ -49,7 +51,8 @@ foreach master {fakeram_256x128 fakeram_256x64} {
     define_pdn_grid -name $grid -macro -cells $master -orient $orients -halo {0 0} -starts_with POWER
     add_pdn_stripe -grid $grid -layer M8 -width $stripe_width -pitch $stripe_pitch \
       -spacing [expr {$row_pitch / 2 - $stripe_width}] -offset [expr {$row + 13 * $row_pitch}] -starts_with POWER
-    add_pdn_connect -grid $grid -layers {M4 M8} -cut_pitch 0.114 -max_columns 64 -fixed_vias {VIA56}
+    add_pdn_connect -grid $grid -layers {M4 M8} -cut_pitch 0.114 -max_columns 64 -fixed_vias {VIA56} \
+      -split_cuts {M5 0.228 M7 0.228}
     add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
   }
 }

@@ -17,10 +17,10 @@ proc follow {net inversions} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list flop $inst $inversions]
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
-        lappend found {*}[follow $output [expr {$inversions + [string match INV* $master]}]]
+        lappend found {*}[follow $output [expr {$inversions + [regexp {^(INV|CKINV)} $master]}]]
       }
     }
   }
