@@ -361,23 +361,31 @@ utilization is 63%, counted as the standard cells after scan replacement plus
 the macros, over the core area. The 16 macros take 19,663 um2 (12 of
 16.72 x 84 um and 4 of 16.72 x 42 um).
 
-The macros stand in seven columns, each 168 um high: two 84 um macros, or the
-four field macros, abutted. The lower macro of a column is R0 or MY, with its
-pins towards its channel, and the upper one is mirrored about the x axis (MX or
-R180), so the clock pins of both meet at the middle of the column and the read
-pins lie at its two ends. The core must therefore be at least 170 um high,
-which holds while the standard-cell area is above about 7,700 um2.
+The macros stand in seven columns, each about 168 um high: two 84 um macros,
+or the four field macros, stacked with 0.072 um between them, which is the
+kit's spacing for wide M4 shapes at their edges. The lower macro of a column
+is R0 or MY, with its pins towards its channel, and the upper one is mirrored
+about the x axis (MX or R180), so the clock pins of both meet within 0.5 um of
+the middle of the column and the read pins lie at its two ends. The core must
+therefore be at least 170 um high, which holds while the standard-cell area is
+above about 7,700 um2.
+
+At 6 lanes the channels hold the lanes as follows.
 
 ::
 
-    west                                                                                      east
-    | H0/H4 | lanes 0,1 | H1/H5 | lanes 2,3 | S0/S1 | window, sequencer | S2/S3 | lanes 4,5 | H2/H6 | lanes 6,7 | H3/H7 | F0-F3 | streamers |
-    north strip: ingest, configuration decoder, histogram write bus          south: clk (southwest corner), rst_n, scan
+    west                                                                                             east
+    | H0/H4 | lane 0 | H1/H5 | lanes 1,2 | S0/S1 | window, sequencer, decoder, level streamer | S2/S3 | lane 3 | H2/H6 | lanes 4,5 | H3/H7 | F0-F3 | field streamer |
+    north strip: ingest, histogram write bus          south: clk (southwest corner), rst_n, scan
 
 The level and error columns face the window channel between them, so the
-window's broadcast travels at most half the die each way. The field column is
-at the east edge beside the streamers. The floorplan script sets the channel
-widths from ``LANES``.
+window's broadcast travels at most half the die each way. The level streamer
+sits in the window channel beside S0 and S1, which it reads, so that its
+reads do not cross the S2/S3 column, where M6 is the only horizontal layer and
+was full. The field column is at the east edge beside the field streamer. The
+floorplan script sets the channel widths from ``LANES`` and the units' cell
+area, and global placement holds each lane, the window units and the field
+streamer inside their channels.
 
 Bit-sliced placement
 ~~~~~~~~~~~~~~~~~~~~
