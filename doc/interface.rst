@@ -91,9 +91,9 @@ The decoder expects a header after reset and after every ``hist_tlast``.
 ``hist_tready`` is low for one cycle after every header beat while the header
 is decoded, so a packet takes one cycle more than its beats.
 
-===========================================  ======================================================
+============================================= ======================================================
 case                                          outcome
-===========================================  ======================================================
+============================================= ======================================================
 sync word wrong, unknown type, illegal count  the header and every beat up to and including the next
                                               ``hist_tlast`` are accepted and dropped. A header that
                                               itself carries ``hist_tlast`` ends the drop at once
@@ -106,7 +106,7 @@ no tlast on the counted last beat             that beat and every beat up to and
                                               whole. For a configuration packet the writes of the
                                               counted last beat are discarded and those of earlier
                                               beats stand
-===========================================  ======================================================
+============================================= ======================================================
 
 Note that a lost ``hist_tlast`` therefore also costs the packet that follows,
 because the drop runs to the next ``hist_tlast``.

@@ -23,14 +23,14 @@ Barring the full-adder cell in synthesis also met timing, but it raised the
 count to about 130,000 cells at 8 lanes, which is beyond what the sign-off
 command fits on this machine, so the cell stays allowed.
 
-=================================  ===========  ==============  ============
-run                                 LANES        WNS (ps)        cells placed
-=================================  ===========  ==============  ============
-first RTL, density 0.70             8            -111            about 107,900
-later RTL, density 0.70         8            -79             about 107,900
-later RTL, density 0.80         8            +19.5           106,437
-6 lanes, density 0.80               6            +34.8           86,109
-=================================  ===========  ==============  ============
+=======================  =====  ========  =============
+run                      LANES  WNS (ps)  cells placed
+=======================  =====  ========  =============
+first RTL, density 0.70  8      -111      about 107,900
+later RTL, density 0.70  8      -79       about 107,900
+later RTL, density 0.80  8      +19.5     106,437
+6 lanes, density 0.80    6      +34.8     86,109
+=======================  =====  ========  =============
 
 At 6 lanes the worst path is the clip-energy stage of lane 0, from
 ``code_pair_q[0]`` to ``excess_q[0][14]``, with 624.8 ps of arrival against a

@@ -5,14 +5,14 @@ The first full synthesis ran at the planned 8 lanes, and the netlist was taken
 through placement on the designed floorplan. Synthesis and placement then ran
 at the other candidate counts with the same script and constraints.
 
-========  ================  =========  ===================  ==================  ==============
-LANES     synthesized cells  registers  placed cells          steps a row         frame cycles
-========  ================  =========  ===================  ==================  ==============
-4         about 61,000      10,764     about 65,000 (est.)  16                  92,447
-5         71,013            12,153     about 75,500 (est.)  16                  92,447
-6         80,736            13,542     about 86,000 (est.)  12                  70,047
-8         100,007           16,320     106,437              9                   53,247
-========  ================  =========  ===================  ==================  ==============
+=====  =================  =========  ===================  ===========  ============
+LANES  synthesized cells  registers  placed cells         steps a row  frame cycles
+=====  =================  =========  ===================  ===========  ============
+4      about 61,000       10,764     about 65,000 (est.)  16           92,447
+5      71,013             12,153     about 75,500 (est.)  16           92,447
+6      80,736             13,542     86,109               12           70,047
+8      100,007            16,320     106,437              9            53,247
+=====  =================  =========  ===================  ===========  ============
 
 The placed counts marked as estimates scale the synthesized count by the
 ratio measured at 8 lanes (106,437 placed for 100,007 synthesized, which adds

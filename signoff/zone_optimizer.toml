@@ -58,3 +58,8 @@ name = ["hist_*", "level_*", "field_*", "scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Carry-save and partial-product registers
+[[retimed]]
+registers = ["g_lane*.u_lane.product_carry_q", "g_lane*.u_lane.tree_sum_q", "g_lane*.u_lane.tree_carry_q", "g_lane*.u_lane.excess_q", "g_lane*.u_updater.step_low_q", "g_lane*.u_updater.step_high_q", "g_lane*.u_updater.filter_product_q"]
+reason = "synthesis splits the carry-save pairs and the partial products between these registers differently from the RTL, so each register holds another part of the same sum; the placed netlist proves equal to the RTL with registers unpaired, and the final netlist equal to the synthesized one"
