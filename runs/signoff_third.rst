@@ -29,7 +29,12 @@ the lanes and the partial products of the updaters, which synthesis splits
 differently from the RTL while keeping each sum. The placed netlist proves
 equal to the RTL with registers unpaired, and the sign-off equiv check proves
 the final netlist equal to the synthesized one, so these registers are listed
-under ``[[retimed]]`` with that reason.
+under ``[[retimed]]`` with that reason. A run of the rtl check alone on the
+same layout then passed::
+
+    PASS  rtl          7 of 7 items passed, 670 s
+            note: not a full proof: 245 of 42763 compare points rest on 20000 random cycles
+            (g_lane[0].u_lane.excess_q[30], ...)
 
 =====================  ===================  ==================  ================
 figure                 first run            third run           limit
