@@ -60,3 +60,9 @@ output_ns = [0.0, 0.355]
 [[goal]]
 figure = "bench_frame_cycles"
 max = 282000
+
+# Outline at RTL freeze: 63% starting utilization at 1.5:1 gives a core of
+# 276.642 x 184.410 um inside a die of 280.962 x 188.730 um (53,025.96 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 53026
