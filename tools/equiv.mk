@@ -22,7 +22,7 @@ equiv_list = $(subst ' ','$(equiv_comma) ',$(foreach item,$(1),'$(item)'))
 # The placement stage writes no netlist, so the placed one is written from place.odb when place.v is missing.
 EQUIV_NETLIST = $(if $(wildcard $(NETLIST)),$(NETLIST),$(EQUIV_DIR)/place.v)
 
-.PHONY: equiv
+.PHONY: equiv equiv-final
 
 equiv:
 	@rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/report.json $(EQUIV_DIR)/eqcheck.log $(EQUIV_DIR)/status
@@ -83,4 +83,40 @@ equiv:
 	  echo "equiv: PASS, $(notdir $(EQUIV_NETLIST)) equals the RTL ($$elapsed s)"; \
 	else \
 	  echo "equiv: FAIL, eqcheck exit $$status ($$elapsed s), see $(EQUIV_DIR)/eqcheck.out"; exit 1; \
+	fi
+
+# Final netlist against the placed netlist, with registers paired
+# The clock-gate copies of the clock tree have no partner in the RTL, and with registers free the proof of
+# final.v against the RTL finds no relation (exit 2). So the final netlist is proved against the placed
+# netlist register by register, and the placed netlist against the RTL by the equiv target first.
+FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
+EQUIV_FINAL_DIR = $(EQUIV_DIR)/final
+EQUIV_FINAL_WALL_S ?= 300
+
+equiv-final: equiv
+	@rm -rf $(EQUIV_FINAL_DIR)
+	@mkdir -p $(EQUIV_FINAL_DIR)/in
+	@[ -f $(FINAL_NETLIST) ] || { echo "equiv: FAIL, no netlist $(FINAL_NETLIST)"; exit 1; }
+
+# Copy both netlists without the tap cells, keeping the scan ports
+	@echo "equiv: final netlist $(FINAL_NETLIST) against $(EQUIV_NETLIST)"
+	@python3 tools/equiv_netlist.py --top $(DESIGN_TOP) $(EQUIV_NETLIST) $(EQUIV_FINAL_DIR)/in/placed.v \
+	  || { echo "equiv: FAIL, netlist copy"; exit 1; }
+	@python3 tools/equiv_netlist.py --top $(DESIGN_TOP) $(FINAL_NETLIST) $(EQUIV_FINAL_DIR)/in/final.v \
+	  || { echo "equiv: FAIL, netlist copy"; exit 1; }
+
+# Write the job
+	@sed -e "s|@TOP@|$(DESIGN_TOP)|" -e "s|@LIBERTY@|$(call equiv_list,$(EQUIV_LIBS))|" \
+	  -e "s|@CLOCKS@|$(call equiv_list,$(EQUIV_CLOCKS))|" -e "s|@THREADS@|$(TOOL_THREADS)|" \
+	  -e "s|@WALL@|$(EQUIV_FINAL_WALL_S)|" tools/equiv_final_job.yaml.in > $(EQUIV_FINAL_DIR)/job.yaml
+
+# Run the check in the real folder
+	@echo "equiv: proof of $(notdir $(FINAL_NETLIST)) against the placed netlist, registers paired, at most $(EQUIV_FINAL_WALL_S) s"
+	@cd $$(realpath $(EQUIV_FINAL_DIR)) && { $(EQUIV) --config job.yaml; echo $$? > status; } 2>&1 \
+	  | tee eqcheck.out | grep --line-buffered -E 'at work|Verdict' | sed -u 's/^.*\] //; s/^/equiv: /'
+	@status=$$(cat $(EQUIV_FINAL_DIR)/status); elapsed=$$(( $$(date +%s) - $(shell date +%s) )); \
+	if [ "$$status" = 0 ]; then \
+	  echo "equiv: PASS, $(notdir $(FINAL_NETLIST)) equals the placed netlist, and so the RTL ($$elapsed s)"; \
+	else \
+	  echo "equiv: FAIL, eqcheck exit $$status ($$elapsed s), see $(EQUIV_FINAL_DIR)/eqcheck.out"; exit 1; \
 	fi
