@@ -111,7 +111,7 @@ final-checks:
 
 # Equivalence of the flow's last netlist with the RTL
 final-equiv:
-	scripts/listed_miss.sh flow-equiv $(MAKE) --no-print-directory equiv NETLIST=$(LAYOUT_DIR)/final.v
+	scripts/listed_miss.sh flow-equiv $(MAKE) --no-print-directory equiv-final
 
 # Continuous integration, the README's test command
 CI_STEPS := model-tests unit four-state signoff-front place early final flow-slack final-checks final-equiv

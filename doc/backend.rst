@@ -15,7 +15,7 @@ command                  what it does                                     writes
                          extraction
 ``make eco``             repair of what the routed layout still misses    ``eco.odb``, ``.def``, ``.spef``
 ``make final``           final database, netlist, parasitics, timing      ``final.odb``, ``.def``, ``.v``,
-                         report at three corners, GDS                     ``.spef``, ``.gds``
+                         report of both modes at three corners, GDS       ``.spef``, ``.gds``
 ``make views``           hand-off views                                   ``views/``
 ``make picture-routed``  picture of the final layout                      ``../zone_optimizer_routed.png``
 ``make check-clock``     insertion delay and skew at every corner
@@ -26,10 +26,66 @@ command                  what it does                                     writes
 
 The files are written to ``build/zone_optimizer``.
 
+Timing
+------
+
 Every session reads the slow corner through the flow's set-up and adds the
 fast corner, and the typical one where it reports, as scenes of their own
-(``flow/corners.tcl``). The SRAM macros have a typical view only, so every scene
-uses it.
+(``flow/corners.tcl``). The SRAM macros have a typical view only, so every
+scene uses it, and the SDC derates their delays by 10% where the cells get
+5%. The repair stages time the functional mode only. The shift mode adds no
+path to repair, because it checks hold on the same paths with the same port
+delays of zero, without the extra uncertainty at the SRAM clock pins, and its
+period is 5 ns. The final stage times both modes, as sign-off does.
+
+The timer settings that the tool needs to time as sign-off does are kept in
+``tools/timing.tcl``, which ``flow/corners.tcl`` sources. They time the inputs
+of a gate that carry one signal one by one.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets count from the clock arrival at one register, which the
+sign-off helper that the SDC sources picks when the SDC is read, as the
+register nearest the mean arrival. You must therefore read the SDC after the
+wires are estimated or extracted. Read before, the helper picks a register on
+timing without wires, which on the layout of the third sign-off run was
+clocked 20 ps early and made the final report 15 ps optimistic. Note that a
+session with several corners picks one register for all of them, while
+sign-off picks one at each corner. That costs up to 0.4 ps of setup at the
+slow corner. The output ports read 7 to 39 ps less slack in the flow than in
+sign-off, so check a flow miss at an output port with sign-off's slack group
+before you repair it.
+
+Margins
+~~~~~~~
+
+The flow extracts the wires with the platform's rules and the kit's via
+resistances, as sign-off does, but with the router's own extraction, which
+reads about 7% more wire capacitance than sign-off and a clock trunk that is
+3 to 4 ps faster. Compared endpoint by endpoint on the final layout, the flow
+read at most 3.7 ps more setup slack than sign-off at the slow corner, and at
+most 5.7 ps more hold slack at a register and 11.6 ps more at an SRAM data pin
+at the fast corner. The repair targets cover that:
+
+===========  ==========================  ==========================
+stage        setup slack, slow corner    hold slack, fast corner
+===========  ==========================  ==========================
+clock tree   5 ps                        3 ps
+route        10 ps                       12 ps
+ECO          10 ps                       12 ps
+===========  ==========================  ==========================
+
+The ECO stage's 10 ps of setup leaves about 6 ps at sign-off, which a later
+ECO can spend, and its 12 ps of hold covers the largest offset at the SRAM
+pins. The route stage repairs the global routes to the same figures, which
+meets setup after extraction with room to spare. Its hold estimates are less
+reliable, since 12.0 ps of hold on the global routes of one run became 3.9 ps
+once extracted, so the ECO stage still repairs most of the hold. The clock
+tree stage repairs on placement
+estimates, which global routing moves by tens of picoseconds, so its margins
+are small. The functional SDC adds its own 18 ps of hold uncertainty at the
+SRAM clock pins (see Clock structure), which sign-off reads as well.
 
 Clock structure
 ---------------
@@ -74,8 +130,9 @@ the slow corner and puts ``BUFx2`` delay buffers in front of the early taps
 until each is within 8 ps of the latest. The trunk and these buffers are kept
 out of timing repair.
 
-After the tree, the SDC is read again with ``::clock_tree_built`` set, so that
-the port budgets count from the mean arrival of the built tree. Repair then
+After the tree, the SDC is read again with ``::clock_tree_built`` set, and
+once more when the taps are balanced and the wires estimated, so that the port
+budgets count from the mean arrival of the built tree (see Timing). Repair then
 runs with both corners loaded. The functional SDC gives the SRAM clock pins
 26 ps of hold uncertainty, 18 ps more than the clock's own, because the macros
 ask for 50 ps of hold and their inputs gain wire delay between placement and
@@ -148,7 +205,8 @@ M6       0           the only horizontal layer over the macro columns. The
 
 The route stage stops with an error when global routing leaves any overflow
 over the adjusted capacity, since the router writes its congestion report
-(``route_congestion.rpt``) only then. After repair on the global routes, it
+(``route_congestion.rpt``) only then. It reads the SDC again on the estimated
+wires and repairs them to the ECO stage's targets. After that repair, it
 stops also when setup misses by more than 5% of the period at the slow corner
 or hold by more than 10 ps at the fast corner, because a detailed route so far
 from closure is wasted. The kit has no antenna rules and no diode cell, so
@@ -157,19 +215,21 @@ end with no violation in ``route_drc.rpt``. The rows are then filled with decap
 and filler cells of each cell's own threshold flavour, and the database and the
 DEF are written before extraction.
 
-The ECO stage reads the routed database with its extracted wires. When setup,
-hold, slew, capacitance and fanout all pass, it passes the routed layout on
-unchanged. Otherwise it runs up to three rounds of repair, each with margins
-on slack, slew and load, with the unchanged cells locked during legalization
-and every net on a changed cell rerouted.
+The ECO stage reads the routed database with its extracted wires, then the
+SDC. When setup and hold meet their targets (see Timing) and slew,
+capacitance and fanout pass, it passes the routed layout on unchanged.
+Otherwise it runs up to three rounds of repair, each with margins on slack,
+slew and load, with the unchanged cells locked during legalization and every
+net on a changed cell rerouted.
 
 Final layout and views
 ----------------------
 
 The final stage writes ``final.odb``, ``final.def`` and the netlist
-``final.v`` (without fill, decap and tap cells), then extracts the wires and
-reports setup and hold at the slow, typical and fast corners in
-``final_timing.rpt``. The GDS merge (``flow/gds_merge.py``, run with KLayout's
+``final.v`` (without fill, decap and tap cells), then extracts the wires,
+reads them at every corner, reads the SDC of both modes and reports setup and
+hold of each mode at the slow, typical and fast corners in
+``final_timing.rpt``. ``make flow-slack`` holds all six to zero slack. The GDS merge (``flow/gds_merge.py``, run with KLayout's
 Python) reads the DEF with the platform's layer map, gives the LEF files by
 their full paths, and replaces each cell's LEF view by the kit's layout. The
 SRAM macros have no layout and stay as outlines. It fails when a cell has no

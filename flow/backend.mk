@@ -5,17 +5,23 @@ include tools/backend.mk
 PYTHON_EXE ?= /opt/eda/bin/python
 SHIFT_SDC ?= constraints/shift.sdc
 VIEWS_DIR := $(LAYOUT_DIR)/views
+VIEWS_LOGS := $(VIEWS_DIR)/logs
+SIGNOFF_LIMITS := signoff/$(DESIGN_TOP).limits.toml
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN_TOP)/report.json
 SCAN_DIR := $(LAYOUT_DIR)/scan
 ROUTED_PICTURE := $(BUILD)/$(DESIGN_TOP)_routed.png
 
 .PHONY: cts route eco final views picture-routed check-clock check-vt scan-shift signoff
 
 # Stage inputs, hashed as the Makefile's stages are
-CTS_INPUTS := $(LAYOUT_DIR)/place.sha flow/cts.tcl flow/corners.tcl
+CTS_INPUTS := $(LAYOUT_DIR)/place.sha flow/cts.tcl flow/corners.tcl tools/timing.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/cts.sha flow/route.tcl
 ECO_INPUTS := $(LAYOUT_DIR)/route.sha flow/eco.tcl
-FINAL_INPUTS := $(LAYOUT_DIR)/eco.sha flow/final.tcl
-VIEWS_INPUTS := $(LAYOUT_DIR)/final.sha flow/views.tcl
+FINAL_INPUTS := $(LAYOUT_DIR)/eco.sha flow/final.tcl $(SHIFT_SDC)
+VIEWS_INPUTS := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef \
+  $(LAYOUT_DIR)/final.log $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl flow/slices.tcl scripts/check_slices.tcl \
+  scripts/check_views.tcl scripts/check_view_timing.tcl scripts/check_view_gds.py scripts/power_model.py \
+  scripts/power_sources.py $(SIGNOFF_LIMITS) $(wildcard $(SIGNOFF_REPORT))
 
 $(LAYOUT_DIR)/cts.sha: FORCE | $(LAYOUT_DIR)/place.odb
 	@$(call stage_hash,$(CTS_INPUTS))
@@ -49,11 +55,11 @@ $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.sha
 	$(call run_layout,flow/eco.tcl,$(LAYOUT_DIR)/eco.log)
 	grep -E '^eco:' $(LAYOUT_DIR)/eco.log
 
-# Final layout, netlist, parasitics and timing report
+# Final layout, netlist, parasitics and timing report of both modes
 final: $(LAYOUT_DIR)/final.gds
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sha
 	@echo "final layout"
-	$(call run_layout,flow/final.tcl,$(LAYOUT_DIR)/final.log)
+	$(call run_layout_with,flow/final.tcl,$(LAYOUT_DIR)/final.log,SHIFT_SDC=$(SHIFT_SDC))
 	grep -E '^final:' $(LAYOUT_DIR)/final.log
 
 # GDS of the final layout, with the cells' layouts merged in
@@ -67,20 +73,45 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds_merge.py
 	  --allow-empty '^fakeram' --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { cat $(LAYOUT_DIR)/gds.log; exit 1; }
 	cat $(LAYOUT_DIR)/gds.log
 
-# Hand-off views: a timing view per corner, each from a session of its own, then LEF, SDC, netlist, SPEF and GDS
-# The views' SDC leaves out the driving cell of the ports, whose delay would otherwise enter every arc.
-views: $(VIEWS_DIR)/$(DESIGN_TOP).lef
-$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(VIEWS_DIR)/views.sha $(LAYOUT_DIR)/final.gds
+# Hand-off views: constraints as timed, a timing view per corner, each from a session of its own, then the
+# abstract, netlist, parasitics, GDS, slice placement and power model, each read back once it is written
+# The timing views' SDC leaves out the driving cell of the ports, whose delay would otherwise enter every arc.
+views: $(VIEWS_DIR)/views.done
+$(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.sha $(LAYOUT_DIR)/final.gds
 	@echo "hand-off views"
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_DIR)/views.sdc
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
-	$(call run_layout_with,flow/views.tcl,$(VIEWS_DIR)/views_fast.log,\
-	  VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_DIR)/views.sdc)
-	$(call run_layout_with,flow/views.tcl,$(VIEWS_DIR)/views_typical.log,\
-	  VIEW_CORNER=typical VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_DIR)/views.sdc)
-	$(call run_layout_with,flow/views.tcl,$(VIEWS_DIR)/views_slow.log,\
-	  VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_DIR)/views.sdc)
-	grep -hE '^views:' $(VIEWS_DIR)/views_*.log
+	rm -f $@
+	mkdir -p $(VIEWS_LOGS)
+	$(call run_layout_with,flow/views.tcl,$(VIEWS_LOGS)/constraints.log,\
+	  VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC))
+	grep -v '^set_driving_cell' $(VIEWS_DIR)/func.sdc > $(VIEWS_LOGS)/timing_views.sdc
+	$(call run_layout_with,flow/views.tcl,$(VIEWS_LOGS)/fast.log,\
+	  VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_LOGS)/timing_views.sdc)
+	$(call run_layout_with,flow/views.tcl,$(VIEWS_LOGS)/typical.log,\
+	  VIEW_CORNER=typical VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_LOGS)/timing_views.sdc)
+	$(call run_layout_with,flow/views.tcl,$(VIEWS_LOGS)/slow.log,\
+	  VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_LOGS)/timing_views.sdc)
+	grep -hE '^views:' $(VIEWS_LOGS)/constraints.log $(VIEWS_LOGS)/fast.log $(VIEWS_LOGS)/typical.log \
+	  $(VIEWS_LOGS)/slow.log
+	cp $(LAYOUT_DIR)/final.v $(VIEWS_DIR)/$(DESIGN_TOP).v
+	cp $(LAYOUT_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN_TOP).spef
+	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
+	cp flow/slices.tcl scripts/check_slices.tcl $(VIEWS_DIR)/slices/
+	python3 scripts/power_model.py --top $(DESIGN_TOP) --def $(LAYOUT_DIR)/final.def --limits $(SIGNOFF_LIMITS) \
+	  --report $(SIGNOFF_REPORT) --out $(VIEWS_DIR)/$(DESIGN_TOP)_power.toml
+	@echo "views: reading the abstract and the timing views back"
+	$(call run_layout_with,scripts/check_views.tcl,$(VIEWS_LOGS)/check_views.log,VIEWS_DIR=$(VIEWS_DIR))
+	grep -E '^(check|PASS|FAIL)' $(VIEWS_LOGS)/check_views.log
+	@echo "views: timing the netlist with the delivered constraints and parasitics"
+	$(call run_layout_with,scripts/check_view_timing.tcl,$(VIEWS_LOGS)/check_func.log,VIEWS_DIR=$(VIEWS_DIR) \
+	  VIEW_MODE=func NETLIST=$(VIEWS_DIR)/$(DESIGN_TOP).v SDC_FILE=$(VIEWS_DIR)/func.sdc FINAL_LOG=$(LAYOUT_DIR)/final.log)
+	grep -E '^(check|PASS|FAIL)' $(VIEWS_LOGS)/check_func.log
+	$(call run_layout_with,scripts/check_view_timing.tcl,$(VIEWS_LOGS)/check_shift.log,VIEWS_DIR=$(VIEWS_DIR) \
+	  VIEW_MODE=shift NETLIST=$(VIEWS_DIR)/$(DESIGN_TOP).v SDC_FILE=$(VIEWS_DIR)/shift.sdc FINAL_LOG=$(LAYOUT_DIR)/final.log)
+	grep -E '^(check|PASS|FAIL)' $(VIEWS_LOGS)/check_shift.log
+	@echo "views: reading the GDS back against the abstract"
+	$(PYTHON_EXE) scripts/check_view_gds.py --gds $(VIEWS_DIR)/$(DESIGN_TOP).gds --lef $(VIEWS_DIR)/$(DESIGN_TOP).lef \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt
+	touch $@
 
 # Picture of the routed layout
 picture-routed: $(ROUTED_PICTURE)

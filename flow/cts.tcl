@@ -323,8 +323,12 @@ puts [format "cts: %d delay buffers ahead of the taps, aiming at %.1f ps" $delay
 detailed_placement
 set_dont_touch [get_cells {clock_root clock_spine_driver clock_branch_*_driver clock_tap_* clock_delay_*}]
 
-# Repair the enables that now reach several gate copies, setup at the slow corner and hold at both, then legalize
+# Read the constraints again on the estimated wires of the balanced tree, so that the port budgets
+# count from the register nearest its mean clock arrival
 estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+
+# Repair the enables that now reach several gate copies, setup at the slow corner and hold at both, then legalize
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5
 repair_timing -hold -hold_margin 3

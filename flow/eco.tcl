@@ -7,15 +7,18 @@ source flow/corners.tcl
 set block [ord::get_db_block]
 
 # Time the routed layout on its extracted wires at each corner
+foreach corner $corners {
+  read_spef -corner $corner $layout_dir/route.spef
+}
+
+# Read the constraints once the wires are read, so that the port budgets count from the register
+# that is nearest the mean clock arrival on the extracted wires, as in sign-off
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # Hold slews 10% under the library's limit, because sign-off's extraction reads up to about 5% more
 # slew than the flow's on the long scan enable branches
 set_max_transition 290 [current_design]
-foreach corner $corners {
-  read_spef -corner $corner $layout_dir/route.spef
-}
 
 # Count what is left to repair
 # Count slews with scan_en free, because the case analysis hides the scan enable tree from the repair,
@@ -34,13 +37,15 @@ proc report_misses {label} {
 # Repair in up to three rounds, each on the wires extracted after the last
 # A round repairs with margins on slack, slew and load, so that its own new wires do not undo it, and
 # repairs setup after every other repair, which can cost it.
-# Aim hold 10 ps above zero, because sign-off's extraction has read up to 4 ps less hold slack at the
-# SRAM data pins than the flow's
-set hold_target 10
+# Aim setup 10 ps and hold 12 ps above zero. The flow's extraction has read up to 4 ps more setup slack
+# than sign-off's at the slow corner and up to 12 ps more hold slack at the SRAM data pins at the fast
+# corner, and setup keeps about 6 ps at sign-off for a later ECO.
+set setup_target 10
+set hold_target 12
 set rounds 0
 while {$rounds < 3} {
   lassign [report_misses [expr {$rounds ? "after round $rounds" : "routed"}]] setup hold electrical
-  if {$setup >= 0 && $hold >= $hold_target && $electrical == 0} break
+  if {$setup >= $setup_target && $hold >= $hold_target && $electrical == 0} break
   incr rounds
 
   # Note each cell's master, so that new and resized cells can be told apart after the repair
@@ -57,7 +62,7 @@ while {$rounds < 3} {
     repair_design -slew_margin 10 -cap_margin 10
     set_case_analysis 0 [get_ports scan_en]
   }
-  repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_pin_swap
+  repair_timing -setup -repair_tns 100 -setup_margin [expr {$setup_target + 2}] -skip_pin_swap
   if {$hold < $hold_target} { repair_timing -hold -hold_margin [expr {$hold_target + 2}] }
 
   # Legalize with the unchanged cells locked, so that only new and resized cells move
@@ -120,5 +125,7 @@ if {!$rounds} {
   }
 } else {
   lassign [report_misses "after round $rounds"] setup hold electrical
-  if {$setup < 0 || $hold < $hold_target || $electrical > 0} { puts "eco: misses are left after $rounds rounds" }
+  if {$setup < $setup_target || $hold < $hold_target || $electrical > 0} {
+    puts "eco: targets of $setup_target ps setup and $hold_target ps hold are missed after $rounds rounds"
+  }
 }

@@ -46,13 +46,18 @@ if {[file exists $congestion_report]} {
 }
 puts "route: no overflow after global routing"
 estimate_parasitics -global_routing
+
+# Read the constraints again on the estimated wires, so that the port budgets count from the register
+# nearest the mean clock arrival of the routed tree
+read_sdc $::env(SDC_FILE)
 report_slack "global route"
 
 # Repair on the global routes, keeping a margin on slew and load for the detailed wires
+# Aim at the ECO stage's targets of 10 ps setup and 12 ps hold, so that the ECO has little left to do.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin 3
+repair_timing -setup -repair_tns 100 -setup_margin 10
+repair_timing -hold -hold_margin 12
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -101,4 +106,5 @@ write_spef $layout_dir/route.spef
 foreach corner $corners {
   read_spef -corner $corner $layout_dir/route.spef
 }
+read_sdc $::env(SDC_FILE)
 report_slack "routed"

@@ -16,11 +16,15 @@ route-6-first     6         route    -12.8      -23.6  +7.7        0         1,1
 route-6           6         final    +24.0      0.0    +6.1        0         0            14,334.5 (96,773 cells)
 signoff-1         6         signoff  +26.8      0.0    +5.3        0         6 (M7.W.2)   14,074 (sign-off)
 final-6           6         signoff  +0.1       0.0    +13.9       0         0            14,235 (98,644 cells)
+eco-targets-6     6         final    +15.8      0.0    +15.9       n/a       0            n/a (99,863 cells)
+backend-timing-6  6         final    +21.0      0.0    +15.8       0         0            n/a (99,569 cells)
 ================  ========  =======  =========  =====  ==========  ========  ===========  =========================
 
 Records: ``sizing.rst`` (the lane count), ``first_placement.rst`` (the first placements),
 ``route_closure.rst`` (the three route runs), ``signoff_first.rst`` and
-``signoff_third.rst`` (the whole sign-off runs), ``ir_drop.rst`` (the IR miss).
+``signoff_third.rst`` (the whole sign-off runs), ``ir_drop.rst`` (the IR miss),
+``timing_correlation.rst`` (the flow's timing against sign-off's, and the
+eco-targets and backend-timing runs).
 The sign-off rows give sign-off's own slack figures; ``signoff.csv`` holds the
 figures that the record check compares. In the route rows WNS, TNS and hold
 are the flow's figures after the clock tree (route-6-stacks), after repair on the

@@ -6,20 +6,20 @@ import sys
 
 final_log = sys.argv[1] if len(sys.argv) > 1 else "build/zone_optimizer/final.log"
 
-# Read the final report lines of every corner
+# Read the final report lines of both modes at every corner
 try:
     text = open(final_log).read()
 except OSError as error:
     print(f"FAIL: flow slack, cannot read {final_log}: {error}")
     sys.exit(1)
-corners = re.findall(r"^final: (\w+) setup WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps, hold WNS (-?[\d.]+) ps",
+corners = re.findall(r"^final: ((?:shift )?\w+) setup WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps, hold WNS (-?[\d.]+) ps",
                      text, re.M)
 electrical = re.search(r"^final: (\d+) slew, (\d+) capacitance and (\d+) fanout violations", text, re.M)
-if len(corners) != 3 or electrical is None:
+if len(corners) != 6 or electrical is None:
     print(f"FAIL: flow slack, {final_log} lacks the corner or electrical lines ({len(corners)} corners read)")
     sys.exit(1)
 
-# Hold every corner to zero slack and no electrical violation
+# Hold every mode and corner to zero slack and no electrical violation
 failures = 0
 for corner, setup, tns, hold in corners:
     state = "ok  " if float(setup) >= 0 and float(hold) >= 0 else "FAIL"

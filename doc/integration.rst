@@ -1,0 +1,276 @@
+Integration
+===========
+
+The zone optimizer is one flat ASAP7 hard macro, ``zone_optimizer``, clocked
+at 1.41 GHz (709.2 ps) from a single pin at its southwest corner. It contains
+about 98,600 placed cells and 16 SRAM macros, takes histograms on its north
+edge, drives its two output streams on its east edge and has its clock, reset
+and scan pins on its south edge. It is supplied through its own M9 straps,
+which the chip feeds from its bumps. The ports and their behaviour are given
+in the interface document. This guide tells you how to place, connect, time
+and supply the block at the chip.
+
+Every figure here was measured on the final layout in ``build/baseline``,
+with its final timing report written by the current final stage, which reads
+the constraints on the extracted wires. ``make views`` writes the same views
+from whatever final layout the flow has built, so check the figures against
+the views and logs that you receive.
+
+Block and outline
+-----------------
+
+The block is a rectangle of 280.962 x 188.730 um with its origin at its lower
+left corner. The core is 276.642 x 184.410 um and sits 2.16 um inside the die
+on every side, a margin that holds the pins. You may place the block in any
+orientation that keeps the clock pin near the display PLL. Rows, tracks and
+the power grid inside are the block's own.
+
+Hand-off views
+--------------
+
+``make views`` writes every view into ``views/`` under the layout folder
+(``build/zone_optimizer/views`` by default) and reads each one back once it is
+written. A view that does not read back fails the target.
+
+================================  =======================================  ===============================================
+file                              use                                      how it is made
+================================  =======================================  ===============================================
+``zone_optimizer.gds``            layout for the chip's GDS merge          the final GDS, the routed layout merged with
+                                                                           the kit's cell layouts. The SRAM cells are
+                                                                           empty (see SRAM macros)
+``zone_optimizer.lef``            abstract for floorplanning and routing   written from the final layout, with every layer
+                                                                           in use blocked over the whole die
+``zone_optimizer_slow.lib``,      timing views at SS 0.63 V 100 C,         an extracted timing model of the final layout
+``_typical.lib``, ``_fast.lib``   TT 0.7 V 25 C and FF 0.77 V 0 C          with its extracted wires, one session for each
+                                                                           corner, from ``func.sdc`` without
+                                                                           ``set_driving_cell``
+``zone_optimizer.v``              final netlist                            the final layout's netlist, without fill,
+                                                                           decap and tap cells
+``zone_optimizer.spef``           parasitics of that netlist               extracted from the final layout
+``func.sdc``, ``shift.sdc``       constraints of the two modes             the project's constraints with the reference
+                                                                           register named and the clock propagated
+``slices/``                       slice placement of a rebuilt netlist     the flow's slice script, its check and a set-up
+                                                                           that takes a loaded floorplan
+``zone_optimizer_power.toml``     power model of the grid                  supply straps and macros from the final DEF,
+                                                                           bump sites from the power source script, power
+                                                                           from the last sign-off run
+``logs/``                         logs of the sessions and read-backs      the SDC of the timing views is kept here too
+================================  =======================================  ===============================================
+
+=================================  ============================================================  ==========================
+read-back                          what it holds                                                 on ``build/baseline``
+=================================  ============================================================  ==========================
+abstract and timing views          the LEF and the three Liberty files load together in a        300 of 300 pins, passed
+                                   fresh session, every signal pin of the LEF is in each view
+                                   with the same direction, and the latest clock tree arc
+                                   falls from slow to typical to fast
+netlist, constraints, parasitics   in a fresh session at the slow corner, each mode's SDC        setup +1.92 ps against
+                                   sources and calls nothing outside itself, every pin it names  +1.9 (func) and +397.13
+                                   exists, and setup slack is within 1.0 ps of the final         against +397.1 (shift),
+                                   report's for that mode                                        passed
+GDS                                one top cell, named as the LEF macro, whose extent and die    outline equal, 300 of 300
+                                   boundary are the LEF outline, and a label and a pin shape     pins, passed
+                                   of every signal pin where the LEF has it
+=================================  ============================================================  ==========================
+
+Pins
+----
+
+Every signal pin stands on the die edge. The pin placer chose the order on the
+north and east edges, so it is not the bit order. Take each pin's position
+from the LEF.
+
+=====  ============================================  ========  ================================================
+edge   ports                                         layers    position and order
+=====  ============================================  ========  ================================================
+south  ``clk``                                       M5        2.65 um from the southwest corner
+south  ``rst_n``                                     M5        0.96 um east of ``clk``
+south  ``scan_in[k]``, ``scan_out[k]``               M5        a pair 0.96 um apart for each chain, in chain
+                                                               order from west (k = 0, x = 10.3 um) to east
+                                                               (k = 15, x = 270.6 um), 17.3 um from pair to pair
+south  ``scan_en``                                   M5        x = 142.9 um, between chains 7 and 8
+north  ``hist_*`` (131 pins)                         M5, M7    x = 85.2 to 185.1 um, alternating layers
+east   ``level_*`` and ``field_*`` (134 pins)        M4, M6    y = 0.7 to 182.0 um, alternating layers, with
+                                                               ``field_*`` in the middle (y = 77.5 to 131.3 um,
+                                                               four ``level_tdata`` pins among them) and
+                                                               ``level_*`` above and below it
+west   none
+=====  ============================================  ========  ================================================
+
+The supply pins are the M9 straps (see Power).
+
+Clock
+-----
+
+``clk`` drives the block's own tree, which reaches every register and the 16
+SRAM clock pins. ``make check-clock`` measures the insertion delay from the
+``clk`` pin to every sink on the final layout, with the late derates of the
+functional constraints. Use the mean for the chip's clock balancing, so that
+the block's registers are clocked with the chip's registers that exchange data
+with them.
+
+========  ============  ===========  ==========  ======
+corner    earliest      mean         latest      skew
+========  ============  ===========  ==========  ======
+slow      310.8 ps      326.2 ps     351.9 ps    41.1 ps
+typical   246.8 ps      261.5 ps     281.6 ps    34.8 ps
+fast      212.6 ps      227.5 ps     245.2 ps    32.6 ps
+========  ============  ===========  ==========  ======
+
+The limits are 380 ps of insertion delay and 60 ps of skew. The latest sink at
+every corner is an SRAM clock pin (``u_hist_ram2.u_macro/clk``). The timing
+views carry the same tree as the minimum and maximum clock tree path arcs of
+``clk``.
+
+Port timing
+-----------
+
+The functional budgets are 320 ps on the ``hist_`` stream, 285 ps on
+``level_`` and 355 ps on ``field_``, for data and for the ready signal in the
+other direction, with minimum delays of 0. The scan ports have 284 ps in
+functional mode. In shift mode every port has 2.0 ns in a 5.0 ns period. The
+budgets count from the clock pin of one register whose arrival is nearest the
+mean of the tree, and ``func.sdc`` names it
+(``u_histogram_crossbar.staging_q[29]$_DFFE_PP_/CLK``). Its clock arrives
+282.1 ps (early) to 325.1 ps (late) after the edge at ``clk`` at the slow
+corner.
+
+The timing views count from the ``clk`` pin instead, with the block's tree in
+their arcs, and carry no clock uncertainty, so you add the chip's. At the slow
+corner, with an ideal clock edge, a sharp data edge and 10 fF on the outputs,
+the views and the budgets compare as follows. An input is needed by 709.2 ps
+less its setup figure, and the budget lets it arrive 325.1 ps plus the budget
+after the edge. An output is valid after its clock-to-output figure, and the
+budget asks for it by 709.2 + 325.1 ps less the budget.
+
+===========================  ========  ==================  ===================================
+ports                        budget    slow view           time after the ``clk`` edge
+===========================  ========  ==================  ===================================
+``hist_tdata/tvalid/tlast``  320 ps    setup at most -1.1  needed by 710.3, budget 645.1
+``level_tready``             285 ps    setup 4.3           needed by 704.9, budget 610.1
+``field_tready``             355 ps    setup 7.6           needed by 701.6, budget 680.1
+``hist_tready``              320 ps    546.5 to output     valid at 546.5, budget 714.3
+``level_*`` outputs          285 ps    578.4 to output     valid at 578.4, budget 749.3
+``field_*`` outputs          355 ps    513.7 to output     valid at 513.7, budget 679.3
+===========================  ========  ==================  ===================================
+
+The input hold figures of the slow view are 190 to 205 ps, because the block's
+registers are clocked that long after the ``clk`` pin. An input must therefore
+hold its value for that time after the edge, which the budgets' minimum delay
+of 0 from the reference register covers.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous. It must stay low for at least 4
+cycles of ``clk``, and its wire inside the block is bounded to 400 ps, so an
+assertion lands within the cycle. The block leaves reset on the second rising
+edge of ``clk`` after ``rst_n`` rises. While it is in reset, ``hist_tready``,
+``level_tvalid`` and ``field_tvalid`` are low, so no transfer completes. In
+the first cycle after reset ``hist_tready`` is high and a header offered then
+is accepted. What a reset clears, and what happens to a packet or stream cut
+by it, is given in the interface document (Reset).
+
+Scan
+----
+
+``scan_en`` high shifts every register except the reset synchronizer's first
+stage along 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. ``scan_en`` is
+also the test enable of every clock gate, and it must be low in functional
+operation. Shift at up to 200 MHz (5.0 ns), with the 2.0 ns input and output
+delays of ``shift.sdc``. The chains hold 846 or 847 flops. Each scan flop has
+only an inverted output, so the chains of 847 flops (3, 6, 9, 12 and 15 on
+``build/baseline``) return the pattern inverted. ``make scan-shift`` writes the
+order of each chain and flushes all 16 through the final netlist at 200 MHz.
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 0.7 V nominal, and ``VSS``. Its supply
+pins are the M9 straps, 1.6 um wide and running north to south over the whole
+core, a strap of each net every 10 um and the two nets 5 um apart (28 of each
+net). M8 straps and via stacks take them down to the M1 and M2 rails and to
+the M4 supply rows of the SRAMs. Feed both nets at the bump sites of the power
+model, on a 40 um grid for each rail with the ``VSS`` grid offset by 20 um in
+both directions. Each bump feeds the two straps of its net under its 16 um pad.
+
+======================================  ==========================================================
+static IR drop, each rail               **Placeholder.** The figure comes from the closing
+                                        sign-off run on the rebuilt grid.
+limit                                   2% of the supply on each rail, 14 mV
+SRAM macros in the analysis             3.0 mW each 256x128 macro, 2.0 mW each 256x64 macro,
+                                        44.0 mW in all
+power at the workload                   153.5 mW, from the last sign-off run on ``build/baseline``
+sources                                 the bump sites of the power model, never whole straps
+======================================  ==========================================================
+
+The 2% limit is the block's own share. The drop in the chip's grid and bumps
+down to the M9 straps adds to it, so your chip budget must leave room for
+both. Note that the power analysis at the workload takes 107.3 mW of its
+153.5 mW for the SRAMs from their Liberty view, far more than the 44 mW that
+the grid analysis assumes, so the IR figure rests on that assumption.
+
+Routing over the block
+----------------------
+
+Inside the block, signals are routed on M2 to M7 and reach M1 only at the cell
+pins. The clock tree above its leaves uses M5 to M7. M8 and M9 carry the power
+grid only. The abstract blocks M1 to M9 over the whole die, so you must not
+route any chip wire across the block, and you reach its signal pins from
+outside its outline. The chip's supply reaches the block only at the bump
+sites on its M9 straps.
+
+SRAM macros
+-----------
+
+The 16 SRAMs are the kit's ``fakeram_256x128`` (12) and ``fakeram_256x64``
+(4). The kit gives them no layout, only an abstract, so the GDS holds an empty cell
+of each name where the macros stand. The routing reaches their pins, but a DRC
+or LVS run on the block's GDS cannot check the memories, and you must merge
+real memories in their place before tape-out, which changes timing and power.
+
+The kit also gives them a typical Liberty view only. Every corner times them
+with it, derated by 10%, so every timing figure that rests on an SRAM path is
+an estimate. In the timing views that is the clock tree arcs and the minimum
+period of ``clk``, which are marked as estimates in the files. No port has a
+path from or to an SRAM. The kit's simulation model ORs each write into the
+old word, so simulate the netlist with the project's own SRAM models in the
+testbench folder.
+
+Slice placement of a rebuilt netlist
+------------------------------------
+
+If you rebuild the block's netlist, ``views/slices/`` lets you place its
+bit-sliced registers as the flow does. Its inputs are a database with the
+rebuilt netlist and the block's floorplan (macros placed and oriented as in
+the final layout, rows cut around them and taps placed), ``LANES`` if the
+netlist has another lane count than the delivered one, and ``SLICES_DIR`` for
+the report. Source ``place_slices.tcl`` at the top level of an OpenROAD
+session. It places and fixes the 1,024 capture registers and the 64 x
+``LANES`` lane histogram registers, prints one line
+(``slices: 1024 capture and 384 lane histogram registers placed and fixed`` at
+6 lanes) and writes every site to ``slices.tsv``. It stops with an error that
+names the register when an intended register is missing or found twice, so a
+netlist whose registers were renamed fails instead of being placed in part.
+After detailed placement, ``check_slices.tcl`` holds each register to within
+1 um of its site. It reads the placed database named by ``CHECK_DB`` and the
+``slices.tsv`` in the folder named by ``LAYOUT_DIR``, and takes ``LANES``. The run record *Slice placement on a rebuilt netlist* shows
+both outcomes at 8 lanes.
+
+Rebuilding the views
+--------------------
+
+From a clean checkout, with the tools of ``tools/`` installed and ``build``
+linked to a folder outside the checkout, run::
+
+    make views
+
+This builds the flow from synthesis to the final layout and GDS, then writes
+and reads back the views in ``build/zone_optimizer/views``. The power model
+takes its workload figure from the last sign-off run
+(``build/signoff/zone_optimizer/report.json``), so run ``make signoff`` and
+then ``make views`` again to bring it in. The model says so when that run read
+another layout or none. To write views from a final layout in another folder
+without rebuilding it, name the folder and mark its database and GDS as old::
+
+    make views LAYOUT_DIR=DIR -o DIR/final.odb -o DIR/final.gds
