@@ -145,33 +145,102 @@ ports                             edge   layers    placement
 Power grid
 ----------
 
+The grid must hold the static drop of each rail within 2% of the 0.7 V supply,
+14 mV, at the workload's power. The bumps that feed it stand 40 um apart on each
+rail over the present footprint, each a 16 um pad over the M9 straps, with the
+two rails' grids half a pitch apart (``signoff/power_sources.toml``, written by
+``scripts/power_sources.py`` from the final DEF). That gives 35 VDD and 32 VSS
+bumps.
+
+Load
+~~~~
+
+The third whole sign-off run measured 153.5 mW at the workload, that is
+219 mA a rail. The macros take 70% of it, because the sign-off adds the
+specification's 3.0 mW (256x128) and 2.0 mW (256x64) to each macro's own
+Liberty power.
+
+==========================  ========  ===========  =========================
+load                        power     current      where
+==========================  ========  ===========  =========================
+standard cells              46.2 mW   66 mA        2 uA/um2 of cell area
+one 256x128 macro           6.9 mW    9.9 mA       12 macros
+one 256x64 macro            5.9 mW    8.5 mA       the field column, 34 mA
+                                                   in 17 x 168 um
+a bump, on average          4.4 mW    6.3/6.9 mA   VDD/VSS
+==========================  ========  ===========  =========================
+
+Budget
+~~~~~~
+
+The 14 mV of each rail are shared out as below. The resistances are the
+sign-off command's: 0.401 ohm a square on M7 to M9, 0.38 on M6, 0.463 on M5,
+0.487 on M4, 0.832 on M2 and 1.268 on M1; 17.2 ohm a cut on V1 to V3, 11.8 on
+V4 and V5, 8.2 on V6 and V7 and 6.3 on V8.
+
+========================  ======  ===============================================  ==========
+part                      share   what meets it                                    estimate
+========================  ======  ===============================================  ==========
+bump into M9              2 mV    a pad feeds the two 1.6 um straps under it at    1 mV
+                                  three points, about 1 mA each into 0.25 ohm/um,
+                                  and the strap hands it to M8 every 0.54 um
+mesh, M9 and M8           4 mV    M9 1.6 um every 10 um a net (2.5 ohm a square    1.5 mV,
+                                  north to south), M8 0.23 um on every 0.27 um     3 mV at a
+                                  track (0.94 ohm a square east to west), across   macro
+                                  the macro columns too                            column
+stacks                    1 mV    two cuts a via layer, about 40 ohm, at every     0.5 mV
+                                  crossing of a rail and an M9 strap of its net,
+                                  about 13 uA each
+rails                     3 mV    M1 and M2 18 nm wide, 28 ohm/um together, a      1 mV
+                                  stack every 10 um, one 0.6 or 0.9 um from each
+                                  rail end, and one every 2.5 um on the rails of
+                                  the clock trunk's rows
+macro connection          2 mV    8 rows a net joined on a 256x128 macro and 6 on  0.8 mV
+                                  a 256x64, 64 cuts a via layer (0.63 ohm a row
+                                  from M4 to M8)
+reserve                   2 mV
+========================  ======  ===============================================  ==========
+
+The estimates for the mesh take a 40 um bump cell as a disc fed at its centre,
+with the geometric mean of the two sheet resistances. The rails are the weak
+part of every cell's path: a clock trunk buffer draws about 60 uA and an SRAM
+clock buffer about 40 uA, which costs 2 mV a micron of rail between the cell
+and its stack. These buffers stand in the channels at the height where the
+column clock pins meet, and at the rail ends beside the macros, which is why
+those places get extra stacks.
+
+Layers
+~~~~~~
+
 M1 and M2 carry the rails. M9 straps, 1.6 um wide, run north to south with a
 strap of each net every 10 um and the two nets 5 um apart, centred in the core.
-They are the block's supply pins, and the step of 10 um lines up with the
-40 um bump pitch. Each M9 strap reaches every rail of its net through a via
-stack two cuts wide, with minimum pads on M5 to M8, so that the signal tracks
-under the straps stay free. The cuts are 0.114 um apart, which keeps the V6 and
-V8 cuts at the spacing that the rule deck asks.
+They are the block's supply pins. Each M9 strap reaches every rail of its net
+that it crosses through a via stack two cuts wide, with minimum pads on M5 to
+M8, so that the signal tracks under the straps stay free. The cuts are 0.114 um
+apart, which keeps the V6 and V8 cuts at the spacing that the rule deck asks.
+
+M8 carries no signals. A strap 0.23 um wide lies on the track of every rail,
+the nets alternating every 0.27 um, and runs from the west edge of the core to
+the east edge, over the macro columns too. It covers the stack pads of its own
+net, so it joins M9 through every stack on its rail, and through a V8 array of
+2 by 13 cuts wherever it crosses an M9 strap of its net with no stack under it,
+over the macros and their halos. It stops 0.08 um short of the macro stripes
+below. Each rail end beside a macro gets one more stack, 0.6 um (VDD) or 0.9 um
+(VSS) in from the end, unless a stack stands within 2.5 um, since the nearest
+M9 strap may lie over the macro. The rails within 1.5 um of the column clock
+pins' height, where the clock trunk stands, get a stack every 2.5 um.
 
 The macros' supply pins are M4 rows across the macro, a VDD and a VSS row every
 0.768 um. M6 is the only signal layer that crosses a macro column, so the
-macros do not take a stack on every row under every strap. Each macro instead
-has pairs of M8 stripes, 0.288 um wide, one over a VDD row and one over the VSS
-row above it, every 27 row pairs (20.74 um) from the 14th pair: four pairs on a
-256x128 macro and two on a 256x64 one. A via array of 64 cuts a layer, 7.2 um
-long in the middle of the macro, joins the row to its stripe, and the stripe
-joins every M9 strap of its net that crosses the macro. The array takes two or
-three M6 tracks at its row, and it leaves the outer 4.7 um of the macro free on
-M5 and M7. The rows lie at other heights in a macro that is mirrored about the
-x axis, so each master and mirror image has a grid of its own. The sizing is in
-the back-end document (Macro supply).
-
-The M8 straps of the core run east to west along the rails, so a wide strap
-would cover the rails of the other net and cut their stacks. Each M8 strap is
-therefore 0.36 um wide and lies over a rail of its own net, one every 10 um for
-each net. It joins M9 through the stacks on that rail. It stops at the macro
-halos and 0.08 um short of any macro stripe that reaches out to a strap beside
-the macro, so that every piece is a plain rectangle.
+macros do not take a stack on every row. Each macro instead has pairs of M8
+stripes, 0.288 um wide, one over a VDD row and one over the VSS row above it,
+every 13 row pairs (9.98 um) on a 256x128 macro and every 9 (6.91 um) on a
+256x64 one: 8 and 6 pairs. A via array of 64 cuts a layer, 7.2 um long in the
+middle of the macro, joins the row to its stripe, and the stripe joins every M9
+strap of its net that crosses the macro. The array takes two or three M6 tracks
+at its row, and it leaves the outer 4.7 um of the macro free on M5 and M7. The
+rows lie at other heights in a macro that is mirrored about the x axis, so each
+master and mirror image has a grid of its own.
 
 Bit slices
 ----------

@@ -24,19 +24,19 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -off
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114 -min_width_layers {M5 M6 M7 M8}
 
-# Join each macro to the M9 straps through M8 stripes over a few of its own supply rows
-# A stack on every M4 supply row under every strap left M6, the only signal layer that crosses a macro
-# column, a few tracks a gcell. The stripes instead lie over one VDD and one VSS row every 20.74 um
-# (27 rows), and each joins its row through a via array of 64 cuts a layer, 7.2 um long in the middle of
-# the macro, so that vertical wires still pass over the outer 4.7 um on each side. The kit's M5 to M6 via
-# rule gives one cut, so the array uses its fixed via. The cuts on M5 and M7 stand apart at twice the cut
-# pitch, because a merged pad 7.2 um wide breaks the deck's limit of 0.64 um on the width of a vertical
-# layer. The rows lie at other heights in a macro that is mirrored about x, so each master and mirror has
-# its own grid.
+# Join each macro to the grid through M8 stripes over some of its own supply rows
+# A stack on every M4 supply row left M6, the only signal layer that crosses a macro column, a few tracks
+# a gcell. The stripes lie over one VDD and one VSS row every 13 rows in a 256x128 macro and every 9 rows
+# in a 256x64 one, which joins 8 and 6 rows of each net (see the back-end document, Power grid). Each stripe joins its row through a via array of 64 cuts a
+# layer, 7.2 um long in the middle of the macro, so that vertical wires still pass over the outer 4.7 um on
+# each side. The kit's M5 to M6 via rule gives one cut, so the array uses its fixed via. The cuts on M5 and
+# M7 stand apart at twice the cut pitch, because a merged pad 7.2 um wide breaks the deck's limit of
+# 0.64 um on the width of a vertical layer. The rows lie at other heights in a macro that is mirrored about
+# x, so each master and mirror has its own grid.
 set row_pitch 0.768
 set stripe_width 0.288
-set stripe_pitch [expr {27 * $row_pitch}]
-foreach master {fakeram_256x128 fakeram_256x64} {
+foreach master {fakeram_256x128 fakeram_256x64} stripe_rows {13 9} {
+  set stripe_pitch [expr {$stripe_rows * $row_pitch}]
   set height [expr {double([[$db findMaster $master] getHeight]) / $dbu}]
   set rows {}
   foreach mpin [[[$db findMaster $master] findMTerm VDD] getMPins] {
@@ -50,7 +50,7 @@ foreach master {fakeram_256x128 fakeram_256x64} {
     set grid ${master}_$group
     define_pdn_grid -name $grid -macro -cells $master -orient $orients -halo {0 0} -starts_with POWER
     add_pdn_stripe -grid $grid -layer M8 -width $stripe_width -pitch $stripe_pitch \
-      -spacing [expr {$row_pitch / 2 - $stripe_width}] -offset [expr {$row + 13 * $row_pitch}] -starts_with POWER
+      -spacing [expr {$row_pitch / 2 - $stripe_width}] -offset [expr {$row + ($stripe_rows / 2) * $row_pitch}] -starts_with POWER
     add_pdn_connect -grid $grid -layers {M4 M8} -cut_pitch 0.114 -max_columns 64 -fixed_vias {VIA56} \
       -split_cuts {M5 0.228 M7 0.228}
     add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
@@ -58,24 +58,19 @@ foreach master {fakeram_256x128 fakeram_256x64} {
 }
 pdngen
 
-# Add the M8 straps of the core by hand
+# Add the M8 straps by hand
 # pdngen treats M8 straps, which run along the rails, as a layer that the rails must reach and then fails
-# its channel repair. Each strap is drawn instead over a rail of its own net, narrow enough to clear the
-# other net's stacks on the rails beside it, and it joins M9 through the stacks on its own rail. It stops
-# at the macro halos and short of the macro stripes, which reach out to the nearest M9 strap, so that it
-# never meets a stripe edge to edge.
+# its channel repair. A strap is drawn instead on the track of every rail of either net, as wide as the
+# 0.27 um rail pitch allows, right across the core and over the macro columns, so that M8 carries the
+# grid's current east to west. It joins M9 through the stacks on its own rail, and through a V8 array at
+# every other crossing of an M9 strap of its net, over the macros and their halos. It stops short of the
+# macro stripes, which join the macros' own rows.
 set m8 [[$db getTech] findLayer M8]
-set m8_width 0.36
+set m9 [[$db getTech] findLayer M9]
+set m8_width 0.23
 set m8_half [expr {round($m8_width * $dbu / 2)}]
-set macro_clear [expr {round($halo_x * $dbu)}]
 set stripe_clear [expr {round(0.08 * $dbu)}]
 set cuts {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  lappend cuts [list [expr {[$box xMin] - $macro_clear}] [expr {[$box yMin] - $macro_clear}] \
-    [expr {[$box xMax] + $macro_clear}] [expr {[$box yMax] + $macro_clear}]]
-}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
@@ -85,45 +80,67 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-foreach net_name {VDD VSS} first {0 1} {
+
+# Make a V8 array for the crossings of the straps with M9
+set v8_via [odb::dbVia_create $block grid_v8_array]
+set params [odb::dbViaParams]
+$params setBottomLayer $m8
+$params setCutLayer [[$db getTech] findLayer V8]
+$params setTopLayer $m9
+$params setXCutSize 40
+$params setYCutSize 40
+$params setXCutSpacing 74
+$params setYCutSpacing 74
+set strap_dbu [expr {round($strap_width * $dbu)}]
+set cut_cols [expr {int(($strap_dbu - 40 - 2 * 20) / 114) + 1}]
+set cut_rows [expr {int((2 * $m8_half - 40 - 2 * 20) / 114) + 1}]
+$params setNumCutRows $cut_rows
+$params setNumCutCols $cut_cols
+$params setXBottomEnclosure [expr {($strap_dbu - 40 - ($cut_cols - 1) * 114) / 2}]
+$params setYBottomEnclosure [expr {(2 * $m8_half - 40 - ($cut_rows - 1) * 114) / 2}]
+$params setXTopEnclosure [expr {($strap_dbu - 40 - ($cut_cols - 1) * 114) / 2}]
+$params setYTopEnclosure [expr {(2 * $m8_half - 40 - ($cut_rows - 1) * 114) / 2}]
+$v8_via setViaParams $params
+
+set core_box [$block getCoreArea]
+foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
 
-  # Find the rails and the stack pads of this net
+  # Find the rails and the M9 straps of this net
   set rails {}
-  set pads {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        foreach shape [$box getViaBoxes] {
-          if {[$shape getTechLayer] eq $m8} { lappend pads [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] }
-        }
-      } elseif {[[$box getTechLayer] getName] eq "M2"} {
-        lappend rails [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M2"} {
+        dict lappend rails [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
       }
     }
   }
-  set rails [lsort -integer -unique $rails]
+  set columns {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m9} { lappend columns [expr {([$box xMin] + [$box xMax]) / 2}] }
+    }
+  }
+  foreach port [$net getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box getTechLayer] eq $m9} { lappend columns [expr {([$box xMin] + [$box xMax]) / 2}] }
+      }
+    }
+  }
+  set columns [lsort -integer -unique $columns]
 
-  # Draw one strap every 10 um on the nearest rail, the nets 5 um apart
+  # Draw a strap on each rail track, cut at the macro stripes
   set swire [odb::dbSWire_create $net ROUTED]
   set segments 0
-  set strap_count 0
-  set core_box [$block getCoreArea]
-  for {set target [expr {[$core_box yMin] + round(($first * $step + $step / 2) * $dbu)}]} \
-      {$target < [$core_box yMax]} {incr target [expr {round($strap_pitch * $dbu)}]} {
-    set best [lindex $rails 0]
-    foreach rail $rails { if {abs($rail - $target) < abs($best - $target)} { set best $rail } }
-    set low [expr {$best - $m8_half}]
-    set high [expr {$best + $m8_half}]
+  set arrays 0
+  foreach rail [lsort -integer [dict keys $rails]] {
+    set low [expr {$rail - $m8_half}]
+    set high [expr {$rail + $m8_half}]
     set gaps {}
     foreach cut $cuts {
       lassign $cut x1 y1 x2 y2
       if {$y2 > $low && $y1 < $high} { lappend gaps [list $x1 $x2] }
-    }
-    set joins {}
-    foreach shape $pads {
-      lassign $shape x1 y1 x2 y2
-      if {$y1 <= $best && $y2 >= $best} { lappend joins [list $x1 $x2] }
     }
     set pieces {}
     set x [$core_box xMin]
@@ -133,22 +150,144 @@ foreach net_name {VDD VSS} first {0 1} {
       set x [expr {max($x, $gap_high)}]
     }
     if {$x < [$core_box xMax]} { lappend pieces [list $x [$core_box xMax]] }
-
-    # Keep the pieces that reach a stack of their own net
     foreach piece $pieces {
       lassign $piece piece_low piece_high
-      foreach join $joins {
-        if {[lindex $join 1] > $piece_low && [lindex $join 0] < $piece_high} {
-          odb::dbSBox_create $swire $m8 $piece_low $low $piece_high $high STRIPE
-          incr segments
-          break
+      set crossed {}
+      foreach column $columns {
+        if {$column - $strap_dbu / 2 >= $piece_low && $column + $strap_dbu / 2 <= $piece_high} { lappend crossed $column }
+      }
+      if {$crossed eq {}} continue
+      odb::dbSBox_create $swire $m8 $piece_low $low $piece_high $high STRIPE
+      incr segments
+
+      # Join M9 where no stack stands, that is where the rail is absent
+      foreach column $crossed {
+        set stacked 0
+        foreach span [dict get $rails $rail] {
+          if {[lindex $span 0] <= $column && [lindex $span 1] >= $column} { set stacked 1 }
+        }
+        if {!$stacked} {
+          odb::dbSBox_create $swire $v8_via $column $rail STRIPE
+          incr arrays
         }
       }
     }
-    incr strap_count
   }
-  puts "pdn: $strap_count M8 straps of $net_name in $segments pieces"
+  puts "pdn: [dict size $rails] M8 straps of $net_name in $segments pieces, $arrays V8 arrays where no stack stands"
 }
+# Add stacks at the ends of the rails beside the macros
+# The rails are 18 nm wide, so a cell far from a stack drops several millivolts on them alone, and the
+# SRAM clock buffers stand at the rail ends beside the macros, where the nearest M9 strap may lie over
+# the macro itself. Each rail end with no stack within 4 um gets a copy of a stack of its own net, the VSS
+# copies 0.3 um further in than the VDD ones, so that the stacks of the two nets never stand one above the
+# other on neighbouring rails. The rails within 1 um of the height where the column clock pins meet, where
+# the clock trunk and the SRAM clock buffers stand, get a stack every 5 um and at both ends, unless a
+# stack of their own net stands within 1 um, whose vias the copy would break the spacing rules with.
+# No copy stands within 3 um of a macro's pin edge. There every wire to the pins crosses the rail ends,
+# and the copies there left global routing one track short at three such edges.
+set heights {}
+set pin_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [[$inst findITerm clk] getBBox]
+    lappend heights [expr {([$box yMin] + [$box yMax]) / 2}]
+    set outline [$inst getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
+      lappend pin_edges [list [$outline xMin] -1 [$outline yMin] [$outline yMax]]
+    } else {
+      lappend pin_edges [list [$outline xMax] 1 [$outline yMin] [$outline yMax]]
+    }
+  }
+}
+set pin_zone [expr {round(3.0 * $dbu)}]
+set trunk_y [expr {([tcl::mathfunc::min {*}$heights] + [tcl::mathfunc::max {*}$heights]) / 2}]
+set trunk_band [expr {round(1.0 * $dbu)}]
+set trunk_step [expr {round(5.0 * $dbu)}]
+set rail_reach [expr {round(4.0 * $dbu)}]
+set end_clear [expr {round(1.0 * $dbu)}]
+foreach net_name {VDD VSS} inset {0.6 0.9} {
+  set end_inset [expr {round($inset * $dbu)}]
+  set net [$block findNet $net_name]
+
+  # Find the stacks on each rail and one stack to copy
+  set stacks {}
+  set template {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || ![string match "VIA23*" [$via getName]]} continue
+      dict lappend stacks [lindex [$box getViaXY] 1] [lindex [$box getViaXY] 0]
+    }
+  }
+  set origin [lindex [dict keys $stacks] 0]
+  set template_x [lindex [dict get $stacks $origin] 0]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        lassign [$box getViaXY] x y
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} { set via [$box getTechVia] }
+        set bottom [[$via getBottomLayer] getName]
+        if {$x == $template_x && $y == $origin && $bottom in {M2 M3 M4 M5 M6 M7}} {
+          lappend template [list via $via 0 0]
+        }
+      } else {
+        set layer [$box getTechLayer]
+        if {[$layer getName] ni {M3 M4 M5 M6 M7}} continue
+        if {[$box xMin] <= $template_x && [$box xMax] >= $template_x && [$box yMin] <= $origin && [$box yMax] >= $origin} {
+          lappend template [list wire $layer [expr {[$box xMin] - $template_x}] [expr {[$box yMin] - $origin}] \
+            [expr {[$box xMax] - $template_x}] [expr {[$box yMax] - $origin}]]
+        }
+      }
+    }
+  }
+
+  # Copy it to each rail end that lies far from a stack
+  set swire [odb::dbSWire_create $net ROUTED]
+  set added 0
+  foreach old_swire [$net getSWires] {
+    if {$old_swire eq $swire} continue
+    foreach box [$old_swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M2"} continue
+      set rail [expr {([$box yMin] + [$box yMax]) / 2}]
+      set near [expr {[dict exists $stacks $rail] ? [dict get $stacks $rail] : {}}]
+      if {[$box xMax] - [$box xMin] < 2 * $end_inset} continue
+      set places [list [expr {[$box xMin] + $end_inset}] [expr {[$box xMax] - $end_inset}]]
+      if {abs($rail - $trunk_y) <= $trunk_band} {
+        for {set x [expr {[$box xMin] + $end_inset + $trunk_step}]} {$x < [$box xMax] - $end_inset} {incr x $trunk_step} {
+          lappend places $x
+        }
+      }
+      foreach x $places {
+        set covered 0
+        foreach edge $pin_edges {
+          lassign $edge edge_x side edge_low edge_high
+          set depth [expr {($x - $edge_x) * $side}]
+          if {$rail >= $edge_low && $rail <= $edge_high && $depth > 0 && $depth < $pin_zone} { set covered 1 }
+        }
+        set reach [expr {abs($rail - $trunk_y) <= $trunk_band ? $trunk_step / 2 : $rail_reach}]
+        if {abs($rail - $trunk_y) <= $trunk_band && ($x == [lindex $places 0] || $x == [lindex $places 1])} { set reach $end_clear }
+        foreach stack $near { if {abs($stack - $x) <= $reach} { set covered 1 } }
+        if {$covered} continue
+        foreach part $template {
+          if {[lindex $part 0] eq "via"} {
+            odb::dbSBox_create $swire [lindex $part 1] $x $rail STRIPE
+          } else {
+            lassign $part kind layer x1 y1 x2 y2
+            odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$rail + $y1}] [expr {$x + $x2}] [expr {$rail + $y2}] STRIPE
+          }
+        }
+        lappend near $x
+        incr added
+      }
+      dict set stacks $rail $near
+    }
+  }
+  puts "pdn: $added stacks of $net_name added at rail ends and under the clock trunk"
+}
+
 puts [format "pdn: M9 straps from x %.3f, %.1f um wide, each net every %.1f um" \
   [expr {$core_x0 + $x_offset}] $strap_width $strap_pitch]
 
