@@ -193,7 +193,7 @@ stacks                    1 mV    two cuts a via layer, about 40 ohm, at every  
                                   about 13 uA each
 rails                     3 mV    M1 and M2 18 nm wide, 28 ohm/um together, a      1 mV
                                   stack every 10 um, one 0.6 or 0.9 um from each
-                                  rail end, and one every 2.5 um on the rails of
+                                  rail end, and one every 5 um on the rails of
                                   the clock trunk's rows
 macro connection          2 mV    8 rows a net joined on a 256x128 macro and 6 on  0.8 mV
                                   a 256x64, 64 cuts a via layer (0.63 ohm a row
@@ -226,9 +226,12 @@ net, so it joins M9 through every stack on its rail, and through a V8 array of
 2 by 13 cuts wherever it crosses an M9 strap of its net with no stack under it,
 over the macros and their halos. It stops 0.08 um short of the macro stripes
 below. Each rail end beside a macro gets one more stack, 0.6 um (VDD) or 0.9 um
-(VSS) in from the end, unless a stack stands within 2.5 um, since the nearest
-M9 strap may lie over the macro. The rails within 1.5 um of the column clock
-pins' height, where the clock trunk stands, get a stack every 2.5 um.
+(VSS) in from the end, unless a stack of its net stands within 4 um, since the
+nearest M9 strap may lie over the macro. No such stack stands within 3 um of a
+macro's pin edge, where the copies left global routing one track short. The
+rails within 1 um of the column clock pins' height, where the clock trunk
+stands, get a stack every 5 um and at both ends, unless a stack of their net
+stands within 1 um.
 
 The macros' supply pins are M4 rows across the macro, a VDD and a VSS row every
 0.768 um. M6 is the only signal layer that crosses a macro column, so the
