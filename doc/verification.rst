@@ -386,27 +386,69 @@ What is not covered here
 Equivalence
 -----------
 
-``make equiv`` proves that the flow's last netlist computes what the RTL
-computes. CI runs it on the placed netlist. After routing you run it on the
-final netlist with ``NETLIST=build/zone_optimizer/final.v``. Every output of the
-block is compared, and the 16 SRAM macros are compared at their pins. Registers
-are matched by behaviour from any power-up state, so no reset is assumed.
+``make final-equiv`` proves that the final netlist of the flow computes what
+the RTL computes, and CI runs it as its last step. It chains two proofs:
 
-==========================================  ==============================================
-condition                                   reason
-==========================================  ==============================================
-``scan_en`` held at 0                       functional mode, where every scan flop loads D
-``scan_out`` removed on both sides          the RTL ties it to 0 and the chains drive it
-an x of the RTL may take any value          case defaults that an enable masks
-==========================================  ==============================================
+1. ``make equiv`` proves the placed netlist equal to the RTL. Every output of
+   the block is compared, and the 16 SRAM macros are compared at their pins.
+   Registers are matched by behaviour from any power-up state, so no reset is
+   assumed.
+2. ``make equiv-final`` runs the first proof, then proves the final netlist
+   equal to the placed netlist with every register paired with its namesake.
+   ``scan_en`` is left free and ``scan_out`` is compared, so this proof also
+   covers the scan chains after the clock tree, routing and the ECO.
 
-=====================================================  ==================  ========
-netlist                                                result              time
-=====================================================  ==================  ========
-placed (86,125 cells, 13,541 scan flops, 16 chains)    equivalent          32-43 s
-placed, one AND2 in ``g_lane[1].u_updater`` as OR2     no answer, fails    425 s
-placed, ``level_tdata[0]`` buffer inverted             no answer, fails    427 s
-=====================================================  ==================  ========
+You can also run the first proof alone on any netlist with
+``make equiv NETLIST=FILE``.
 
-The check does not cover the scan path with ``scan_en`` at 1, which the scan
-shift simulation covers, nor glitches and clock crossings.
+============================================  =======================  ==============================================
+condition                                     proof                    reason
+============================================  =======================  ==============================================
+``scan_en`` held at 0                         placed against RTL       functional mode, where every scan flop loads D
+``scan_out`` removed on both sides            placed against RTL       the RTL ties it to 0 and the chains drive it
+an x of the RTL may take any value            placed against RTL       case defaults that an enable masks
+copies of a clock gate stand for the gate     final against placed     the clock tree copies a gate into each channel
+============================================  =======================  ==============================================
+
+Why the final netlist is proved in two steps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After placement the flow adds clock buffers, hold buffers, resized and
+rebuilt gates, and copies of clock gates. Only the copies stop a direct proof
+against the RTL. The clock tree copies the clock gate of ``u_ingest`` into four
+more channels, each copy with the same enable and test enable. With registers
+matched by behaviour these copies have no partner in the RTL, and the proof
+finds no relation between the registers and gives no answer. With the four
+copies merged back into their original by hand, the same final netlist proves
+equal to the RTL in 34 s, although it still holds every rebuilt gate and
+buffer. Once registers are paired, each copy is taken for the gate that it was
+copied from, so the final netlist proves against the placed one in seconds.
+
+Proof results
+~~~~~~~~~~~~~
+
+The netlists are those of the layout that the third whole sign-off run read.
+The chain has not yet been run on the layout of the new power grid. The placed netlist holds 89,528
+cells with 13,541 scan flops in 16 chains, and the final netlist 98,644 cells.
+
+=====================================================  ====================  ==================  ========
+netlist                                                proved against        result              time
+=====================================================  ====================  ==================  ========
+placed                                                 RTL                   equivalent          33 to 37 s
+final                                                  placed, paired        equivalent          3 s
+final                                                  RTL                   no answer, fails    about 750 s
+final, four clock-gate copies merged into the gate     RTL                   equivalent          34 s
+placed, one AND2 in ``g_lane[1].u_updater`` as OR2     RTL                   no answer, fails    425 s
+placed, ``level_tdata[0]`` buffer inverted             RTL                   no answer, fails    427 s
+final, one AND2 in ``g_lane[1].u_updater`` as OR2      placed, paired        no answer, fails    59 s
+final, one ``u_ingest`` gate copy on another enable    placed, paired        no answer, fails    64 s
+=====================================================  ====================  ==================  ========
+
+``make final-equiv`` passed in 39 s in all. Only a proof is a pass. A fault in
+the final netlist ends the paired proof without an answer in about a minute,
+and the diagnosis in its log names the changed cell, not the copies that its
+verdict blames.
+
+The proofs do not cover glitches and clock crossings. The scan path with
+``scan_en`` at 1 is proved only between the placed and the final netlist, and
+the scan shift simulation covers it.
