@@ -56,3 +56,22 @@ M8 straps across columns    63 / 64 mV       96 / 82 mV        own analysis
 Not done: no flow script carries the mesh yet, no route has run with it, and
 the cells' figures of the own analysis rest on a default activity. The miss
 stands in ``signoff/pending``.
+
+New grid, first sign-off reading
+--------------------------------
+
+The grid of ``flow/pdn.tcl`` now runs M8 over every rail across the macro
+columns, joins 8 (256x128) and 6 (256x64) rows of each net on every macro,
+and adds stacks at rail ends and under the clock trunk (the floorplan
+document, Power grid). The flow routed it with no overflow and no router
+violation. ``signoff run --only ir`` on that routed layout read::
+
+    FAIL  ir           1 of 3 items passed, 650 s
+            fail drop/VDD: 3.0763 % (at most 2), 21.5 mV at u_hist_ram4.u_macro_clock_buffer (20.79, 93.15)
+
+VSS passes, and its pending row is removed. The worst VDD point is the SRAM
+clock buffer beside the pin edge of ``u_hist_ram4``, inside the 3 um band
+where the grid leaves out rail-end stacks because they left global routing one
+track short. A stack for the rails of that buffer alone, added after the clock
+tree, is the next step. It is not done, and the whole sign-off run has not
+read this layout.
