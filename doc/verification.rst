@@ -357,10 +357,10 @@ size:
 Other checks
 ~~~~~~~~~~~~
 
-The four-state run passed. The gate-level check was not run again with the
-12 runs at 6 lanes. The last one, on 11 runs at 8 lanes, passed every run on
-the synthesized netlist from three random starts and from all ones. The
-final netlist did not exist yet, so that half of the check was not run.
+The four-state run passed. Sign-off's gate-level check passed in the third
+whole sign-off run, at 6 lanes. Every run of the testbench passed on the
+synthesized and on the final netlist, from three random starts and from all
+ones.
 
 Each check was seen to fail on a bad input. A scratch copy of the cases with
 one data bit flipped in field beat 500 of the workload failed with
@@ -419,35 +419,41 @@ against the RTL. The clock tree copies the clock gate of ``u_ingest`` into four
 more channels, each copy with the same enable and test enable. With registers
 matched by behaviour these copies have no partner in the RTL, and the proof
 finds no relation between the registers and gives no answer. With the four
-copies merged back into their original by hand, the same final netlist proves
-equal to the RTL in 34 s, although it still holds every rebuilt gate and
-buffer. Once registers are paired, each copy is taken for the gate that it was
-copied from, so the final netlist proves against the placed one in seconds.
+copies merged back into their original by hand, the final netlist of an
+earlier layout proved equal to the RTL in 34 s, although it still held every
+rebuilt gate and buffer. Once registers are paired, each copy is taken for the
+gate that it was copied from, so the final netlist proves against the placed
+one in seconds.
 
 Proof results
 ~~~~~~~~~~~~~
 
-The netlists are those of the layout that the third whole sign-off run read.
-The chain has not yet been run on the layout of the new power grid. The placed netlist holds 89,528
-cells with 13,541 scan flops in 16 chains, and the final netlist 98,644 cells.
+The figures come from the netlists of the layout of this release's flow run.
+The placed netlist holds 89,141 standard cells, 13,541 of them scan flops in
+16 chains, and the final netlist 100,006. Each mutant changes one gate, the
+same AND2 in ``g_lane[1].u_updater``, into an OR2.
 
 =====================================================  ====================  ==================  ========
 netlist                                                proved against        result              time
 =====================================================  ====================  ==================  ========
-placed                                                 RTL                   equivalent          33 to 37 s
+placed                                                 RTL                   equivalent          32 s
 final                                                  placed, paired        equivalent          3 s
-final                                                  RTL                   no answer, fails    about 750 s
-final, four clock-gate copies merged into the gate     RTL                   equivalent          34 s
-placed, one AND2 in ``g_lane[1].u_updater`` as OR2     RTL                   no answer, fails    425 s
-placed, ``level_tdata[0]`` buffer inverted             RTL                   no answer, fails    427 s
-final, one AND2 in ``g_lane[1].u_updater`` as OR2      placed, paired        no answer, fails    59 s
-final, one ``u_ingest`` gate copy on another enable    placed, paired        no answer, fails    64 s
+placed, mutant                                         RTL                   no answer, fails    413 s
+final, mutant                                          placed, paired        no answer, fails    31 s
 =====================================================  ====================  ==================  ========
 
-``make final-equiv`` passed in 39 s in all. Only a proof is a pass. A fault in
-the final netlist ends the paired proof without an answer in about a minute,
-and the diagnosis in its log names the changed cell, not the copies that its
-verdict blames.
+The whole chain passed in 36 s. Only a proof is a pass. A fault in the final
+netlist ends the paired proof without an answer within a minute, and the
+diagnosis in its log names the changed cell as its first suspect. A fault in
+the placed netlist uses up the search budget of the proof against the RTL
+(413 s of 480 s).
+
+Sign-off's rtl check pairs the final netlist's registers with the RTL's by
+name. It numbers the bits of the lanes' ``product_carry_q``, an unpacked array
+of ``[23:5]`` words, from 0, while synthesis keeps the declared numbers, so
+those bits and the tree registers that read them are listed under
+``[[retimed]]`` in the sign-off configuration. Synthesis keeps each of them
+with its next state (Tools, Synthesis settings).
 
 The proofs do not cover glitches and clock crossings. The scan path with
 ``scan_en`` at 1 is proved only between the placed and the final netlist, and

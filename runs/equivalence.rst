@@ -1,0 +1,94 @@
+Register pairing in the rtl check, and the final netlist's proof
+================================================================
+
+The third whole sign-off run failed its rtl check on 846 registers of the
+lanes, which were then listed under ``[[retimed]]`` as carry-save and product
+registers that synthesis splits differently from the RTL. That reason did not
+hold. Synthesis does not retime, and its register record lists every register
+of the lanes as kept, none moved.
+
+Cause
+-----
+
+The flow's synthesis was run again with its stages written, in
+``build/equiv_lab/synth``, and gave a netlist identical to the flow's. A
+sign-off configuration in the same folder, without the ``[[retimed]]`` entry,
+pointed the rtl check at that netlist (written as DEF, without placement). It
+reproduced the failure in 232 s::
+
+    FAIL  rtl          5 of 6 items passed, 232 s
+            fail registers: 846 of 13332 registers' next states differ from the RTL:
+            g_lane[0].u_lane.product_carry_q[0][10], ... and 841 more
+            note: 210 registers of the RTL have no partner: g_lane[0].u_lane.product_carry_q[0][4],
+            g_lane[0].u_lane.product_carry_q[0][3], ...
+            note: 210 registers of the final netlist have no partner:
+            g_lane[0].u_lane.product_carry_q[0][19], g_lane[0].u_lane.product_carry_q[0][20], ...
+
+``product_carry_q`` is declared ``logic [23:5] product_carry_q [KERNEL_TAPS]``.
+The check's RTL reader numbers the bits of each word from 0 to 18, and
+synthesis names the flip-flops by the declared numbers 5 to 23. The check
+therefore pairs each bit with the flip-flop five places higher, and bits 0 to
+4 and 19 to 23 have no partner on one side (5 bits of 7 taps in 6 lanes, 210
+on each side). The 846 points are 588 ``product_carry_q`` bits, 90
+``tree_sum_q`` and ``tree_carry_q`` bits whose next states read the mispaired
+bits, and 168 tree bits left without a match. ``excess_q``, ``step_low_q``,
+``step_high_q`` and ``filter_product_q`` did not differ: they are products
+that the check leaves to its random cycles.
+
+Proposed fix
+------------
+
+Declare the words from bit 0 in ``rtl/gain_lane.sv``::
+
+    -  logic [23:5] product_carry_q [KERNEL_TAPS];
+    +  logic [18:0] product_carry_q [KERNEL_TAPS];
+
+No other line changes, because the assignment and the read take 19 bits
+already. A copy of the RTL with this change was synthesized in
+``build/equiv_lab/fix``, and the rtl check ran on it with its own copy of the
+configuration, again without ``[[retimed]]``::
+
+    PASS  rtl          7 of 7 items passed, 547 s
+            note: not a full proof: 246 of 42727 compare points rest on 20000 random cycles
+            (g_lane[0].u_updater.filter_product_q[10], ...)
+
+The netlist is byte for byte the flow's once the 798 ``product_carry_q`` names
+are shifted back by 5, so the change costs no cell. With it, the
+``[[retimed]]`` entry can go. Until then the entry stays, with its reason
+corrected.
+
+=======================================  ==================  ==================
+figure                                   RTL as it stands    words from bit 0
+=======================================  ==================  ==================
+rtl check, no ``[[retimed]]``            fail, 846 points    pass
+registers without partner                210 / 210           0 / 0
+points on random cycles                  not given           246 of 42,727
+standard cells                           80,665              80,665
+flops                                    13,542              13,542
+=======================================  ==================  ==================
+
+Final netlist against the RTL
+-----------------------------
+
+The placed database and final netlist of this release's flow run were
+copied into ``build/equiv_lab`` and proved with::
+
+    make equiv-final EQUIV_DIR=build/equiv_lab/equiv NETLIST=build/equiv_lab/place.v \
+      FINAL_NETLIST=build/equiv_lab/final.v
+
+::
+
+    equiv: PASS, place.v equals the RTL (32 s)
+    equiv: PASS, final.v equals the placed netlist, and so the RTL (3 s)
+
+One AND2 of ``g_lane[1].u_updater`` was changed into an OR2 in a copy of each
+netlist. The placed mutant gave no answer against the RTL after 413 s and the
+final mutant none against the placed netlist after 31 s, so both targets
+failed. The paired proof named the changed cell as its first suspect.
+
+Not checked
+-----------
+
+The rtl check ran on the synthesized netlist only, not on the final layout of
+this run. The whole sign-off run, which also reads the final layout, was not
+run here.
