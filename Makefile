@@ -77,7 +77,7 @@ include flow/backend.mk
 picture: $(BUILD)/$(DESIGN_TOP)_placed.png
 $(BUILD)/$(DESIGN_TOP)_placed.png: $(LAYOUT_DIR)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(LAYOUT_DIR)/place.def IMAGE_FILE=$@ \
-	openroad -exit -no_init -no_splash flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail $(LAYOUT_DIR)/picture.log; exit 1; }
+	openroad -gui -exit -no_init -no_splash -threads $(TOOL_THREADS) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail $(LAYOUT_DIR)/picture.log; exit 1; }
 	@echo "picture: $@"
 
 # Checks of the placed design

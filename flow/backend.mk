@@ -117,7 +117,7 @@ $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.sha $(LAYOUT_DIR)/final.gds
 picture-routed: $(ROUTED_PICTURE)
 $(ROUTED_PICTURE): $(LAYOUT_DIR)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(LAYOUT_DIR)/final.def IMAGE_FILE=$@ \
-	openroad -exit -no_init -no_splash flow/picture.tcl > $(LAYOUT_DIR)/picture_routed.log 2>&1 \
+	openroad -gui -exit -no_init -no_splash -threads $(TOOL_THREADS) flow/picture.tcl > $(LAYOUT_DIR)/picture_routed.log 2>&1 \
 	  || { tail $(LAYOUT_DIR)/picture_routed.log; exit 1; }
 	@echo "picture: $@"
 
