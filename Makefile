@@ -24,7 +24,7 @@ include tb/bench.mk
 # rewritten only when the hash differs, and the stage's outputs depend on that file alone.
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/synth.v $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl \
-	flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+	flow/pins.tcl flow/pdn.tcl flow/stacks.tcl flow/scan.tcl
 GLOBAL_INPUTS := $(LAYOUT_DIR)/floorplan.sha flow/global.tcl flow/slices.tcl flow/regions.tcl flow/chains.tcl
 PLACE_INPUTS := $(LAYOUT_DIR)/global.sha flow/place.tcl flow/reports.tcl
 

@@ -206,8 +206,8 @@ with the geometric mean of the two sheet resistances. The rails are the weak
 part of every cell's path: a clock trunk buffer draws about 60 uA and an SRAM
 clock buffer about 40 uA, which costs 2 mV a micron of rail between the cell
 and its stack. These buffers stand in the channels at the height where the
-column clock pins meet, and at the rail ends beside the macros, which is why
-those places get extra stacks.
+column clock pins meet, and beside the macros' clock pins, which is why those
+places get extra stacks.
 
 Layers
 ~~~~~~
@@ -232,6 +232,15 @@ macro's pin edge, where the copies left global routing one track short. The
 rails within 1 um of the column clock pins' height, where the clock trunk
 stands, get a stack every 5 um and at both ends, unless a stack of their net
 stands within 1 um.
+
+The SRAM clock buffers are placed with the clock tree, 3.5 um out from their
+macro's pin edge, beyond the band without rail-end stacks. Each gets a stack on
+its VDD rail and one on its VSS rail, on the M3 track nearest its middle, the
+VSS stack 0.576 um further from the macro, unless a stack of the same net
+already stands within 1 um on that rail. A stack moves away from the macro
+until no stack of the other net on a neighbouring rail stands within 0.3 um.
+Without them, sign-off read 21.5 mV on VDD at the buffer of ``u_hist_ram4``,
+whose nearest VDD stack stood 6.4 um along its rail.
 
 The macros' supply pins are M4 rows across the macro, a VDD and a VSS row every
 0.768 um. M6 is the only signal layer that crosses a macro column, so the

@@ -14,7 +14,7 @@ ROUTED_PICTURE := $(BUILD)/$(DESIGN_TOP)_routed.png
 .PHONY: cts route eco final views picture-routed check-clock check-vt scan-shift signoff
 
 # Stage inputs, hashed as the Makefile's stages are
-CTS_INPUTS := $(LAYOUT_DIR)/place.sha flow/cts.tcl flow/corners.tcl tools/timing.tcl
+CTS_INPUTS := $(LAYOUT_DIR)/place.sha flow/cts.tcl flow/stacks.tcl flow/corners.tcl tools/timing.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/cts.sha flow/route.tcl
 ECO_INPUTS := $(LAYOUT_DIR)/route.sha flow/eco.tcl
 FINAL_INPUTS := $(LAYOUT_DIR)/eco.sha flow/final.tcl $(SHIFT_SDC)

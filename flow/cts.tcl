@@ -221,6 +221,10 @@ clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] \
 
 # Hang each SRAM clock pin on the register tree, beside the leaf buffer of the nearest register of its own domain
 # The pin loads 25 fF, as much as a whole leaf, so it gets a strong leaf buffer of its own from the same parent net.
+# The buffer stands 3.5 um out from the macro's pin edge, beyond the 3 um band in which the grid has no
+# rail-end stacks, so that stacks of its own can stand beside it (see the end of this stage).
+set buffer_clear [expr {round(3.5 * $dbu)}]
+set macro_buffers {}
 foreach entry $macro_domains {
   lassign $entry iterm domain
   set box [$iterm getBBox]
@@ -242,13 +246,22 @@ foreach entry $macro_domains {
   set parent [[[$leaf_driver getInst] findITerm A] getNet]
   set name "[[$iterm getInst] getName]_clock"
   set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] ${name}_buffer]
-  $buffer setLocation [expr {$pin_x < [lindex [$best getLocation] 0] ? $pin_x : $pin_x - [[$buffer getMaster] getWidth]}] $pin_y
+  set outline [[$iterm getInst] getBBox]
+  if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
+    set buffer_x [expr {[$outline xMin] - $buffer_clear - [[$buffer getMaster] getWidth]}]
+    set outward -1
+  } else {
+    set buffer_x [expr {[$outline xMax] + $buffer_clear}]
+    set outward 1
+  }
+  $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
+  lappend macro_buffers [list $buffer $outward]
   puts [format "cts: %s clock from %s, beside %s %.1f um away" [[$iterm getInst] getName] [$parent getName] \
     [$best getName] [expr {double($best_distance) / $dbu}]]
 }
@@ -335,6 +348,64 @@ repair_timing -hold -hold_margin 3
 detailed_placement
 check_placement
 estimate_parasitics -placement
+
+# Give each SRAM clock buffer a supply stack on its VDD rail and one on its VSS rail
+# Each buffer drives a macro clock pin at the clock rate, and its rails reach the grid only through the
+# stacks at the M9 strap crossings and the rail-end copies, up to 6 um away along an 18 nm rail: the
+# sign-off analysis read 21.5 mV of VDD drop at such a buffer. A copy of a grid stack of each net stands
+# on the buffer's own rails, on the M3 track nearest its middle, the VSS stack 0.576 um (16 tracks) further
+# from the macro than the VDD one. A rail that has a stack of its own net within 1 um of that place keeps
+# it instead, since the vias of two stacks that close would break the spacing rules. A stack steps away
+# from the macro a track at a time until no stack of the other net on a neighbouring rail stands within
+# 0.3 um, as the grid's rail-end copies keep.
+source flow/stacks.tcl
+set m3_tracks [$block findTrackGrid [[$db getTech] findLayer M3]]
+set m3_origin [lindex [$m3_tracks getGridX] 0]
+set m3_pitch [expr {[lindex [$m3_tracks getGridX] 1] - $m3_origin}]
+set rail_pitch [[lindex [$block getRows] 0] getBBox]
+set rail_pitch [expr {[$rail_pitch yMax] - [$rail_pitch yMin]}]
+set net_stacks [dict create VDD [rail_stacks [$block findNet VDD]] VSS [rail_stacks [$block findNet VSS]]]
+set net_rails [dict create VDD [supply_rails [$block findNet VDD]] VSS [supply_rails [$block findNet VSS]]]
+set stack_clear [expr {round(0.3 * $dbu)}]
+set stack_cover [expr {round(1.0 * $dbu)}]
+set added_stacks 0
+foreach net_name {VDD VSS} other {VSS VDD} offset {0 16} {
+  set net [$block findNet $net_name]
+  set template [stack_template $net [dict get $net_stacks $net_name]]
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach entry $macro_buffers {
+    lassign $entry buffer outward
+    set box [$buffer getBBox]
+    set rail {}
+    foreach y [list [$box yMin] [$box yMax]] {
+      if {[dict exists $net_rails $net_name $y]} { set rail $y }
+    }
+    if {$rail eq {}} { error "cts: [$buffer getName] stands on no $net_name rail" }
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    set x [expr {$m3_origin + (round(double($middle - $m3_origin) / $m3_pitch) + $offset * $outward) * $m3_pitch}]
+    set own [expr {[dict exists $net_stacks $net_name $rail] ? [dict get $net_stacks $net_name $rail] : {}}]
+    set covered 0
+    foreach stack $own { if {abs($stack - $x) <= $stack_cover} { set covered 1 } }
+    if {$covered} continue
+    set neighbours {}
+    foreach y [list [expr {$rail - $rail_pitch}] [expr {$rail + $rail_pitch}]] {
+      if {[dict exists $net_stacks $other $y]} { lappend neighbours {*}[dict get $net_stacks $other $y] }
+    }
+    for {set step 0} {$step < 40} {incr step} {
+      set clear 1
+      foreach stack $neighbours { if {abs($stack - $x) < $stack_clear} { set clear 0 } }
+      if {$clear} break
+      incr x [expr {$outward * $m3_pitch}]
+    }
+    if {!$clear} { error "cts: no place for a $net_name stack beside [$buffer getName]" }
+    copy_stack $swire $template $x $rail
+    dict set net_stacks $net_name $rail [linsert $own end $x]
+    incr added_stacks
+    puts [format "cts: %s stack for %s at (%.3f, %.3f)" $net_name [$buffer getName] \
+      [expr {double($x) / $dbu}] [expr {double($rail) / $dbu}]]
+  }
+}
+puts "cts: $added_stacks supply stacks beside the [llength $macro_buffers] SRAM clock buffers"
 
 # Report the tree and the slack at each corner
 foreach corner $corners {

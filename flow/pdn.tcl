@@ -1,5 +1,7 @@
 # Power grid
 
+source flow/stacks.tcl
+
 # Join every supply pin to its net
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -107,14 +109,7 @@ foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
 
   # Find the rails and the M9 straps of this net
-  set rails {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M2"} {
-        dict lappend rails [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
-      }
-    }
-  }
+  set rails [supply_rails $net]
   set columns {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -177,14 +172,15 @@ foreach net_name {VDD VSS} {
 }
 # Add stacks at the ends of the rails beside the macros
 # The rails are 18 nm wide, so a cell far from a stack drops several millivolts on them alone, and the
-# SRAM clock buffers stand at the rail ends beside the macros, where the nearest M9 strap may lie over
-# the macro itself. Each rail end with no stack within 4 um gets a copy of a stack of its own net, the VSS
+# rail ends beside the macros lie far from the nearest M9 strap, which may lie over the macro itself. Each
+# rail end with no stack within 4 um gets a copy of a stack of its own net, the VSS
 # copies 0.3 um further in than the VDD ones, so that the stacks of the two nets never stand one above the
 # other on neighbouring rails. The rails within 1 um of the height where the column clock pins meet, where
 # the clock trunk and the SRAM clock buffers stand, get a stack every 5 um and at both ends, unless a
 # stack of their own net stands within 1 um, whose vias the copy would break the spacing rules with.
 # No copy stands within 3 um of a macro's pin edge. There every wire to the pins crosses the rail ends,
-# and the copies there left global routing one track short at three such edges.
+# and the copies there left global routing one track short at three such edges. The SRAM clock buffers,
+# which the clock tree stage adds, stand beyond that band and get stacks of their own there.
 set heights {}
 set pin_edges {}
 foreach inst [$block getInsts] {
@@ -211,38 +207,8 @@ foreach net_name {VDD VSS} inset {0.6 0.9} {
   set net [$block findNet $net_name]
 
   # Find the stacks on each rail and one stack to copy
-  set stacks {}
-  set template {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} continue
-      set via [$box getBlockVia]
-      if {$via eq "NULL" || ![string match "VIA23*" [$via getName]]} continue
-      dict lappend stacks [lindex [$box getViaXY] 1] [lindex [$box getViaXY] 0]
-    }
-  }
-  set origin [lindex [dict keys $stacks] 0]
-  set template_x [lindex [dict get $stacks $origin] 0]
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        lassign [$box getViaXY] x y
-        set via [$box getBlockVia]
-        if {$via eq "NULL"} { set via [$box getTechVia] }
-        set bottom [[$via getBottomLayer] getName]
-        if {$x == $template_x && $y == $origin && $bottom in {M2 M3 M4 M5 M6 M7}} {
-          lappend template [list via $via 0 0]
-        }
-      } else {
-        set layer [$box getTechLayer]
-        if {[$layer getName] ni {M3 M4 M5 M6 M7}} continue
-        if {[$box xMin] <= $template_x && [$box xMax] >= $template_x && [$box yMin] <= $origin && [$box yMax] >= $origin} {
-          lappend template [list wire $layer [expr {[$box xMin] - $template_x}] [expr {[$box yMin] - $origin}] \
-            [expr {[$box xMax] - $template_x}] [expr {[$box yMax] - $origin}]]
-        }
-      }
-    }
-  }
+  set stacks [rail_stacks $net]
+  set template [stack_template $net $stacks]
 
   # Copy it to each rail end that lies far from a stack
   set swire [odb::dbSWire_create $net ROUTED]
@@ -271,14 +237,7 @@ foreach net_name {VDD VSS} inset {0.6 0.9} {
         if {abs($rail - $trunk_y) <= $trunk_band && ($x == [lindex $places 0] || $x == [lindex $places 1])} { set reach $end_clear }
         foreach stack $near { if {abs($stack - $x) <= $reach} { set covered 1 } }
         if {$covered} continue
-        foreach part $template {
-          if {[lindex $part 0] eq "via"} {
-            odb::dbSBox_create $swire [lindex $part 1] $x $rail STRIPE
-          } else {
-            lassign $part kind layer x1 y1 x2 y2
-            odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$rail + $y1}] [expr {$x + $x2}] [expr {$rail + $y2}] STRIPE
-          }
-        }
+        copy_stack $swire $template $x $rail
         lappend near $x
         incr added
       }
