@@ -67,6 +67,39 @@ standard cells                           80,665              80,665
 flops                                    13,542              13,542
 =======================================  ==================  ==================
 
+The change on the layout
+------------------------
+
+The flow was run with the change, from synthesis on. The netlist differs from
+the committed one in the 798 register names alone, yet the placer, whose
+order follows the names, came out with a different placement, and that
+placement does not close. The table compares it with the committed RTL
+through the same scripts. The clock-buffer stacks of the IR record were in
+their first form, and the last two rows come from a copy of the routing
+stage that lets global routing keep its overflow and times the result.
+
+=========================================  ==================  ==================
+figure                                     RTL as it stands    words from bit 0
+=========================================  ==================  ==================
+cells and SLVT share after placement       89,141, 12.4%       89,303, 15.3%
+global-route overflow, grid alone          0 tracks            1 track
+global-route overflow, with the stacks     1 track             3 tracks
+slow setup WNS at global route             -55.9 ps            -219.8 ps
+the same after repair                      +2.3 ps             -49.3 ps
+=========================================  ==================  ==================
+
+The overflow stands in the top strip at the mouths of the lane 1 and lane 3
+channels (x = 58 to 62 um and 172 um, y = 176 to 183 um), where the lanes'
+cells fill the strip to 53 to 61% while the rest of it holds 19 to 23%. The
+worst path after global routing runs from ``g_lane[5].u_updater.new_level_q``
+to ``u_results.slot_q``, through an INVx1 at (174.9, 77.8) um driving 32.9 fF
+across the column of ``u_state_ram2``.
+
+The change is therefore not made. The ``[[retimed]]`` entry stays, with the
+cause above as its reason, and the rtl check passes with it. That one
+renaming moves the route this far shows how little margin the present
+placement leaves in the top strip and across the columns.
+
 Final netlist against the RTL
 -----------------------------
 
