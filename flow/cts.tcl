@@ -94,7 +94,10 @@ set root_x [expr {max([$pin_box xMin], $core_x0 + $dbu)}]
 set root_y [expr {[$core yMin] + $dbu / 10}]
 set riser [add_trunk_buffer clock_root $trunk_master $clock_net clock_riser $root_x $root_y]
 lassign [lindex $channels 0] west_left west_right
-set spine [add_trunk_buffer clock_spine_driver $trunk_master $riser clock_spine [expr {$west_left + 2 * $dbu}] $trunk_y]
+
+# Keep the spine driver 5 um into the west channel, clear of the band beside the macros' pin edges
+# where the grid has no rail-end stacks
+set spine [add_trunk_buffer clock_spine_driver $trunk_master $riser clock_spine [expr {$west_left + 5 * $dbu}] $trunk_y]
 set middle [expr {($core_x0 + $core_x1) / 2}]
 set centre_channel [lindex [lsort -real -index 1 [lmap channel $channels {
   list $channel [expr {abs(([lindex $channel 0] + [lindex $channel 1]) / 2 - $middle)}]
@@ -349,15 +352,15 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
-# Give each SRAM clock buffer a supply stack on its VDD rail and one on its VSS rail
-# Each buffer drives a macro clock pin at the clock rate, and its rails reach the grid only through the
-# stacks at the M9 strap crossings and the rail-end copies, up to 6 um away along an 18 nm rail: the
-# sign-off analysis read 21.5 mV of VDD drop at such a buffer. A copy of a grid stack of each net stands
-# on the buffer's own rails, on the M3 track nearest its middle, the VSS stack 0.576 um (16 tracks) further
-# from the macro than the VDD one. A rail that has a stack of its own net within 1 um of that place keeps
-# it instead, since the vias of two stacks that close would break the spacing rules. A stack steps away
-# from the macro a track at a time until no stack of the other net on a neighbouring rail stands within
-# 0.3 um, as the grid's rail-end copies keep.
+# Give each SRAM clock buffer and trunk buffer a supply stack on its VDD rail and one on its VSS rail
+# These buffers switch the largest loads at the clock rate, and their rails reach the grid only through
+# the stacks at the M9 strap crossings and the rail-end copies, up to 6 um away along an 18 nm rail: the
+# sign-off analysis read 21.5 mV of VDD drop at an SRAM clock buffer and then 14.1 mV at the spine driver.
+# A copy of a grid stack of each net stands on the buffer's own rails, on the M3 track nearest its middle,
+# the VSS stack 0.576 um (16 tracks) further from the macro (east for a trunk buffer) than the VDD one. A
+# rail that has a stack of its own net within 1 um of that place keeps it instead, since the vias of two
+# stacks that close would break the spacing rules. A stack steps on a track at a time until no stack of
+# the other net on a neighbouring rail stands within 0.3 um, as the grid's rail-end copies keep.
 source flow/stacks.tcl
 set m3_tracks [$block findTrackGrid [[$db getTech] findLayer M3]]
 set m3_origin [lindex [$m3_tracks getGridX] 0]
@@ -369,11 +372,17 @@ set net_rails [dict create VDD [supply_rails [$block findNet VDD]] VSS [supply_r
 set stack_clear [expr {round(0.3 * $dbu)}]
 set stack_cover [expr {round(1.0 * $dbu)}]
 set added_stacks 0
+set stacked_buffers $macro_buffers
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(root|spine_driver|branch_\w+_driver|tap_\d+_buffer)$} [$inst getName]]} {
+    lappend stacked_buffers [list $inst 1]
+  }
+}
 foreach net_name {VDD VSS} other {VSS VDD} offset {0 16} {
   set net [$block findNet $net_name]
   set template [stack_template $net [dict get $net_stacks $net_name]]
   set swire [odb::dbSWire_create $net ROUTED]
-  foreach entry $macro_buffers {
+  foreach entry $stacked_buffers {
     lassign $entry buffer outward
     set box [$buffer getBBox]
     set rail {}
@@ -394,9 +403,11 @@ foreach net_name {VDD VSS} other {VSS VDD} offset {0 16} {
     for {set step 0} {$step < 40} {incr step} {
       set clear 1
       foreach stack $neighbours { if {abs($stack - $x) < $stack_clear} { set clear 0 } }
-      if {$clear} break
+      foreach stack $own { if {abs($stack - $x) <= $stack_cover} { set covered 1 } }
+      if {$clear || $covered} break
       incr x [expr {$outward * $m3_pitch}]
     }
+    if {$covered} continue
     if {!$clear} { error "cts: no place for a $net_name stack beside [$buffer getName]" }
     copy_stack $swire $template $x $rail
     dict set net_stacks $net_name $rail [linsert $own end $x]
@@ -405,7 +416,7 @@ foreach net_name {VDD VSS} other {VSS VDD} offset {0 16} {
       [expr {double($x) / $dbu}] [expr {double($rail) / $dbu}]]
   }
 }
-puts "cts: $added_stacks supply stacks beside the [llength $macro_buffers] SRAM clock buffers"
+puts "cts: $added_stacks supply stacks beside [llength $stacked_buffers] SRAM clock and trunk buffers"
 
 # Report the tree and the slack at each corner
 foreach corner $corners {
