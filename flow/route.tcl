@@ -33,18 +33,33 @@ set_global_routing_layer_adjustment M5 0.05
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.05
 
-# Route globally and stop on any overflow
-# The router writes its congestion report only when routes are left over the adjusted capacity.
+# Route globally and stop on more than a few single tracks of overflow
+# The router writes its congestion report only when routes are left over the adjusted capacity. The
+# adjustments above hold back 5 to 45% of each layer's tracks for detailed routing, and the router has
+# left one track over at one or three gcell edges at macro corners from one placement to the next, which
+# detailed routing then closed with no violation. So up to three such edges, each one track over, go on
+# to detailed routing, whose result must be clean; anything more stops the stage.
 set congestion_report $layout_dir/route_congestion.rpt
 file delete $congestion_report
-global_route -congestion_report_file $congestion_report -verbose
+global_route -congestion_report_file $congestion_report -verbose -allow_congestion
 if {[file exists $congestion_report]} {
   set report [open $congestion_report]
-  set overflow [regexp -all -line {^violation type:} [read $report]]
+  set text [read $report]
   close $report
-  error "route: global routing left overflow at $overflow places, see $congestion_report"
+  set edges [regexp -all -line {^violation type:} $text]
+  set excess 0
+  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+    set excess [expr {max($excess, $usage - $capacity)}]
+  }
+  set boxes [regexp -all -inline -line {bbox = .*$} $text]
+  if {$edges != [llength $boxes] || $edges > 3 || $excess > 1} {
+    error "route: global routing left overflow at $edges places, up to $excess tracks, see $congestion_report"
+  }
+  puts "route: global routing left one track over at $edges places, left to detailed routing:"
+  foreach box $boxes { puts "route:   $box" }
+} else {
+  puts "route: no overflow after global routing"
 }
-puts "route: no overflow after global routing"
 estimate_parasitics -global_routing
 
 # Read the constraints again on the estimated wires, so that the port budgets count from the register

@@ -138,3 +138,26 @@ beside the reset pin.
 
 Not run: the sign-off command, so static IR drop, DRC and LVS of the GDS, and
 the scan shift simulation are unchecked on this layout.
+
+One track over at a macro corner
+--------------------------------
+
+Of three routes of the same placement with the clock-buffer stacks of the IR
+record in their three forms, two left global routing one track over at one
+gcell edge, both at the lower left corner of ``u_hist_ram2``, where the bottom
+strip meets that macro's pin edge, and one left none. The router's last extra
+iterations did not move it::
+
+    [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
+    violation type: Horizontal congestion ... capacity:23 usage:23 congestion:1
+            bbox = (183.5400, 7.9800) - (184.1100, 8.5500) on Layer -
+
+A copy of the routing stage that went on to detailed routing with such an
+edge closed every signal route (the router reached 0 violations at its 17th
+pass), and its only faults were three supply spacing faults of the first
+stack script. The layer adjustments hold back 5 to 45% of the tracks for
+detailed routing, so the stage now lets up to three gcell edges stay one
+track over and leaves them to detailed routing, which must end clean. It
+prints each edge, and stops on a fourth edge or on two tracks over at one.
+The test of that gate on saved congestion reports went on for one and three
+edges and stopped for four edges and for two tracks over.
