@@ -34,6 +34,31 @@ proc report_misses {label} {
     $label $setup $hold $electrical]
   return [list $setup $hold $electrical]
 }
+# Upsize the buffer or inverter that drives each net with a slew miss, two sizes up the kit's ladder
+proc upsize_slew_drivers {} {
+  set ladder {x1 x2 x3 x4 x4f x5 x6f x8 x10 x11 x12 x12f x13 x16f x24}
+  with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
+  set upsized 0
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $text] {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]
+    if {$driver eq {}} continue
+    set inst [get_cells -of_objects $driver]
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    if {![regexp {^(BUF|INV)(x\w+?)_(ASAP7_75t_\w+)$} $master -> kind size flavour]} continue
+    set index [lsearch -exact $ladder $size]
+    foreach step {2 1} {
+      set candidate ${kind}[lindex $ladder [expr {$index + $step}]]_$flavour
+      if {$index >= 0 && [lindex $ladder [expr {$index + $step}]] ne {} && [get_lib_cells -quiet */$candidate] ne {}} {
+        replace_cell $inst [lindex [get_lib_cells */$candidate] 0]
+        puts "eco: $pin, driver [get_full_name $inst] $master to $candidate"
+        incr upsized
+        break
+      }
+    }
+  }
+  puts "eco: $upsized slew drivers upsized"
+}
+
 # Repair in up to three rounds, each on the wires extracted after the last
 # A round repairs with margins on slack, slew and load, so that its own new wires do not undo it, and
 # repairs setup after every other repair, which can cost it.
@@ -43,8 +68,10 @@ proc report_misses {label} {
 set setup_target 10
 set hold_target 12
 set rounds 0
+set results {}
 while {$rounds < 3} {
   lassign [report_misses [expr {$rounds ? "after round $rounds" : "routed"}]] setup hold electrical
+  dict set results $rounds [list $setup $hold $electrical]
   if {$setup >= $setup_target && $hold >= $hold_target && $electrical == 0} break
   incr rounds
 
@@ -55,15 +82,26 @@ while {$rounds < 3} {
   }
 
   # Repair inside an incremental session of the global router
+  # After the first round only slews, and slack below zero, are repaired, and a slew by upsizing the
+  # buffer that drives the net: a second round of full repair that changed 8 cells and rerouted 16 nets
+  # lost 4 ps of setup and left 10 slew misses, because each rerouted net can take a longer path.
   remove_fillers
   global_route -start_incremental
   if {$electrical > 0} {
     unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin 10 -cap_margin 10
+    if {$rounds == 1} {
+      repair_design -slew_margin 10 -cap_margin 10
+    } else {
+      upsize_slew_drivers
+    }
     set_case_analysis 0 [get_ports scan_en]
   }
-  repair_timing -setup -repair_tns 100 -setup_margin [expr {$setup_target + 2}] -skip_pin_swap
-  if {$hold < $hold_target} { repair_timing -hold -hold_margin [expr {$hold_target + 2}] }
+  if {$rounds == 1 || $setup < 0} {
+    repair_timing -setup -repair_tns 100 -setup_margin [expr {$setup_target + 2}] -skip_pin_swap
+  }
+  if {$hold < $hold_target && ($rounds == 1 || $hold < 0)} {
+    repair_timing -hold -hold_margin [expr {$hold_target + 2}]
+  }
 
   # Legalize with the unchanged cells locked, so that only new and resized cells move
   set changed {}
@@ -108,24 +146,50 @@ while {$rounds < 3} {
   check_placement
 
   # Write the layout before extraction, then time it again
-  write_db $layout_dir/eco.odb
-  write_def $layout_dir/eco.def
+  write_db $layout_dir/eco_round$rounds.odb
+  write_def $layout_dir/eco_round$rounds.def
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $layout_dir/eco.spef
+  write_spef $layout_dir/eco_round$rounds.spef
   foreach corner $corners {
-    read_spef -corner $corner $layout_dir/eco.spef
+    read_spef -corner $corner $layout_dir/eco_round$rounds.spef
   }
 }
+if {![dict exists $results $rounds]} {
+  dict set results $rounds [report_misses "after round $rounds"]
+}
 
-# Pass the routed layout on unchanged when nothing missed
+# Pass on the best round, the routed layout being round 0
+# A round that changes a few cells can still lose slack on the nets that it reroutes (one round lost
+# 20 ps of setup for 19 cells), so a later round is not always better. Rounds without negative slack
+# come first, then those with fewer slew, capacitance and fanout misses, then the larger margin.
+proc key_less {first second} {
+  foreach a $first b $second {
+    if {$a < $b} { return 1 }
+    if {$a > $b} { return 0 }
+  }
+  return 0
+}
+set best 0
+set best_key {}
+dict for {round result} $results {
+  lassign $result setup hold electrical
+  set key [list [expr {$setup < 0 || $hold < 0}] $electrical [expr {-min($setup - $setup_target, $hold - $hold_target)}]]
+  if {$best_key eq {} || [key_less $key $best_key]} {
+    set best $round
+    set best_key $key
+  }
+}
+set source [expr {$best ? "eco_round$best" : "route"}]
+foreach extension {odb def spef} {
+  file copy -force $layout_dir/$source.$extension $layout_dir/eco.$extension
+}
+lassign [dict get $results $best] setup hold electrical
 if {!$rounds} {
   puts "eco: nothing to repair, the routed layout passes on unchanged"
-  foreach extension {odb def spef} {
-    file copy -force $layout_dir/route.$extension $layout_dir/eco.$extension
-  }
 } else {
-  lassign [report_misses "after round $rounds"] setup hold electrical
-  if {$setup < $setup_target || $hold < $hold_target || $electrical > 0} {
-    puts "eco: targets of $setup_target ps setup and $hold_target ps hold are missed after $rounds rounds"
-  }
+  puts [format "eco: passing on %s, setup WNS %.1f ps, hold WNS %.1f ps, %d slew, capacitance or fanout violations" \
+    [expr {$best ? "round $best" : "the routed layout"}] $setup $hold $electrical]
+}
+if {$setup < $setup_target || $hold < $hold_target || $electrical > 0} {
+  puts "eco: targets of $setup_target ps setup and $hold_target ps hold are missed after $rounds rounds"
 }
