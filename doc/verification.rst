@@ -453,7 +453,10 @@ name. It numbers the bits of the lanes' ``product_carry_q``, an unpacked array
 of ``[23:5]`` words, from 0, while synthesis keeps the declared numbers, so
 those bits and the tree registers that read them are listed under
 ``[[retimed]]`` in the sign-off configuration. Synthesis keeps each of them
-with its next state (Tools, Synthesis settings).
+with its next state (Tools, Synthesis settings). Declared from bit 0, the same
+netlist passes the check with no entry, but the renamed registers gave a
+placement that did not close, so the declaration stays as it is (run record
+*Register pairing in the rtl check*).
 
 The proofs do not cover glitches and clock crossings. The scan path with
 ``scan_en`` at 1 is proved only between the placed and the final netlist, and
