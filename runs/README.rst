@@ -18,13 +18,23 @@ signoff-1         6         signoff  +26.8      0.0    +5.3        0         6 (
 final-6           6         signoff  +0.1       0.0    +13.9       0         0            14,235 (98,644 cells)
 eco-targets-6     6         final    +15.8      0.0    +15.9       n/a       0            n/a (99,863 cells)
 backend-timing-6  6         final    +21.0      0.0    +15.8       0         0            n/a (99,569 cells)
+grid-6            6         final    +18.7      0.0    +15.9       0         0            n/a (100,006 cells)
+names-6           6         global   -49.3      -3032  +12.0       3         n/a          n/a (89,303 placed)
+stacks-6          6         final    +12.5      0.0    +11.2       0         0            n/a
+signoff-4         6         signoff  +17.1      0.0    +10.7       0         0            14,376 (100,982 cells)
+trunk-6           6         final    +9.9       0.0    +15.1       1         0            n/a
 ================  ========  =======  =========  =====  ==========  ========  ===========  =========================
 
 Records: ``sizing.rst`` (the lane count), ``first_placement.rst`` (the first placements),
 ``route_closure.rst`` (the three route runs), ``signoff_first.rst`` and
 ``signoff_third.rst`` (the whole sign-off runs), ``ir_drop.rst`` (the IR miss),
 ``timing_correlation.rst`` (the flow's timing against sign-off's, and the
-eco-targets and backend-timing runs).
+eco-targets and backend-timing runs), ``ir_drop.rst`` (grid-6, stacks-6 and
+trunk-6, with sign-off's IR readings of each), ``equivalence.rst`` (names-6,
+the RTL with ``product_carry_q`` numbered from 0, timed after repair at
+global route with its overflow allowed), ``route_closure.rst`` (the one-track
+overflow of trunk-6, left to detailed routing) and ``signoff_fourth.rst``
+(signoff-4, on the layout of stacks-6).
 The sign-off rows give sign-off's own slack figures; ``signoff.csv`` holds the
 figures that the record check compares. In the route rows WNS, TNS and hold
 are the flow's figures after the clock tree (route-6-stacks), after repair on the
