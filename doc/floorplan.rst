@@ -240,7 +240,10 @@ VSS stack 0.576 um further from the macro, unless a stack of the same net
 already stands within 1 um on that rail. A stack moves away from the macro
 until no stack of the other net on a neighbouring rail stands within 0.3 um.
 Without them, sign-off read 21.5 mV on VDD at the buffer of ``u_hist_ram4``,
-whose nearest VDD stack stood 6.4 um along its rail.
+whose nearest VDD stack stood 6.4 um along its rail. The clock trunk's
+buffers (the root, the spine and branch drivers and the taps) get stacks by
+the same rule, and the spine driver stands 5 um into the west channel, clear
+of the band beside the pin edge.
 
 The macros' supply pins are M4 rows across the macro, a VDD and a VSS row every
 0.768 um. M6 is the only signal layer that crosses a macro column, so the

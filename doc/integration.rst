@@ -3,18 +3,20 @@ Integration
 
 The zone optimizer is one flat ASAP7 hard macro, ``zone_optimizer``, clocked
 at 1.41 GHz (709.2 ps) from a single pin at its southwest corner. It contains
-about 98,600 placed cells and 16 SRAM macros, takes histograms on its north
-edge, drives its two output streams on its east edge and has its clock, reset
-and scan pins on its south edge. It is supplied through its own M9 straps,
-which the chip feeds from its bumps. The ports and their behaviour are given
-in the interface document. This guide tells you how to place, connect, time
-and supply the block at the chip.
+99,273 standard cells, not counting fill, decap and tap cells, and 16 SRAM
+macros. It takes histograms on its north edge, drives its two output streams
+on its east edge and has its clock, reset and scan pins on its south edge. It
+is supplied through its own M9 straps, which the chip feeds from its bumps.
+The ports and their behaviour are given in the interface document. This guide
+tells you how to place, connect, time and supply the block at the chip.
 
-Every figure here was measured on the final layout in ``build/baseline``,
-with its final timing report written by the current final stage, which reads
-the constraints on the extracted wires. ``make views`` writes the same views
-from whatever final layout the flow has built, so check the figures against
-the views and logs that you receive.
+Every figure here was measured on the release run's final layout, built from
+a clean checkout at commit ``223cfa0`` by the flow of commit ``71f5876``,
+unless the text names another source. A second build by the same flow gave an
+identical layout. Its final timing report comes from the final stage, which
+reads the constraints on the extracted wires. ``make views`` writes the same
+views from whatever final layout the flow has built, so check the figures
+against the views and logs that you receive.
 
 Block and outline
 -----------------
@@ -58,15 +60,15 @@ file                              use                                      how i
 ================================  =======================================  ===============================================
 
 =================================  ============================================================  ==========================
-read-back                          what it holds                                                 on ``build/baseline``
+read-back                          what it holds                                                 on the release run
 =================================  ============================================================  ==========================
 abstract and timing views          the LEF and the three Liberty files load together in a        300 of 300 pins, passed
                                    fresh session, every signal pin of the LEF is in each view
                                    with the same direction, and the latest clock tree arc
                                    falls from slow to typical to fast
-netlist, constraints, parasitics   in a fresh session at the slow corner, each mode's SDC        setup +1.92 ps against
-                                   sources and calls nothing outside itself, every pin it names  +1.9 (func) and +397.13
-                                   exists, and setup slack is within 1.0 ps of the final         against +397.1 (shift),
+netlist, constraints, parasitics   in a fresh session at the slow corner, each mode's SDC        setup +9.89 ps against
+                                   sources and calls nothing outside itself, every pin it names  +9.9 (func) and +397.45
+                                   exists, and setup slack is within 1.0 ps of the final         against +397.5 (shift),
                                    report's for that mode                                        passed
 GDS                                one top cell, named as the LEF macro, whose extent and die    outline equal, 300 of 300
                                    boundary are the LEF outline, and a label and a pin shape     pins, passed
@@ -112,9 +114,9 @@ with them.
 ========  ============  ===========  ==========  ======
 corner    earliest      mean         latest      skew
 ========  ============  ===========  ==========  ======
-slow      310.8 ps      326.2 ps     351.9 ps    41.1 ps
-typical   246.8 ps      261.5 ps     281.6 ps    34.8 ps
-fast      212.6 ps      227.5 ps     245.2 ps    32.6 ps
+slow      309.6 ps      327.8 ps     362.0 ps    52.4 ps
+typical   247.6 ps      263.7 ps     294.0 ps    46.4 ps
+fast      214.7 ps      229.5 ps     257.7 ps    43.0 ps
 ========  ============  ===========  ==========  ======
 
 The limits are 380 ps of insertion delay and 60 ps of skew. The latest sink at
@@ -129,35 +131,38 @@ The functional budgets are 320 ps on the ``hist_`` stream, 285 ps on
 ``level_`` and 355 ps on ``field_``, for data and for the ready signal in the
 other direction, with minimum delays of 0. The scan ports have 284 ps in
 functional mode. In shift mode every port has 2.0 ns in a 5.0 ns period. The
-budgets count from the clock pin of one register whose arrival is nearest the
+budgets count from the clock pin of one register whose arrival is near the
 mean of the tree, and ``func.sdc`` names it
-(``u_histogram_crossbar.staging_q[29]$_DFFE_PP_/CLK``). Its clock arrives
-282.1 ps (early) to 325.1 ps (late) after the edge at ``clk`` at the slow
-corner.
+(``g_lane[1].u_lane.clip_carry_q[18]$_DFF_P_/CLK``). Its clock arrives
+282.2 ps (early) to 328.7 ps (late) after the edge at ``clk`` at the slow
+corner, where the mean is 327.8 ps.
 
 The timing views count from the ``clk`` pin instead, with the block's tree in
 their arcs, and carry no clock uncertainty, so you add the chip's. At the slow
-corner, with an ideal clock edge, a sharp data edge and 10 fF on the outputs,
-the views and the budgets compare as follows. An input is needed by 709.2 ps
-less its setup figure, and the budget lets it arrive 325.1 ps plus the budget
-after the edge. An output is valid after its clock-to-output figure, and the
-budget asks for it by 709.2 + 325.1 ps less the budget.
+corner, with an ideal clock edge, a sharp data edge and 10 fF on each output
+beyond the pin's own capacitance (as a timer reads the view), the views and
+the budgets compare as follows. Each figure is the worse of the rising and
+falling edge. An input is needed by 709.2 ps less its setup figure, and the
+budget lets it arrive 328.7 ps plus the budget after the edge. An output is
+valid after its clock-to-output figure, and the budget asks for it by
+709.2 + 328.7 ps less the budget.
 
-===========================  ========  ==================  ===================================
-ports                        budget    slow view           time after the ``clk`` edge
-===========================  ========  ==================  ===================================
-``hist_tdata/tvalid/tlast``  320 ps    setup at most -1.1  needed by 710.3, budget 645.1
-``level_tready``             285 ps    setup 4.3           needed by 704.9, budget 610.1
-``field_tready``             355 ps    setup 7.6           needed by 701.6, budget 680.1
-``hist_tready``              320 ps    546.5 to output     valid at 546.5, budget 714.3
-``level_*`` outputs          285 ps    578.4 to output     valid at 578.4, budget 749.3
-``field_*`` outputs          355 ps    513.7 to output     valid at 513.7, budget 679.3
-===========================  ========  ==================  ===================================
+===========================  ========  =======================  ===================================
+ports                        budget    slow view                time after the ``clk`` edge
+===========================  ========  =======================  ===================================
+``hist_tdata/tvalid/tlast``  320 ps    setup at most -0.2       needed by 709.4, budget 648.7
+``level_tready``             285 ps    setup 13.2               needed by 696.0, budget 613.7
+``field_tready``             355 ps    setup -4.0               needed by 713.2, budget 683.7
+``hist_tready``              320 ps    565.7 to output          valid at 565.7, budget 717.9
+``level_*`` outputs          285 ps    at most 609.2 to output  valid at 609.2, budget 752.9
+``field_*`` outputs          355 ps    at most 547.8 to output  valid at 547.8, budget 682.9
+===========================  ========  =======================  ===================================
 
-The input hold figures of the slow view are 190 to 205 ps, because the block's
-registers are clocked that long after the ``clk`` pin. An input must therefore
-hold its value for that time after the edge, which the budgets' minimum delay
-of 0 from the reference register covers.
+The input hold figures of the slow view are 174 to 228 ps on the stream inputs
+and 134 to 208 ps on ``scan_in``, because the block's registers are clocked
+that long after the ``clk`` pin. An input must therefore hold its value for
+that time after the edge, which the budgets' minimum delay of 0 from the
+reference register covers.
 
 Reset
 -----
@@ -180,8 +185,9 @@ also the test enable of every clock gate, and it must be low in functional
 operation. Shift at up to 200 MHz (5.0 ns), with the 2.0 ns input and output
 delays of ``shift.sdc``. The chains hold 846 or 847 flops. Each scan flop has
 only an inverted output, so the chains of 847 flops (3, 6, 9, 12 and 15 on
-``build/baseline``) return the pattern inverted. ``make scan-shift`` writes the
-order of each chain and flushes all 16 through the final netlist at 200 MHz.
+the release run's layout) return the pattern inverted. ``make scan-shift``
+writes the order of each chain and flushes all 16 through the final netlist at
+200 MHz.
 
 Power
 -----
@@ -190,25 +196,35 @@ The block has one supply, ``VDD`` at 0.7 V nominal, and ``VSS``. Its supply
 pins are the M9 straps, 1.6 um wide and running north to south over the whole
 core, a strap of each net every 10 um and the two nets 5 um apart (28 of each
 net). M8 straps and via stacks take them down to the M1 and M2 rails and to
-the M4 supply rows of the SRAMs. Feed both nets at the bump sites of the power
-model, on a 40 um grid for each rail with the ``VSS`` grid offset by 20 um in
-both directions. Each bump feeds the two straps of its net under its 16 um pad.
+the M4 supply rows of the SRAMs. Extra stacks stand on the rails beside every
+SRAM clock buffer and clock trunk buffer, one of each net unless the grid
+already has one within 1 um, because these buffers draw 40 to 60 uA and each
+micron of rail to a stack then costs about 2 mV. Feed both nets at the bump
+sites of the power model, on a 40 um grid for each rail with the ``VSS`` grid
+offset by 20 um in both directions. Each bump feeds the two straps of its net
+under its 16 um pad.
 
 ======================================  ==========================================================
-static IR drop, each rail               **Placeholder.** The figure comes from the closing
-                                        sign-off run on the rebuilt grid.
+static IR drop, each rail               ``VDD`` 12.5 mV (1.79%), worst at a leaf clock buffer
+                                        near the pin edge of ``u_hist_ram5``, and ``VSS``
+                                        8.50 mV (1.21%), from the sign-off IR check on this
+                                        layout (commit ``71f5876``)
 limit                                   2% of the supply on each rail, 14 mV
-SRAM macros in the analysis             3.0 mW each 256x128 macro, 2.0 mW each 256x64 macro,
-                                        44.0 mW in all
-power at the workload                   153.5 mW, from the last sign-off run on ``build/baseline``
+SRAM macros in the analysis             each macro's Liberty power plus 3.0 mW (256x128) or
+                                        2.0 mW (256x64), 107.3 mW in all
+power at the workload                   153.8 mW, from the fourth whole sign-off run (layout
+                                        of commit ``a3be317``). The release run's power model
+                                        holds no workload figure.
 sources                                 the bump sites of the power model, never whole straps
 ======================================  ==========================================================
 
 The 2% limit is the block's own share. The drop in the chip's grid and bumps
 down to the M9 straps adds to it, so your chip budget must leave room for
-both. Note that the power analysis at the workload takes 107.3 mW of its
-153.5 mW for the SRAMs from their Liberty view, far more than the 44 mW that
-the grid analysis assumes, so the IR figure rests on that assumption.
+both. The figure leaves 1.5 mV of margin on ``VDD``. Note that the SRAMs take
+107.3 mW of the 153.8 mW at the workload. The analysis adds the
+specification's 44.0 mW for the 16 macros to their power from the kit's
+typical-only Liberty view, and the IR check loads the grid the same way, so
+the power and IR figures are estimates until real memories are merged.
 
 Routing over the block
 ----------------------

@@ -48,7 +48,7 @@ script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_sources
 sources = subprocess.run([sys.executable, script, arguments.def_file], capture_output=True, text=True, check=True)
 bumps = tomllib.loads("[power]\n" + sources.stdout)["power"]["sources"]
 
-# Take the macro powers of the grid analysis
+# Take the power that the grid analysis adds to each macro
 with open(arguments.limits, "rb") as source:
     limits = tomllib.load(source)
 macro_mw = limits["power"]["macro_mw"]
@@ -91,7 +91,7 @@ lines += [
 lines += [f"{net} = {points(found)}" for net, found in sorted(bumps.items())]
 lines += [
     "",
-    "# Static drop allowed on each rail, and the SRAM macros' power in the grid analysis",
+    "# Static drop allowed on each rail, and the power that the grid analysis adds to the SRAM macros' own Liberty power",
     "[grid]",
     f"ir_drop_limit_pct = {ir_limit}",
     f"macro_mw = {sum(macro_mw[master] for name, master, x, y, orient in macros):.1f}",
@@ -100,7 +100,7 @@ lines += [
     "[macros]",
 ]
 for name, master, x, y, orient in sorted(macros):
-    lines.append(f"\"{name}\" = {{ master = \"{master}\", power_mw = {macro_mw[master]}, "
+    lines.append(f"\"{name}\" = {{ master = \"{master}\", added_power_mw = {macro_mw[master]}, "
                  f"x = {int(x) / units:.3f}, y = {int(y) / units:.3f}, orient = \"{orients[orient]}\" }}")
 lines += ["", "# Power at the workload, from the last sign-off run"]
 if workload is None:
