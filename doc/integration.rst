@@ -207,21 +207,20 @@ under its 16 um pad.
 ======================================  ==========================================================
 static IR drop, each rail               ``VDD`` 12.5 mV (1.79%), worst at a leaf clock buffer
                                         near the pin edge of ``u_hist_ram5``, and ``VSS``
-                                        8.50 mV (1.21%), from the sign-off IR check on this
-                                        layout (commit ``71f5876``)
+                                        8.5 mV (1.21%), from the release run's sign-off
 limit                                   2% of the supply on each rail, 14 mV
 SRAM macros in the analysis             each macro's Liberty power plus 3.0 mW (256x128) or
                                         2.0 mW (256x64), 107.3 mW in all
-power at the workload                   153.8 mW, from the fourth whole sign-off run (layout
-                                        of commit ``a3be317``). The release run's power model
-                                        holds no workload figure.
+power at the workload                   153.56 mW, from the release run's sign-off, and
+                                        written into the power model by ``make views`` run
+                                        after it
 sources                                 the bump sites of the power model, never whole straps
 ======================================  ==========================================================
 
 The 2% limit is the block's own share. The drop in the chip's grid and bumps
 down to the M9 straps adds to it, so your chip budget must leave room for
 both. The figure leaves 1.5 mV of margin on ``VDD``. Note that the SRAMs take
-107.3 mW of the 153.8 mW at the workload. The analysis adds the
+107.3 mW of the 153.56 mW at the workload. The analysis adds the
 specification's 44.0 mW for the 16 macros to their power from the kit's
 typical-only Liberty view, and the IR check loads the grid the same way, so
 the power and IR figures are estimates until real memories are merged.

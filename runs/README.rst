@@ -23,6 +23,7 @@ names-6           6         global   -49.3      -3032  +12.0       3         n/a
 stacks-6          6         final    +12.5      0.0    +11.2       0         0            n/a
 signoff-4         6         signoff  +17.1      0.0    +10.7       0         0            14,376 (100,982 cells)
 trunk-6           6         final    +9.9       0.0    +15.1       1         0            n/a
+release-1.0       6         signoff  +13.3      0.0    +14.2       1         0            14,228 (99,273 cells)
 ================  ========  =======  =========  =====  ==========  ========  ===========  =========================
 
 Records: ``sizing.rst`` (the lane count), ``first_placement.rst`` (the first placements),
@@ -34,7 +35,8 @@ trunk-6, with sign-off's IR readings of each), ``equivalence.rst`` (names-6,
 the RTL with ``product_carry_q`` numbered from 0, timed after repair at
 global route with its overflow allowed), ``route_closure.rst`` (the one-track
 overflow of trunk-6, left to detailed routing) and ``signoff_fourth.rst``
-(signoff-4, on the layout of stacks-6).
+(signoff-4, on the layout of stacks-6), and ``release.rst`` (release-1.0, the
+release run on the layout of trunk-6).
 The sign-off rows give sign-off's own slack figures; ``signoff.csv`` holds the
 figures that the record check compares. In the route rows WNS, TNS and hold
 are the flow's figures after the clock tree (route-6-stacks), after repair on the
