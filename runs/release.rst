@@ -58,6 +58,16 @@ sign-off bench:
 * ``rtl/iteration_sequencer.sv:461``, a constant bit of the chain age loop,
 * ``rtl/zone_updater.sv:42``, the condition on ``gather_valid`` inverted.
 
-They have no test of their own yet. The DRC check ran the deck on 111 of the
+They have no test of their own yet.
+
+The equivalence chain of CI (``make final-equiv``) was run on the identical
+build in the working checkout after the release run::
+
+    equiv: PASS, place.v equals the RTL (60 s)
+    equiv: PASS, final.v equals the placed netlist, and so the RTL (6 s)
+
+``make views``, run there again after the release run with its sign-off
+report in place, wrote the power model with the workload figure
+(153.56 mW, 107.29 mW in the macros) and read every view back. The DRC check ran the deck on 111 of the
 die's 551 windows, as it draws them, and left 49,517 markers of 15 rules that
 stock blocks break too unjudged. The SRAMs are black boxes in DRC and LVS.
