@@ -71,3 +71,17 @@ report in place, wrote the power model with the workload figure
 (153.56 mW, 107.29 mW in the macros) and read every view back. The DRC check ran the deck on 111 of the
 die's 551 windows, as it draws them, and left 49,517 markers of 15 rules that
 stock blocks break too unjudged. The SRAMs are black boxes in DRC and LVS.
+
+Release bars
+------------
+
+``signoff run signoff/zone_optimizer.toml --release`` then ran in the same
+clone at ``223cfa0``, on the release run's build, with its own output folder.
+It applies the release bars, under which an open item fails, and passed::
+
+    PASS  drc          3 of 3 items passed, 4957 s
+    PASS  mutants      2 of 2 items passed, 5029 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS zone_optimizer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report marks the run as a release run.
