@@ -16,7 +16,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tb/bench.mk
 
-.PHONY: all synth floorplan global place picture check-floorplan check-slices early clean FORCE
+.PHONY: all synth floorplan global place picture check-floorplan check-slices column-crossings early clean FORCE
 .PHONY: ci model-tests signoff-front flow-slack final-checks final-equiv
 
 # Stage inputs
@@ -54,7 +54,7 @@ floorplan: $(LAYOUT_DIR)/floorplan.odb
 $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.sha
 	@echo "floorplan"
 	$(call run_layout,flow/floorplan.tcl,$(LAYOUT_DIR)/floorplan.log)
-	grep -E '^(floorplan|macros|pdn|scan):' $(LAYOUT_DIR)/floorplan.log
+	grep -E '^(floorplan|macros|pins|pdn|scan):' $(LAYOUT_DIR)/floorplan.log
 
 # Global placement: slices, timing-driven spreading and scan stitching
 global: $(LAYOUT_DIR)/global.odb
@@ -87,6 +87,9 @@ check-floorplan: $(LAYOUT_DIR)/place.odb
 check-slices: $(LAYOUT_DIR)/place.odb
 	$(call run_layout,scripts/check_slices.tcl,$(LAYOUT_DIR)/check_slices.log)
 	grep -E '^(check|PASS|FAIL)' $(LAYOUT_DIR)/check_slices.log
+column-crossings: $(LAYOUT_DIR)/place.odb
+	$(call run_layout,scripts/column_crossings.tcl,$(LAYOUT_DIR)/column_crossings.log)
+	grep -E '^crossings:' $(LAYOUT_DIR)/column_crossings.log
 
 # Constraints and taps of the placed design, before routing
 early: $(LAYOUT_DIR)/place.odb
