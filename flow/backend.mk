@@ -11,11 +11,12 @@ SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN_TOP)/report.json
 SCAN_DIR := $(LAYOUT_DIR)/scan
 ROUTED_PICTURE := $(BUILD)/$(DESIGN_TOP)_routed.png
 
-.PHONY: cts route eco final views picture-routed check-clock check-vt scan-shift signoff
+.PHONY: cts groute route eco final views picture-routed check-clock check-vt scan-shift signoff
 
 # Stage inputs, hashed as the Makefile's stages are
 CTS_INPUTS := $(LAYOUT_DIR)/place.sha flow/cts.tcl flow/stacks.tcl flow/corners.tcl tools/timing.tcl
-ROUTE_INPUTS := $(LAYOUT_DIR)/cts.sha flow/route.tcl
+GROUTE_INPUTS := $(LAYOUT_DIR)/cts.sha flow/groute.tcl
+ROUTE_INPUTS := $(LAYOUT_DIR)/groute.sha flow/route.tcl
 ECO_INPUTS := $(LAYOUT_DIR)/route.sha flow/eco.tcl
 FINAL_INPUTS := $(LAYOUT_DIR)/eco.sha flow/final.tcl $(SHIFT_SDC)
 VIEWS_INPUTS := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef \
@@ -25,7 +26,9 @@ VIEWS_INPUTS := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/fi
 
 $(LAYOUT_DIR)/cts.sha: FORCE | $(LAYOUT_DIR)/place.odb
 	@$(call stage_hash,$(CTS_INPUTS))
-$(LAYOUT_DIR)/route.sha: FORCE | $(LAYOUT_DIR)/cts.odb
+$(LAYOUT_DIR)/groute.sha: FORCE | $(LAYOUT_DIR)/cts.odb
+	@$(call stage_hash,$(GROUTE_INPUTS))
+$(LAYOUT_DIR)/route.sha: FORCE | $(LAYOUT_DIR)/groute.odb
 	@$(call stage_hash,$(ROUTE_INPUTS))
 $(LAYOUT_DIR)/eco.sha: FORCE | $(LAYOUT_DIR)/route.odb
 	@$(call stage_hash,$(ECO_INPUTS))
@@ -41,7 +44,14 @@ $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.sha
 	$(call run_layout,flow/cts.tcl,$(LAYOUT_DIR)/cts.log)
 	grep -E '^cts:|^Clock |latency$$|skew$$' $(LAYOUT_DIR)/cts.log
 
-# Routing: global route, repair, detailed route, fill and extraction
+# Global routing: global route, repair on its wires and antenna jumpers
+groute: $(LAYOUT_DIR)/groute.odb
+$(LAYOUT_DIR)/groute.odb: $(LAYOUT_DIR)/groute.sha
+	@echo "global routing"
+	$(call run_layout,flow/groute.tcl,$(LAYOUT_DIR)/groute.log)
+	grep -E '^groute:' $(LAYOUT_DIR)/groute.log
+
+# Routing: detailed route, fill and extraction
 route: $(LAYOUT_DIR)/route.odb
 $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.sha
 	@echo "routing"

@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_domains] macro clock pins taken off for the register tree, [llength $sinks] sinks on clk"
 
-# Find the macro columns, the channels between them and the height where the column clock pins meet
+# Find the macro columns, the channels between them and the middle channel, which every column clock pin faces
 set columns {}
 set pin_heights {}
 foreach entry $macro_domains {
@@ -67,8 +67,7 @@ foreach column [lsort -integer -index 0 -unique $columns] {
   set x [expr {max($x, $right)}]
 }
 if {$core_x1 - $x > 2 * $dbu} { lappend channels [list $x $core_x1] }
-set pin_heights [lsort -integer $pin_heights]
-set trunk_y [lindex $pin_heights [expr {[llength $pin_heights] / 2}]]
+set trunk_y [expr {([tcl::mathfunc::min {*}$pin_heights] + [tcl::mathfunc::max {*}$pin_heights]) / 2}]
 puts [format "cts: %d channels, trunk at y %.3f um" [llength $channels] [expr {double($trunk_y) / $dbu}]]
 
 # Add one trunk buffer, driving a new clock net
@@ -86,8 +85,8 @@ proc add_trunk_buffer {name master input_net output_name x y} {
   return $output
 }
 
-# Build the trunk: the root at the clock pin, a riser up the west side to the trunk height, two
-# centre buffers at the middle channel and one tap in every channel, each stage as strong as the kit has
+# Build the trunk: the root at the clock pin, a riser up the west side to the middle channel, two
+# centre buffers at the die's middle and one tap in every channel, each stage as strong as the kit has
 set trunk_master BUFx24_ASAP7_75t_SL
 set pin_box [$clock_port getBBox]
 set root_x [expr {max([$pin_box xMin], $core_x0 + $dbu)}]

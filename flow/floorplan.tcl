@@ -55,6 +55,50 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 source flow/macros.tcl
 
+# Cut every row across the columns' full width and halo, so that the middle channel over a column holds
+# wires alone
+# All nets between channels that cross at mid height take the middle channel. Over a column, its rows
+# brought rails, supply stacks at every strap and cells, which took up to half of the channel's
+# horizontal tracks, and global routing overflowed there. The channels on both sides hold the repeaters.
+set column_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend column_spans [list [expr {[[$inst getBBox] xMin] - round($halo_x * $dbu)}] [expr {[[$inst getBBox] xMax] + round($halo_x * $dbu)}]]
+  }
+}
+set column_spans [lsort -integer -unique -index 0 $column_spans]
+set site [[lindex [$block getRows] 0] getSite]
+set site_dbu [$site getWidth]
+set row_pieces 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set pieces {}
+  set x [$box xMin]
+  foreach span $column_spans {
+    lassign $span low high
+    if {$high <= $x || $low >= [$box xMax]} continue
+    if {$low > $x} { lappend pieces [list $x $low] }
+    set x [expr {max($x, $high)}]
+  }
+  if {$x == [$box xMin]} continue
+  if {$x < [$box xMax]} { lappend pieces [list $x [$box xMax]] }
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece low high
+    set low [expr {[$box xMin] + int(ceil(double($low - [$box xMin]) / $site_dbu)) * $site_dbu}]
+    set sites [expr {($high - $low) / $site_dbu}]
+    if {$sites < 10} continue
+    odb::dbRow_create $block ${name}_$index $site $low $y $orient HORIZONTAL $sites $site_dbu
+    incr index
+    incr row_pieces
+  }
+}
+puts "floorplan: rows cut at the [llength $column_spans] column spans, $row_pieces row pieces"
+
 # Cut the rows around the macros and place the taps, ending every row piece with one
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance 25 \
   -halo_width_x $halo_x -halo_width_y $halo_y

@@ -1,7 +1,6 @@
 # Macro columns
 
 set macro_width [expr {[[[ord::get_db] findMaster fakeram_256x128] getWidth] / double($dbu)}]
-set column_height 168.0
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
@@ -53,47 +52,76 @@ foreach name $channel_names {
 puts [format "macros: %.1f um2 of other cells shared out" $shared_area]
 
 # Column order from west to east, with the channel that follows each column
-# Lower macros face their channel (MY east, R0 west) and the upper ones are their mirror images about x,
-# so both clock pins meet at the middle of the column.
+# Each column's lower macros stand on the core's south edge and its upper ones hang from the north edge, so a
+# channel runs across the die at mid height for the nets between channels and the clock trunk. Lower macros
+# face their channel (MY east, R0 west) with their clock pins on top, and the upper ones are their mirror
+# images about x, so every clock pin faces the middle channel.
 set columns {
-  {{u_hist_ram0 MY} {u_hist_ram4 R180}} lanes0
-  {{u_hist_ram1 MY} {u_hist_ram5 R180}} lanes1
-  {{u_state_ram0 MY} {u_state_ram1 R180}} window
-  {{u_state_ram2 R0} {u_state_ram3 MX}} lanes2
-  {{u_hist_ram2 R0} {u_hist_ram6 MX}} lanes3
-  {{u_hist_ram3 R0} {u_hist_ram7 MX}} {}
-  {{u_field_ram0 MY} {u_field_ram1 MY} {u_field_ram2 R180} {u_field_ram3 R180}} east
+  {{u_hist_ram0 MY}} {{u_hist_ram4 R180}} lanes0
+  {{u_hist_ram1 MY}} {{u_hist_ram5 R180}} lanes1
+  {{u_state_ram0 MY}} {{u_state_ram1 R180}} window
+  {{u_state_ram2 R0}} {{u_state_ram3 MX}} lanes2
+  {{u_hist_ram2 R0}} {{u_hist_ram6 MX}} lanes3
+  {{u_hist_ram3 R0}} {{u_hist_ram7 MX}} {}
+  {{u_field_ram0 MY} {u_field_ram1 MY}} {{u_field_ram3 R180} {u_field_ram2 R180}} east
 }
 
-# Centre the columns vertically on a 2.16 um step, a whole number of rows and of M4 pitches
-set column_y0 [expr {$core_y0 + floor(($core_height - $column_height) / 2 / 2.16) * 2.16}]
+# Find a macro by instance name and master
+proc column_macro {unit} {
+  set inst [[ord::get_db_block] findInst $unit.u_macro]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} { error "macros: no macro $unit.u_macro in the netlist" }
+  if {![string match fakeram_256x* [[$inst getMaster] getName]]} { error "macros: $unit.u_macro is a [[$inst getMaster] getName]" }
+  return $inst
+}
 
-# Find each macro by instance name and master, and place it
-# A macro keeps the 0.072 um spacing of wide M4 from its neighbours, since its M4 obstruction fills the
-# outline. place_macro moves a macro onto the M4 tracks, so the gap above the macro below is measured
-# after it and widened by half a pitch until it is enough.
+# Place each column's lower macros upwards from the south edge and its upper ones downwards from the north edge
+# A macro keeps the 0.072 um spacing of wide M4 from its neighbours, since its
+# M4 obstruction fills the outline, and inside the core. place_macro moves a macro onto the M4 tracks, so each position is
+# checked after it and moved by half a pitch until the spacing holds.
 set macro_gap 0.072
+set core_y1 [expr {[$core yMax] / double($dbu)}]
 set x $core_x0
 set placed 0
-foreach {column channel} $columns {
-  set y $column_y0
+foreach {lower upper channel} $columns {
+  set y $core_y0
   set below ""
-  foreach entry $column {
+  foreach entry $lower {
     lassign $entry unit orient
-    set inst [$block findInst $unit.u_macro]
-    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} { error "macros: no macro $unit.u_macro in the netlist" }
-    set master [[$inst getMaster] getName]
-    if {![string match fakeram_256x* $master]} { error "macros: $unit.u_macro is a $master" }
+    set inst [column_macro $unit]
     place_macro -macro_name $unit.u_macro -location [list $x $y] -orientation $orient
-    for {set step 1} {$below ne "" && [[$inst getBBox] yMin] - [[$below getBBox] yMax] < round($macro_gap * $dbu)} {incr step} {
-      if {$step > 4} { error "macros: no gap of $macro_gap um found under $unit.u_macro" }
+    for {set step 1} {[[$inst getBBox] yMin] < [$core yMin] || ($below ne "" && [[$inst getBBox] yMin] - [[$below getBBox] yMax] < round($macro_gap * $dbu))} {incr step} {
+      if {$step > 4} { error "macros: no legal position found for $unit.u_macro" }
       set y [expr {$y + 0.024}]
+      $inst setPlacementStatus PLACED
       place_macro -macro_name $unit.u_macro -location [list $x $y] -orientation $orient
     }
     $inst setPlacementStatus FIRM
     set y [expr {[[$inst getBBox] yMax] / double($dbu) + $macro_gap}]
     set below $inst
     incr placed
+  }
+  set top_y $core_y1
+  set above ""
+  foreach entry $upper {
+    lassign $entry unit orient
+    set inst [column_macro $unit]
+    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    set y [expr {$top_y - $height}]
+    place_macro -macro_name $unit.u_macro -location [list $x $y] -orientation $orient
+    for {set step 1} {[[$inst getBBox] yMax] > [$core yMax] || ($above ne "" && [[$above getBBox] yMin] - [[$inst getBBox] yMax] < round($macro_gap * $dbu))} {incr step} {
+      if {$step > 4} { error "macros: no legal position found for $unit.u_macro" }
+      set y [expr {$y - 0.024}]
+      $inst setPlacementStatus PLACED
+      place_macro -macro_name $unit.u_macro -location [list $x $y] -orientation $orient
+    }
+    $inst setPlacementStatus FIRM
+    set top_y [expr {[[$inst getBBox] yMin] / double($dbu) - $macro_gap}]
+    set above $inst
+    incr placed
+  }
+  if {$below ne "" && $above ne ""} {
+    puts [format "macros: middle channel of column at x %.3f, y %.3f .. %.3f um" $x \
+      [expr {[[$below getBBox] yMax] / double($dbu)}] [expr {[[$above getBBox] yMin] / double($dbu)}]]
   }
   set x [expr {$x + $macro_width}]
   if {$channel ne ""} {

@@ -13,22 +13,54 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 place_pin -pin_name scan_en -layer M5 -location [list [expr {$margin + $core_width / 2 + 2.4}] 0] -force_to_die_boundary
 
-# Give each stream its edge
-proc port_names {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} { lappend names $name; break }
-    }
+# Place each stream as one group in bus order, on alternating layers
+# The handshake pins come first (tvalid, tlast, tready), then tdata from bit 0, one pin every 0.576 um along
+# the edge, the even positions on the lower layer and the odd ones on the upper. Each pin sits on the
+# nearest track of its own layer, since the two layers' tracks are not offset alike.
+set bus_pitch 0.576
+proc stream_pins {stream width} {
+  set names [list ${stream}_tvalid ${stream}_tlast ${stream}_tready]
+  for {set bit 0} {$bit < $width} {incr bit} { lappend names ${stream}_tdata\[$bit\] }
+  foreach name $names {
+    if {[[ord::get_db_block] findBTerm $name] eq "NULL"} { error "pins: no port $name" }
   }
-  if {![llength $names]} { error "pins: no port matches $patterns" }
   return $names
 }
-set_io_pin_constraint -pin_names [port_names {hist_*}] -region top:*
-set_io_pin_constraint -pin_names [port_names {level_* field_*}] -region right:*
+proc track_position {layer_name direction position} {
+  set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set tracks [expr {$direction eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
+  return [expr {($origin + round(($position * $dbu - $origin) / double($pitch)) * $pitch) / double($dbu)}]
+}
+proc place_stream {names edge layers start} {
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % 2}]]
+    set position [expr {$start + $index * $::bus_pitch}]
+    if {$edge eq "north"} {
+      set location [list [track_position $layer x $position] $::die_height]
+    } else {
+      set location [list $::die_width [track_position $layer y $position]]
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+  puts [format "pins: %s .. %s on the %s edge from %.3f to %.3f um, on %s" [lindex $names 0] [lindex $names end] \
+    $edge $start [expr {$start + ([llength $names] - 1) * $::bus_pitch}] [join $layers " and "]]
+}
 
-# Place the streams on M4 and M6 at the east edge, M5 and M7 at the north edge
-# Pins of one layer stand at least 1.5 um apart. Packed at two tracks, the 131 histogram pins took 30 um
-# of the north edge, and the input registers and the write bus behind them overflowed the north strip.
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1.5
+# Centre the histogram stream on the north edge, over the ingest in the middle of the die
+set names [stream_pins hist 128]
+place_stream $names north {M5 M7} [expr {$die_width / 2 - ([llength $names] - 1) * $bus_pitch / 2}]
+
+# Centre the level stream on the middle channel at the east edge, where its wires leave the columns,
+# and put the field stream below it, beside the field streamer in the east channel
+set middle [expr {([[[$block findInst u_hist_ram0.u_macro] getBBox] yMax] + \
+  [[[$block findInst u_hist_ram4.u_macro] getBBox] yMin]) / 2.0 / $dbu}]
+set names [stream_pins level 64]
+set level_start [expr {$middle - ([llength $names] - 1) * $bus_pitch / 2}]
+place_stream $names east {M4 M6} $level_start
+set names [stream_pins field 64]
+place_stream $names east {M4 M6} [expr {$level_start - ([llength $names] + 1) * $bus_pitch}]

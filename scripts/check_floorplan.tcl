@@ -116,12 +116,54 @@ dict for {name side} $sides {
   if {$side ne $want} { lappend wrong "$name $side" }
 }
 check [expr {![llength $wrong]}] "[dict size $sides] pins on their edges: hist_ north, level_ and field_ east, the rest south [lrange $wrong 0 4]"
+
+# Streams in bus order: the handshake pins, then tdata from bit 0, 0.576 um apart on alternating layers
+proc edge_order {edge} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [$bterm getBBox]
+    if {($edge eq "north" && [$box yMax] == [$die yMax]) || ($edge eq "east" && [$box xMax] == [$die xMax])} {
+      set position [expr {$edge eq "north" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+      set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+      lappend pins [list [$bterm getName] $position $layer]
+    }
+  }
+  return [lsort -integer -index 1 $pins]
+}
+foreach stream {hist level field} width {128 64 64} edge {north east east} layers {{M5 M7} {M4 M6} {M4 M6}} {
+  set expected [list ${stream}_tvalid ${stream}_tlast ${stream}_tready]
+  for {set bit 0} {$bit < $width} {incr bit} { lappend expected ${stream}_tdata\[$bit\] }
+  set order [edge_order $edge]
+  set names [lmap pin $order { lindex $pin 0 }]
+  set first [lsearch -exact $names [lindex $expected 0]]
+  set group [lrange $order $first [expr {$first + [llength $expected] - 1}]]
+  set in_order [expr {$first >= 0 && [lmap pin $group { lindex $pin 0 }] eq $expected}]
+  set worst 0.0
+  set layered 1
+  set index 0
+  foreach pin $group next [lrange $group 1 end] {
+    if {[lindex $pin 2] ne [lindex $layers [expr {$index % 2}]]} { set layered 0 }
+    incr index
+    if {$next eq ""} continue
+    set worst [expr {max($worst, abs([microns [expr {[lindex $next 1] - [lindex $pin 1]}]] - 0.576))}]
+  }
+  check [expr {$in_order && $layered && $worst <= 0.01}] [format "%s stream on the %s edge in bus order, on %s, pitch within %.3f um of 0.576" \
+    $stream $edge [join $layers /] $worst]
+  dict set stream_span $stream [list [microns [lindex $group 0 1]] [microns [lindex $group end 1]]]
+}
+lassign [dict get $stream_span hist] low high
+set offset [expr {($low + $high) / 2 - [microns [expr {([$die xMin] + [$die xMax]) / 2}]]}]
+check [expr {abs($offset) < 1.0}] [format "hist stream from x %.3f to %.3f um, centred on the die within 1 um (%.3f)" $low $high $offset]
 set clock_offset [microns [expr {[dict get $pin_x clk] - [$die xMin]}]]
 check [expr {[dict get $sides clk] eq "south" && $clock_offset < 5.0}] [format "clk at the southwest corner, %.2f um from the west edge" $clock_offset]
 set reset_gap [microns [expr {abs([dict get $pin_x rst_n] - [dict get $pin_x clk])}]]
 check [expr {$reset_gap < 2.0}] [format "rst_n beside clk, %.2f um away" $reset_gap]
 
-# Macros: seven columns of 168 um of macros with small gaps, lower R0 or MY, upper MX or R180, clock pins meeting at the middle
+# Macros: seven columns of 168 um of macros, the lower ones R0 or MY on the south edge, the upper ones MX or
+# R180 from the north edge, and every clock pin facing the middle channel between them
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
@@ -130,50 +172,80 @@ check [expr {[llength $macros] == 16}] "[llength $macros] macros, 16 expected"
 set columns {}
 foreach inst $macros { dict lappend columns [[$inst getBBox] xMin] $inst }
 check [expr {[dict size $columns] == 7}] "[dict size $columns] macro columns, 7 expected"
+set channel_low {}
+set channel_high {}
 dict for {x members} $columns {
   set members [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} $members]
-  set bottom [[[lindex $members 0] getBBox] yMin]
-  set top [[[lindex $members end] getBBox] yMax]
   set names [lmap inst $members { $inst getName }]
   set macro_height 0
   foreach inst $members { incr macro_height [[$inst getMaster] getHeight] }
   check [expr {abs([microns $macro_height] - 168.0) < 0.01}] \
     [format "column at x %.3f (%s) holds %.3f um of macros" [microns $x] [join $names {, }] [microns $macro_height]]
 
-  # Each macro keeps the 0.072 um spacing of wide M4 from the one below, and no more than 0.2 um
+  # Split the column at its widest gap, which is the middle channel
   set gaps {}
   foreach lower [lrange $members 0 end-1] upper [lrange $members 1 end] {
-    lappend gaps [microns [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+    lappend gaps [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]
   }
-  check [expr {[tcl::mathfunc::min {*}$gaps] >= 0.072 && [tcl::mathfunc::max {*}$gaps] <= 0.2}] \
-    [format "column at x %.3f has gaps of %s um between its macros" [microns $x] [join [lmap gap $gaps { format %.3f $gap }] {, }]]
-  set middle [expr {($bottom + $top) / 2}]
+  set split [lsearch -exact $gaps [tcl::mathfunc::max {*}$gaps]]
+  set lower_macros [lrange $members 0 $split]
+  set upper_macros [lrange $members [expr {$split + 1}] end]
+  set low [[[lindex $lower_macros end] getBBox] yMax]
+  set high [[[lindex $upper_macros 0] getBBox] yMin]
+  lappend channel_low $low
+  lappend channel_high $high
+  check [expr {[llength $lower_macros] == [llength $upper_macros]}] \
+    [format "column at x %.3f has %d lower and %d upper macros" [microns $x] [llength $lower_macros] [llength $upper_macros]]
+  set edge_gaps [list [microns [expr {[[[lindex $members 0] getBBox] yMin] - [$core yMin]}]] \
+    [microns [expr {[$core yMax] - [[[lindex $members end] getBBox] yMax]}]]]
+  check [expr {[tcl::mathfunc::min {*}$edge_gaps] >= 0 && [tcl::mathfunc::max {*}$edge_gaps] <= 0.05}] \
+    [format "column at x %.3f stands on the south and north core edges, %.3f and %.3f um off" [microns $x] {*}$edge_gaps]
+
+  # Each stacked macro keeps the 0.072 um spacing of wide M4 from its neighbour, and no more than 0.2 um
+  set stacked [lreplace $gaps $split $split]
+  if {[llength $stacked]} {
+    check [expr {[microns [tcl::mathfunc::min {*}$stacked]] >= 0.072 && [microns [tcl::mathfunc::max {*}$stacked]] <= 0.2}] \
+      [format "column at x %.3f has gaps of %s um between its stacked macros" [microns $x] [join [lmap gap $stacked { format %.3f [microns $gap] }] {, }]]
+  }
   set faces {}
   foreach inst $members {
-    set box [$inst getBBox]
-    set lower [expr {[$box yMax] <= $middle}]
+    set lower [expr {$inst in $lower_macros}]
     set orient [$inst getOrient]
     set allowed [expr {$lower ? {R0 MY} : {MX R180}}]
     check [expr {$orient in $allowed}] "[$inst getName] [expr {$lower ? "lower" : "upper"}] half in $orient"
     lappend faces [expr {$orient in {R0 MX} ? "west" : "east"}]
     set clock [[$inst findITerm clk] getBBox]
     set clock_y [expr {([$clock yMin] + [$clock yMax]) / 2}]
-    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-      check [expr {abs([microns [expr {$clock_y - $middle}]]) < 1.0}] \
-        [format "[$inst getName] clock pin %.2f um from the column middle" [microns [expr {$clock_y - $middle}]]]
-    }
+    set box [$inst getBBox]
+    set inner [expr {$lower ? [$box yMax] : [$box yMin]}]
+    set outer [expr {$lower ? [$box yMin] : [$box yMax]}]
+    check [expr {abs($clock_y - $inner) < abs($clock_y - $outer)}] \
+      [format "[$inst getName] clock pin %.2f um from its edge towards the middle channel" [microns [expr {abs($clock_y - $inner)}]]]
   }
   check [expr {[llength [lsort -unique $faces]] == 1}] "column at x [format %.3f [microns $x]] has its pins on one side ([lsort -unique $faces])"
 
-  # The pin side must face standard-cell rows, not the core edge or another macro
+  # The pin side must face standard-cell rows beside the macros, not the core edge or another macro
   set probe [expr {[lindex $faces 0] eq "west" ? $x - 1 : [[[lindex $members 0] getBBox] xMax] + 1}]
   set facing 0
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= $bottom && [$box yMax] <= $top && [$box xMin] <= $probe + 3000 && [$box xMax] >= $probe - 3000} { set facing 1; break }
+    if {[$box yMin] >= [$core yMin] && [$box yMax] <= $low && [$box xMin] <= $probe + 3000 && [$box xMax] >= $probe - 3000} { set facing 1; break }
   }
   check $facing "column at x [format %.3f [microns $x]] faces a channel of rows on its pin side"
 }
+
+# The middle channel runs across every column
+set middle_low [tcl::mathfunc::max {*}$channel_low]
+set middle_high [tcl::mathfunc::min {*}$channel_high]
+check [expr {[microns [expr {$middle_high - $middle_low}]] >= 16.0}] \
+  [format "middle channel across all columns from y %.3f to %.3f um, at least 16 um high" [microns $middle_low] [microns $middle_high]]
+
+# The level stream leaves at the middle channel, and the field stream below it
+lassign [dict get $stream_span level] low high
+set offset [expr {($low + $high) / 2 - [microns [expr {($middle_low + $middle_high) / 2}]]}]
+check [expr {abs($offset) < 1.0}] [format "level stream from y %.3f to %.3f um, centred on the middle channel within 1 um (%.3f)" $low $high $offset]
+check [expr {[lindex [dict get $stream_span field] 1] < $low}] \
+  [format "field stream from y %.3f to %.3f um, below the level stream" {*}[dict get $stream_span field]]
 
 # Columns that stand back to back keep the spacing of wide M4 too
 set spans [lsort -integer -index 0 [lmap {x members} $columns { list $x [[[lindex $members 0] getBBox] xMax] }]]

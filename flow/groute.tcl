@@ -1,0 +1,89 @@
+# Global routing stage
+
+set stage_input cts
+source flow/setup.tcl
+set corners {slow fast}
+source flow/corners.tcl
+set block [ord::get_db_block]
+
+# Time the built tree, with the port budgets that count from it
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# Report setup and hold at each corner under one label
+proc report_slack {label} {
+  foreach corner $::corners {
+    puts [format "groute: %s, %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+  }
+}
+
+# Route signals on M2 to M7, reaching M1 only at the pins, and the clock above its leaves on M5 to M7
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# Keep free a share of each layer's tracks for detailed routing, the most where the cell pins crowd
+# M6 keeps all of its tracks. It is the only horizontal layer over the macro columns, and over the S2 and
+# S3 column, which the traffic between the window channel and the east half crosses, it needs every
+# track. M5 and M7 keep 0.05, since the read data of each upper state macro runs down the window channel
+# on them to the multiplexers beside the lower macro's read pins, and they have no pin access.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5 0.05
+set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M7 0.05
+
+# Route globally and stop on any overflow
+# The router writes its congestion report only when routes are left over the adjusted capacity.
+set congestion_report $layout_dir/groute_congestion.rpt
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report -verbose -allow_congestion
+if {[file exists $congestion_report]} {
+  set report [open $congestion_report]
+  set text [read $report]
+  close $report
+  set edges [regexp -all -line {^violation type:} $text]
+  set excess 0
+  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+    set excess [expr {max($excess, $usage - $capacity)}]
+  }
+  write_db $layout_dir/groute_failed.odb
+  error "groute: global routing left overflow at $edges places, up to $excess tracks, see $congestion_report"
+}
+puts "groute: no overflow after global routing"
+estimate_parasitics -global_routing
+
+# Read the constraints again on the estimated wires, so that the port budgets count from the register
+# nearest the mean clock arrival of the routed tree
+read_sdc $::env(SDC_FILE)
+report_slack "global route"
+
+# Repair on the global routes, keeping a margin on slew and load for the detailed wires
+# Aim at the ECO stage's targets of 10 ps setup and 12 ps hold, so that the ECO has little left to do.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -repair_tns 100 -setup_margin 10
+repair_timing -hold -hold_margin 12
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_slack "repaired"
+
+# Stop when timing is too far from closure for detailed routing, which a route far from closure wastes
+set period [get_property [get_clocks clk] period]
+set slow_setup [worst_slack -max -scene slow]
+set fast_hold [worst_slack -min -scene fast]
+if {$slow_setup < -0.05 * $period || $fast_hold < -10} {
+  write_db $layout_dir/groute_failed.odb
+  error [format "groute: setup WNS %.1f ps or hold WNS %.1f ps is too far from closure for detailed routing" $slow_setup $fast_hold]
+}
+
+# Repair antennas on the global routes by layer jumps, since the kit has no diode cell
+set antennas [check_antennas]
+puts "groute: $antennas antenna violations on the global routes"
+if {$antennas > 0} {
+  repair_antennas -jumper_only
+}
+
+# Write the globally routed layout, with its guides, for detailed routing
+write_db $layout_dir/groute.odb
