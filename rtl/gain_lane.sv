@@ -60,7 +60,7 @@ module gain_lane
   logic [23:0] product_sum [KERNEL_TAPS];
   logic [23:0] product_carry [KERNEL_TAPS];
   logic [22:0] product_sum_q [KERNEL_TAPS];
-  logic [23:5] product_carry_q [KERNEL_TAPS];
+  logic [18:0] product_carry_q [KERNEL_TAPS];
 
   always_comb begin
     for (int tap = 0; tap < KERNEL_TAPS; tap++)

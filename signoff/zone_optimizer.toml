@@ -58,8 +58,3 @@ name = ["hist_*", "level_*", "field_*", "scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
-
-# Carry-save and partial-product registers
-[[retimed]]
-registers = ["g_lane*.u_lane.product_carry_q", "g_lane*.u_lane.tree_sum_q", "g_lane*.u_lane.tree_carry_q", "g_lane*.u_lane.excess_q", "g_lane*.u_updater.step_low_q", "g_lane*.u_updater.step_high_q", "g_lane*.u_updater.filter_product_q"]
-reason = "the RTL reader of the rtl check numbers the bits of each product_carry_q word, an unpacked array of [23:5] words, from 0 to 18, while synthesis keeps the declared numbers 5 to 23, so the check pairs each bit with the one five places higher and the tree_sum_q and tree_carry_q bits that read them differ as well. Synthesis keeps every register and its next state. The other four words are products that the check leaves to its random cycles in any case. With the array declared [18:0] the same netlist, under the new names, passes the rtl check with no entry"
