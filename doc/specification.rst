@@ -197,6 +197,19 @@ In the update pass the zone updater reads the level and history words of the
 step's zones before they are needed, and writes both back after each step.
 Each bank of S0 and S1 then sees at most two reads and two writes a step.
 
+Write order
+~~~~~~~~~~~
+
+Because a pass visits the rows in order and writes each result word at the
+end of every step that fills it, the result banks are written in address
+order. In a gain pass the first write to each of S2 and S3 is at address 0,
+and every later write is at the address of the bank's previous write or at
+the next one. The same holds for each of F0 to F3 in a closing pass. No word
+is written before the results of the pass's first step, so once a result bank
+has been read (S2 and S3 by the update pass, F0 to F3 by the field streamer),
+its next write is at address 0. S2 and S3 are never written at addresses 128
+to 255.
+
 Latency limit
 ~~~~~~~~~~~~~
 
@@ -292,6 +305,11 @@ histogram packet waits with ``hist_tready`` low while the buffer it would
 write is not free. A configuration packet waits after its header while any
 buffer is full.
 
+Ingest writes the beats of a frame in order, so each histogram bank is written
+at addresses 0 to 255 in turn, one write to each. A frame that is dropped or
+cut short by a reset ends early, and the next frame written to that buffer
+starts again at address 0, as it does after the sequencer has read the buffer.
+
 Clocks, reset, test and power
 -----------------------------
 
@@ -307,6 +325,10 @@ other register has a synchronous reset from the synchronizer's output,
 because no ASAP7 scan flop has an asynchronous one. The ready and valid
 outputs are ANDed with the inverse of the synchronized reset after their
 flops, so no transfer completes while the logic behind a port is in reset.
+Every macro enable comes from registers with this reset, so no macro is
+enabled while the block is in reset, apart from the first two clock edges,
+in which the registers take their reset values. A reset of the minimum length
+keeps every macro disabled for at least four rising edges.
 
 Scan replaces every flop except the synchronizer's first stage with an SDFH
 scan flop, which has only an inverted output. The flops are stitched into 16
@@ -361,22 +383,27 @@ utilization is 63%, counted as the standard cells after scan replacement plus
 the macros, over the core area. The 16 macros take 19,663 um2 (12 of
 16.72 x 84 um and 4 of 16.72 x 42 um).
 
-The macros stand in seven columns, each about 168 um high: two 84 um macros,
-or the four field macros, stacked with 0.072 um between them, which is the
-kit's spacing for wide M4 shapes at their edges. The lower macro of a column
-is R0 or MY, with its pins towards its channel, and the upper one is mirrored
-about the x axis (MX or R180), so the clock pins of both meet within 0.5 um of
-the middle of the column and the read pins lie at its two ends. The core must
-therefore be at least 170 um high, which holds while the standard-cell area is
-above about 7,700 um2.
+The macros stand in seven columns of 168 um of macros each: two 84 um macros,
+or the four field macros. The lower macros stand on the south edge of the
+core, R0 or MY, with their pins towards their channel, and the upper ones on
+the north edge, mirrored about the x axis (MX or R180). The two field macros of
+each half stand 0.096 um apart, the first place where their M4 pins meet the
+tracks beyond the kit's 0.072 um spacing for wide M4 shapes. One channel
+therefore runs across the die at mid height, 16.2 um high at 6 lanes. The clock,
+address and enable pins of every 84 um macro and of the two inner field macros
+face it, the read pins lie at the core's south and north edges, and the clock
+trunk runs along it. Over a column the channel has no rows and holds wires
+alone. The core must be at least 184 um high for a channel of 16 um.
 
 At 6 lanes the channels hold the lanes as follows.
 
 ::
 
     west                                                                                             east
-    | H0/H4 | lane 0 | H1/H5 | lanes 1,2 | S0/S1 | window, sequencer, decoder, level streamer | S2/S3 | lane 3 | H2/H6 | lanes 4,5 | H3/H7 | F0-F3 | field streamer |
-    north strip: ingest, histogram write bus          south: clk (southwest corner), rst_n, scan
+    | H4    | lane 0 | H5    | lanes 1,2 | S1    | window, sequencer, decoder, level streamer, ingest | S3    | lane 3 | H6    | lanes 4,5 | H7    | F2/F3 | field streamer |
+    |------- middle channel: clock trunk, crossings at mid height ------------------------------------------------------------------------------------------------|
+    | H0    | lane 0 | H1    | lanes 1,2 | S0    | window, sequencer, decoder, level streamer, ingest | S2    | lane 3 | H2    | lanes 4,5 | H3    | F0/F1 | field streamer |
+    north edge: histogram stream over the window channel     east edge: level and field streams     south edge: clk (southwest corner), rst_n, scan
 
 The level and error columns face the window channel between them, so the
 window's broadcast travels at most half the die each way. The level streamer
@@ -409,8 +436,8 @@ Sizes
 
 At 6 lanes the first synthesis gave 80,736 cells and 12,506 um2 of standard
 cells after scan replacement. With the macros' 19,663 um2 that is a core of
-51,016 um2 at 63%, or 276.6 x 184.4 um, which leaves 16 um above the 168 um
-macro columns. The derivation in general:
+51,016 um2 at 63%, or 276.6 x 184.4 um, which leaves 16.4 um between the
+lower and upper macros of a column for the middle channel. The derivation in general:
 
 The outline is fixed from the standard-cell area measured at the first
 synthesis: core area = (cells + macros) / 0.63, width = sqrt(1.5 area),

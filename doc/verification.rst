@@ -69,6 +69,8 @@ Every run checks the following:
   data and ``tlast``, until it is taken.
 * Every input beat of the case is accepted.
 * Reset behaves as described below.
+* Every write into a histogram, error or field macro keeps the write order
+  of the specification, as described under Macro models below.
 * A watchdog fails the run after 300,000 cycles without a transfer on any
   stream, which is more than the specification's frame limit, or after
   3,000,000 cycles in all.
@@ -108,6 +110,35 @@ beat of its case in the first cycle after reset ends. ``hist_tready`` must be
 high then and the beat is taken. A reset also restarts the case from its
 first beat, and the next beat on each output must be the first beat of the
 case's first frame.
+
+Macro models
+~~~~~~~~~~~~
+
+Sign-off simulates the 16 macros with the models in ``tb/models/`` in the RTL,
+gate-level and mutant runs alike, so the models check what the block writes
+into them. Each model finds its bank from its instance name and holds every
+write to the write order given in the specification (Pass schedule, Write
+order, and Histogram buffers):
+
+=============  ====================================================================
+banks          a write is accepted at
+=============  ====================================================================
+H0 to H7       address 0, or the address after that of the bank's previous write
+S2, S3         address 0, or the previous write's address or the next one, never
+               at 128 to 255
+F0 to F3       address 0, or the previous write's address or the next one
+=============  ====================================================================
+
+The first write that a model checks, and the first write after a read of the
+bank, must be at address 0. S0 and S1 are not checked. A write out of order
+prints ``BENCH FAIL`` with the macro's instance and the addresses, raises
+``$error`` and ends the run.
+
+The macro pins are undefined until reset has acted, which matters in the
+gate-level runs from random starts and from all ones. A model therefore checks
+nothing until it has seen its macro disabled at three rising edges in a row.
+The specification keeps every macro disabled for at least four edges of each
+reset.
 
 Runs
 ----
@@ -298,15 +329,19 @@ Mutants
 ~~~~~~~
 
 At 6 lanes sign-off's mutant check draws 30 mutants over all modules and 20
-more in control logic. Four mutants that survived the earlier cases now have
-tests, each of which fails with its mutant switched on:
+more in control logic. It simulates every mutant on one flat netlist that
+Yosys reads from the RTL without assertions, together with the macro models
+and the testbench. The RTL's assertions therefore take no part in the mutant
+runs, and a mutant is caught only at the ports or at a macro's pins, where the
+macro models check the write order. The mutants that survived earlier cases
+have these tests, each of which fails with its mutant switched on:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - mutant
-     - change that reaches an output
+     - change that reaches an output or a macro
      - failure
    * - ``pass_last_event`` compare of the update pass, bit 1 inverted
      - The update pass drains 28 cycles instead of 15, so every iteration
@@ -328,12 +363,52 @@ tests, each of which fails with its mutant switched on:
        ``8'h03``.
      - malformed: ``level beat 0: expected 001e401e601ea01f1, got
        001f401fd0206020a``
+   * - The constant of the reset loop of ``chain_valid`` in
+       ``iteration_sequencer``, bit 0 inverted
+     - At reset and at the end of a pass ``chain_valid[3]`` takes
+       ``chain_valid[2]`` instead of 0, so the pass's last step stays in the
+       chain. The next
+       gain or closing pass then writes that step's word once, early, with
+       stale data, at S2 address 127 or at F0 to F3 address 255. The pass
+       rewrites the word before anything reads it.
+     - workload: ``BENCH FAIL zone_optimizer_tb.dut.u_state_ram2.u_macro:
+       write at address 127 is the first since reset or a read, but every
+       gain pass starts at address 0``
+   * - Bit 1 of the address of ``u_hist_ram4`` in ``zone_optimizer``,
+       inverted at every access
+     - Buffer B's bank 0 stores each word at its address with bit 1
+       inverted and reads it back from there, so no output changes. Before
+       the write order was checked, sign-off set this mutant aside by its
+       rule for RAM pins.
+     - random: ``BENCH FAIL zone_optimizer_tb.dut.u_hist_ram4.u_macro:
+       write at address 2 is the first since reset or a read, but every
+       frame starts at address 0``
 
-The check then caught 29 of 30 over all modules (bar 26) and 18 of 20 in
-control logic (bar 14), against 26 and 17 before. One further mutant was set
-aside by sign-off's rule for RAM pins. The three survivors change no output,
-but sign-off's proofs did not decide them in their time on a design of this
-size:
+The figures below come from the mutant check run with these tests on commit
+``9652a3e``, with the write-order checks of the macro models added in the
+working tree, in an output folder of its own::
+
+    signoff run signoff/zone_optimizer.toml --only mutants -j 4 --out OUT
+
+    PASS  mutants      2 of 2 items passed, 394 s
+    all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+    control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+It caught 29 of 30 over all modules (bar 26) and 19 of 20 in control logic
+(bar 14), against 29 and 18 in the release run, where one of the 29 had been
+drawn in place of the ``u_hist_ram4`` mutant. This time no mutant was set
+aside. The
+``chain_valid`` mutant was stopped by the config_first run, with ``BENCH FAIL
+zone_optimizer_tb.dut.u_field_ram1.u_macro: write at address 255 is the first
+since reset or a read, but every closing pass starts at address 0``, and the
+``u_hist_ram4`` mutant by the random run, with the line in the table.
+
+Two mutants survive, and neither has a test. Neither changes an output or a
+macro pin. With each of them switched on in sign-off's mutant bench, every
+access of all 16 macros (time, write enable, address and write data) in all 12
+runs was the same as without it. No check at the ports or in a macro model can
+therefore catch them, and an assertion in the RTL would be left out of the
+mutant runs. They are:
 
 * ``capture_valid_q`` stuck at 1 in ``histogram_crossbar``. The flag only
   stops a staging register from being loaded in a cycle without a read. Slot
@@ -342,12 +417,6 @@ size:
   read in every step, so an extra load of slot 1 or above always comes after
   the lanes have taken it, and a slot that the step does not read serves only
   lanes that are idle in that step.
-* The constant of the reset loop of ``chain_valid`` in
-  ``iteration_sequencer``, bit 0 inverted. At the end of an update pass the
-  mutant keeps the pass's last step (row 31, blocks 59 to 63) in the chain,
-  so the next gain or closing pass writes that step's word once, early, with
-  stale data (S2 address 127, or F0 to F3 address 255). The same pass's own
-  last step rewrites the whole word before anything reads it.
 * ``gather_valid`` inverted as the load enable of ``level_q`` in lane 3's
   ``zone_updater``. ``level_q`` is read two and three cycles after
   ``gather_valid``, and the updater's level input changes only one cycle
@@ -360,7 +429,12 @@ Other checks
 The four-state run passed. Sign-off's gate-level check passed in the third
 whole sign-off run, at 6 lanes. Every run of the testbench passed on the
 synthesized and on the final netlist, from three random starts and from all
-ones.
+ones. With the write-order checks in the macro models, the gate-level bench
+was rebuilt with sign-off's command lines on the synthesized and final
+netlists of the release run, and all 12 runs passed on both, from three
+random starts and from all ones. In those runs every histogram, error and
+field model began checking at the third or fourth rising edge. Sign-off's own
+gate-level check has not yet run with these models.
 
 Each check was seen to fail on a bad input. A scratch copy of the cases with
 one data bit flipped in field beat 500 of the workload failed with
@@ -371,7 +445,8 @@ extremes case failed on ``level beat 1536: expected no beat``. A behavioural
 stand-in for the block whose ``hist_tready`` was not gated by reset failed
 with a transfer in reset, and one whose ``hist_tready`` came up a cycle late
 failed in the first cycle after reset. The four-state run without a reset
-failed on unknown outputs.
+failed on unknown outputs. The write-order checks of the macro models failed
+on the two mutants that they catch, with the lines in the table of mutants.
 
 What is not covered here
 ------------------------
@@ -382,6 +457,11 @@ What is not covered here
 * The 30-cycle latency, which only the RTL assertion in the sequencer can
   see. The testbench fails when that assertion fires. The workload's exact
   figures catch a longer pass or drain, but not the latency of one step.
+  Sign-off's mutant runs leave this assertion out.
+* Register timing inside the block that changes neither an output nor a
+  macro pin, such as the two surviving mutants.
+* The write order of S0 and S1, and the address and data of each write
+  beyond the order that the macro models check.
 
 Equivalence
 -----------
@@ -449,13 +529,11 @@ the placed netlist uses up the search budget of the proof against the RTL
 (413 s of 480 s).
 
 Sign-off's rtl check pairs the final netlist's registers with the RTL's by
-name. It numbers the bits of the lanes' ``product_carry_q``, an unpacked array
-of ``[23:5]`` words, from 0, while synthesis keeps the declared numbers, so
-those bits and the tree registers that read them are listed under
-``[[retimed]]`` in the sign-off configuration. Synthesis keeps each of them
-with its next state (Tools, Synthesis settings). Declared from bit 0, the same
-netlist passes the check with no entry, but the renamed registers gave a
-placement that did not close, so the declaration stays as it is (run record
+name, and numbers the bits of every word from 0. Synthesis keeps the declared
+numbers, so every unpacked array of words in the RTL is declared from bit 0
+(the lanes' ``product_carry_q`` is ``[18:0]``), and the sign-off configuration
+lists no ``[[retimed]]`` registers. With the earlier ``[23:5]`` declaration the
+check paired each bit with the flip-flop five places higher (run record
 *Register pairing in the rtl check*).
 
 The proofs do not cover glitches and clock crossings. The scan path with

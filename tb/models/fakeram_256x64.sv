@@ -25,4 +25,55 @@ module fakeram_256x64 (
     end
   end
 
+  // Find the bank from the instance name
+  string path;
+  string unit;
+  bit field_bank;
+
+  function automatic bit path_has(string name);
+    for (int start = 0; start + name.len() <= path.len(); start++) begin
+      if (path.substr(start, start + name.len() - 1) == name) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    path = $sformatf("%m");
+    field_bank = path_has("u_field_ram");
+    unit = "closing pass";
+  end
+
+  // Check the write order of the field banks. The pins are undefined until
+  // reset has acted, and reset holds every macro disabled, so the checks start
+  // at the third edge in a row with the macro disabled.
+  int disabled_edges = 0;
+  bit checking = 1'b0;
+  bit read_since_write = 1'b1;
+  logic [7:0] last_address = '0;
+
+  task automatic fail(string message);
+    $display("BENCH FAIL %s: %s", path, message);
+    $error("%s: %s", path, message);
+    $finish;
+  endtask
+
+  always @(posedge clk) begin
+    if (!checking) begin
+      disabled_edges = (ce_in === 1'b0) ? disabled_edges + 1 : 0;
+      checking = disabled_edges >= 3;
+    end else if (ce_in && !we_in) begin
+      read_since_write = 1'b1;
+    end else if (ce_in && we_in && field_bank) begin
+      if (read_since_write && addr_in != 8'd0) begin
+        fail($sformatf("write at address %0d is the first since reset or a read, but every %s starts at address 0",
+                       addr_in, unit));
+      end
+      if (addr_in != 8'd0 && addr_in != last_address + 8'd1 && addr_in != last_address) begin
+        fail($sformatf("write at address %0d follows one at address %0d", addr_in, last_address));
+      end
+      last_address = addr_in;
+      read_since_write = 1'b0;
+    end
+  end
+
 endmodule
