@@ -226,6 +226,12 @@ clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] \
 # The buffer stands 3.5 um out from the macro's pin edge, beyond the 3 um band in which the grid has no
 # rail-end stacks, so that stacks of its own can stand beside it (see the end of this stage).
 set buffer_clear [expr {round(3.5 * $dbu)}]
+
+# Keep each buffer four rows further from the middle channel than its pin
+# The clock pins of the state macros lie at the mouths of the middle channel, where the nets along it turn
+# past the column, and a buffer with its two stacks there left global routing a track or two short.
+set buffer_drop [expr {round(4 * $row_height * $dbu)}]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set macro_buffers {}
 foreach entry $macro_domains {
   lassign $entry iterm domain
@@ -256,7 +262,8 @@ foreach entry $macro_domains {
     set buffer_x [expr {[$outline xMax] + $buffer_clear}]
     set outward 1
   }
-  $buffer setLocation $buffer_x $pin_y
+  set buffer_y [expr {$pin_y < $core_middle ? $pin_y - $buffer_drop : $pin_y + $buffer_drop}]
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent
   set net [odb::dbNet_create $block $name]

@@ -67,6 +67,21 @@ foreach inst [$block getInsts] {
   }
 }
 set column_spans [lsort -integer -unique -index 0 $column_spans]
+
+# Widen the cut by 3 um on each side in the middle channel, to keep its mouths free
+# The nets along the channel turn into the channels beside each column, and where cells, rails and
+# stacks stood at the mouth of S2 and S3, global routing left a track over at the macro corners.
+set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set channel_low [[$block getCoreArea] yMin]
+set channel_high [[$block getCoreArea] yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMax] <= $core_middle} { set channel_low [expr {max($channel_low, [$box yMax])}] }
+  if {[$box yMin] >= $core_middle} { set channel_high [expr {min($channel_high, [$box yMin])}] }
+}
+set mouth [expr {round(3.0 * $dbu)}]
+set mouth_spans [lmap span $column_spans { list [expr {[lindex $span 0] - $mouth}] [expr {[lindex $span 1] + $mouth}] }]
 set site [[lindex [$block getRows] 0] getSite]
 set site_dbu [$site getWidth]
 set row_pieces 0
@@ -74,7 +89,8 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   set pieces {}
   set x [$box xMin]
-  foreach span $column_spans {
+  set spans [expr {[$box yMin] >= $channel_low && [$box yMax] <= $channel_high ? $mouth_spans : $column_spans}]
+  foreach span $spans {
     lassign $span low high
     if {$high <= $x || $low >= [$box xMax]} continue
     if {$low > $x} { lappend pieces [list $x $low] }

@@ -14,10 +14,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
 place_pin -pin_name scan_en -layer M5 -location [list [expr {$margin + $core_width / 2 + 2.4}] 0] -force_to_die_boundary
 
 # Place each stream as one group in bus order, on alternating layers
-# The handshake pins come first (tvalid, tlast, tready), then tdata from bit 0, one pin every 0.576 um along
+# The handshake pins come first (tvalid, tlast, tready), then tdata from bit 0, one pin every pitch along
 # the edge, the even positions on the lower layer and the odd ones on the upper. Each pin sits on the
 # nearest track of its own layer, since the two layers' tracks are not offset alike.
-set bus_pitch 0.576
 proc stream_pins {stream width} {
   set names [list ${stream}_tvalid ${stream}_tlast ${stream}_tready]
   for {set bit 0} {$bit < $width} {incr bit} { lappend names ${stream}_tdata\[$bit\] }
@@ -34,11 +33,11 @@ proc track_position {layer_name direction position} {
   set pitch [expr {[lindex $tracks 1] - $origin}]
   return [expr {($origin + round(($position * $dbu - $origin) / double($pitch)) * $pitch) / double($dbu)}]
 }
-proc place_stream {names edge layers start} {
+proc place_stream {names edge layers start pitch} {
   set index 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % 2}]]
-    set position [expr {$start + $index * $::bus_pitch}]
+    set position [expr {$start + $index * $pitch}]
     if {$edge eq "north"} {
       set location [list [track_position $layer x $position] $::die_height]
     } else {
@@ -48,19 +47,22 @@ proc place_stream {names edge layers start} {
     incr index
   }
   puts [format "pins: %s .. %s on the %s edge from %.3f to %.3f um, on %s" [lindex $names 0] [lindex $names end] \
-    $edge $start [expr {$start + ([llength $names] - 1) * $::bus_pitch}] [join $layers " and "]]
+    $edge $start [expr {$start + ([llength $names] - 1) * $pitch}] [join $layers " and "]]
 }
 
-# Centre the histogram stream on the north edge, over the ingest in the middle of the die
+# Centre the histogram stream over the window channel, where the ingest stands, at 0.288 um
+# At that pitch its 131 pins fit the channel's width, so no input wire crosses a state macro.
 set names [stream_pins hist 128]
-place_stream $names north {M5 M7} [expr {$die_width / 2 - ([llength $names] - 1) * $bus_pitch / 2}]
+set window_middle [expr {([[[$block findInst u_state_ram0.u_macro] getBBox] xMax] + \
+  [[[$block findInst u_state_ram2.u_macro] getBBox] xMin]) / 2.0 / $dbu}]
+place_stream $names north {M5 M7} [expr {$window_middle - ([llength $names] - 1) * 0.288 / 2}] 0.288
 
 # Centre the level stream on the middle channel at the east edge, where its wires leave the columns,
-# and put the field stream below it, beside the field streamer in the east channel
+# and put the field stream below it, beside the field streamer in the east channel, both at 0.576 um
 set middle [expr {([[[$block findInst u_hist_ram0.u_macro] getBBox] yMax] + \
   [[[$block findInst u_hist_ram4.u_macro] getBBox] yMin]) / 2.0 / $dbu}]
 set names [stream_pins level 64]
-set level_start [expr {$middle - ([llength $names] - 1) * $bus_pitch / 2}]
-place_stream $names east {M4 M6} $level_start
+set level_start [expr {$middle - ([llength $names] - 1) * 0.576 / 2}]
+place_stream $names east {M4 M6} $level_start 0.576
 set names [stream_pins field 64]
-place_stream $names east {M4 M6} [expr {$level_start - ([llength $names] + 1) * $bus_pitch}]
+place_stream $names east {M4 M6} [expr {$level_start - ([llength $names] + 1) * 0.576}] 0.576

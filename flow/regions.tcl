@@ -24,11 +24,13 @@ if {[llength $region_boxes] != [llength $region_names]} {
 # Give each channel a region over its rows, from the core's south edge to its north edge
 # The placer keeps every cell of no group out of a region. A region therefore keeps a margin of 2 um from
 # the columns on both sides, where the capture registers, the crossbar and the write bus of the histogram
-# macros stand beside the macro pins. The window channel has none, since only state macros face it.
+# macros stand beside the macro pins. The window and east channels have none, since only the state and
+# field macros, which their own units read and write, face them. With margins there, crossbar cells
+# settled in the east channel, and their nets crossed columns 6 and 7.
 set halo [expr {round($halo_x * $dbu)}]
 foreach name $region_names span $region_boxes {
   lassign $span left right
-  set margin [expr {$name eq "window" ? 0 : round(2.0 * $dbu)}]
+  set margin [expr {$name in {window east} ? 0 : round(2.0 * $dbu)}]
   if {$left > [$core xMin]} { incr left $halo }
   if {$right < [$core xMax]} { incr right -$halo }
   incr left $margin

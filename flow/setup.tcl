@@ -73,9 +73,10 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # Unit names in the netlist, matched against instance names without escapes
-# The level streamer stands in the middle channel with the decoder and the state macro wrappers, since it
-# reads two 128-bit words from S0 and S1 and drives only 66 wires to the east edge.
+# The level streamer stands in the window channel with the decoder and the state macro wrappers, since it
+# reads two 128-bit words from S0 and S1 and drives only 66 wires to the east edge. The ingest stands
+# there too, under the histogram pins, which no other channel's region leaves room for.
 set lane_unit_pattern {^g_lane\[(\d+)\]\.}
 set window_unit_pattern {^(u_window|u_sequencer|u_results)\.}
-set middle_unit_pattern {^(u_config|u_state_ram\d|u_level_out)\.}
+set middle_unit_pattern {^(u_config|u_state_ram\d|u_level_out|u_ingest)\.}
 set east_unit_pattern {^(u_field_out)\.}

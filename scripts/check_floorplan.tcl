@@ -117,7 +117,9 @@ dict for {name side} $sides {
 }
 check [expr {![llength $wrong]}] "[dict size $sides] pins on their edges: hist_ north, level_ and field_ east, the rest south [lrange $wrong 0 4]"
 
-# Streams in bus order: the handshake pins, then tdata from bit 0, 0.576 um apart on alternating layers
+# Streams in bus order: the handshake pins, then tdata from bit 0, on alternating layers, the histogram
+# stream 0.288 um apart and the others 0.576 um
+# Each pin stands on the nearest track of its layer, so a pitch can be off by half a track of each layer.
 proc edge_order {edge} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -133,7 +135,7 @@ proc edge_order {edge} {
   }
   return [lsort -integer -index 1 $pins]
 }
-foreach stream {hist level field} width {128 64 64} edge {north east east} layers {{M5 M7} {M4 M6} {M4 M6}} {
+foreach stream {hist level field} width {128 64 64} edge {north east east} layers {{M5 M7} {M4 M6} {M4 M6}} pitch {0.288 0.576 0.576} {
   set expected [list ${stream}_tvalid ${stream}_tlast ${stream}_tready]
   for {set bit 0} {$bit < $width} {incr bit} { lappend expected ${stream}_tdata\[$bit\] }
   set order [edge_order $edge]
@@ -148,15 +150,19 @@ foreach stream {hist level field} width {128 64 64} edge {north east east} layer
     if {[lindex $pin 2] ne [lindex $layers [expr {$index % 2}]]} { set layered 0 }
     incr index
     if {$next eq ""} continue
-    set worst [expr {max($worst, abs([microns [expr {[lindex $next 1] - [lindex $pin 1]}]] - 0.576))}]
+    set worst [expr {max($worst, abs([microns [expr {[lindex $next 1] - [lindex $pin 1]}]] - $pitch))}]
   }
-  check [expr {$in_order && $layered && $worst <= 0.01}] [format "%s stream on the %s edge in bus order, on %s, pitch within %.3f um of 0.576" \
-    $stream $edge [join $layers /] $worst]
+  check $in_order "$stream stream on the $edge edge as one group in bus order"
+  check $layered "$stream stream alternating on [join $layers { and }]"
+  check [expr {$worst <= 0.06}] [format "%s stream pitch within %.3f um of %.3f, at most 0.06 for the track snap" $stream $worst $pitch]
   dict set stream_span $stream [list [microns [lindex $group 0 1]] [microns [lindex $group end 1]]]
 }
 lassign [dict get $stream_span hist] low high
-set offset [expr {($low + $high) / 2 - [microns [expr {([$die xMin] + [$die xMax]) / 2}]]}]
-check [expr {abs($offset) < 1.0}] [format "hist stream from x %.3f to %.3f um, centred on the die within 1 um (%.3f)" $low $high $offset]
+set window_left [[[$block findInst u_state_ram0.u_macro] getBBox] xMax]
+set window_right [[[$block findInst u_state_ram2.u_macro] getBBox] xMin]
+check [expr {$low >= [microns $window_left] && $high <= [microns $window_right]}] \
+  [format "hist stream from x %.3f to %.3f um, over the window channel (%.3f to %.3f um)" $low $high \
+  [microns $window_left] [microns $window_right]]
 set clock_offset [microns [expr {[dict get $pin_x clk] - [$die xMin]}]]
 check [expr {[dict get $sides clk] eq "south" && $clock_offset < 5.0}] [format "clk at the southwest corner, %.2f um from the west edge" $clock_offset]
 set reset_gap [microns [expr {abs([dict get $pin_x rst_n] - [dict get $pin_x clk])}]]
