@@ -11,8 +11,9 @@ command                  what it does                                     writes
 =======================  ===============================================  ==================================
 ``make cts``             clock trunk, gate copies, trees, balance,        ``cts.odb``
                          repair at the slow and fast corners
-``make route``           global route, repair, detailed route, fill,      ``route.odb``, ``.def``, ``.spef``
-                         extraction
+``make groute``          global route, repair on its wires, antenna       ``groute.odb``
+                         jumpers
+``make route``           detailed route, fill, extraction                 ``route.odb``, ``.def``, ``.spef``
 ``make eco``             repair of what the routed layout still misses    ``eco.odb``, ``.def``, ``.spef``
 ``make final``           final database, netlist, parasitics, timing      ``final.odb``, ``.def``, ``.v``,
                          report of both modes at three corners, GDS       ``.spef``, ``.gds``
@@ -91,15 +92,16 @@ Clock structure
 ---------------
 
 The clock enters at the southwest corner and must reach every register and
-every SRAM clock pin within 380 ps at the slow corner. The macro columns put
-both clock pins of a column at its middle, so the tree is built around a
-trunk at that height.
+every SRAM clock pin within 380 ps at the slow corner. Every macro's clock pin
+faces the middle channel, so the tree is built around a trunk along that
+channel, at the height midway between the lowest and the highest clock pin.
 
 #. A root buffer stands at the clock pin.
-#. A riser runs up the west lane channel to the height of the column clock
-   pins.
-#. The spine runs east along that height to the channel nearest the middle of
-   the core, where two branch buffers drive the west and the east channels.
+#. A riser runs up the west lane channel to the middle channel.
+#. The spine runs east along the middle channel to the channel nearest the
+   middle of the core, where two branch buffers drive the west and the east
+   channels. Over the columns the middle channel has no rows, so the trunk
+   wires cross them there with no macro under them.
 #. Every channel between the columns has a tap buffer at its centre, at the
    same height.
 
@@ -142,15 +144,16 @@ both.
 Macro supply
 ------------
 
-Each 256x128 macro draws 3.0 mW and each 256x64 macro 2.0 mW at 0.7 V, that
-is 4.3 mA and 2.9 mA on each rail. The static drop is limited to 2% of the
-supply on each rail, 14 mV, which the macros share with the standard cells. The
-macro connection is given at most 2 mV of it, and the rest is left to the M9
-and M8 straps and the rails.
+Each 256x128 macro draws its Liberty power plus the specification's 3.0 mW, and
+each 256x64 macro plus 2.0 mW, at 0.7 V: 6.9 mW (9.9 mA) and 5.9 mW (8.5 mA) a
+macro at the workload of the release 1.0 run. The static drop is limited to 2%
+of the supply on each rail, 14 mV, which the macros share with the standard
+cells. The macro connection is given 2 mV of it (see the floorplan document,
+Power grid, Budget).
 
-A macro joins the grid through M8 stripes over some of its M4 supply rows (see
-the floorplan document, Power grid). With the kit's via resistances, one row
-of a net costs:
+A macro joins the grid through M8 stripes over some of its M4 supply rows, 8
+rows a net on a 256x128 macro and 6 on a 256x64 one (see the floorplan
+document, Power grid). With the kit's via resistances, one row of a net costs:
 
 =======================================  ===========  =============
 part                                     cuts         resistance
@@ -163,25 +166,21 @@ row total                                             0.85 ohm
 
 The M9 straps of each net stand 10 um apart and a macro is 16.72 um wide, so a
 strap of each net crosses the 7.2 um via array of a macro or lies close to its
-end. In the present floorplan that holds for every macro but the VDD rows of
-``u_state_ram2`` and ``u_state_ram3``, whose nearest VDD strap lies 0.52 um
-beyond the array end. That length of the 0.288 um stripe adds 0.72 ohm a row.
-The drop at the macro's own current is then:
+end. For the VDD rows of ``u_state_ram2`` and ``u_state_ram3`` the nearest VDD
+strap lies 0.52 um beyond the array end, and that length of the 0.288 um stripe
+adds 0.72 ohm a row. The drop at the macro's own current is then:
 
 ============================  ========  ==========  ============  ========
 macro                         current   rows a net  resistance    drop
 ============================  ========  ==========  ============  ========
-256x128, strap on the array   4.3 mA    4           0.21 ohm      0.9 mV
-256x128, strap 0.52 um off    4.3 mA    4           0.39 ohm      1.7 mV
-256x64                        2.9 mA    2           0.43 ohm      1.2 mV
+256x128, strap on the array   9.9 mA    8           0.11 ohm      1.1 mV
+256x128, strap 0.52 um off    9.9 mA    8           0.20 ohm      1.9 mV
+256x64                        8.5 mA    6           0.14 ohm      1.2 mV
 ============================  ========  ==========  ============  ========
 
-With one row fewer a 256x64 macro would drop 2.4 mV and the state macros
-2.3 mV, both over the share, so the stripes stand every 27 rows, which gives a
-256x64 macro two rows and a 256x128 macro four. The connection that stacked
-vias on every row under every strap had 109 stacks of two cuts under each
-strap (0.5 to 0.9 mV on a 256x128 macro) and took half of the M6 tracks over
-the macros.
+Each stays within the 2 mV share, the state macros S2 and S3 with the least to
+spare. A stack on every M4 row under every strap, as an earlier grid had, took
+half of the M6 tracks over the macros.
 
 Routing
 -------
@@ -203,15 +202,17 @@ M6       0           the only horizontal layer over the macro columns. The
                      track
 =======  ==========  ========================================================
 
-The route stage stops with an error when global routing leaves any overflow
-over the adjusted capacity, since the router writes its congestion report
-(``route_congestion.rpt``) only then. It reads the SDC again on the estimated
-wires and repairs them to the ECO stage's targets. After that repair, it
-stops also when setup misses by more than 5% of the period at the slow corner
-or hold by more than 10 ps at the fast corner, because a detailed route so far
-from closure is wasted. The kit has no antenna rules and no diode cell, so
-antennas are counted and repaired by layer jumps only. Detailed routing must
-end with no violation in ``route_drc.rpt``. The rows are then filled with decap
+The global-route stage (``make groute``) stops with an error when global
+routing leaves any overflow over the adjusted capacity, since the router
+writes its congestion report (``groute_congestion.rpt``) only then. It reads
+the SDC again on the estimated wires and repairs them to the ECO stage's
+targets. After that repair, it stops also when setup misses by more than 5% of
+the period at the slow corner or hold by more than 10 ps at the fast corner,
+because a detailed route so far from closure is wasted. The kit has no antenna
+rules and no diode cell, so antennas are counted and repaired by layer jumps
+only. The stage writes ``groute.odb`` with its guides, and a failed one writes
+``groute_failed.odb``. The route stage routes that database in detail, and
+it must end with no violation in ``route_drc.rpt``. The rows are then filled with decap
 and filler cells of each cell's own threshold flavour, and the database and the
 DEF are written before extraction.
 

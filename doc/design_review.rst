@@ -148,3 +148,129 @@ over two stages, the radix-4 divider step, the pin counts against the edges,
 the column clock pins meeting at mid-height, and the configuration hold-off
 across the double buffer. IR drop and the SLVT share could not be judged from
 the plan and are measured in the first full pass.
+
+Review of the split columns
+---------------------------
+
+The floorplan change that splits each macro column around a middle channel
+(see the floorplan document, Middle channel) was reviewed before the layout
+run by a reviewer who had no part in it and was given only the requirements
+and the plan. The findings, with what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 1
+     - serious
+     - The ingest belongs to no channel and the window region has no margin,
+       so it cannot stand under the histogram pins (x = 103.0 to 177.9 um at
+       a pitch of 0.576 um). About 100 input wires would cross S1 or S3 on M6
+       near the north edge, and the macro grid's via arrays bar M5 and M7 from
+       the middle 7.2 um of a macro.
+     - The ingest joins the window channel's group, and the histogram pins
+       stand at 0.288 um over the window channel (x = 105.5 to 142.9 um).
+     - ``make check-floorplan``: the histogram stream lies over the window
+       channel.
+   * - 2
+     - moderate
+     - Through the channels the middle channel has rows, and every M9 strap
+       has a stack on each of its rails in one line, with the trunk rows'
+       extra stacks every 5 um. This is the cause that cut the gcell edges of
+       the first form to 11 to 14 tracks.
+     - The strap stacks of the middle channel's rails move along their rails
+       by -2 to 2 um, rail by rail, and the rail-end and trunk-row copies
+       there stagger too and keep 3 um from the columns. The global-route
+       gate stops on any overflow.
+     - Global route of both netlists (run record *Middle channel*).
+   * - 3
+     - moderate
+     - The IR budget gives a stack 1 mV, but a trunk buffer draws 60 uA
+       (2.4 mV in a 40 ohm stack) and an SRAM clock buffer 40 uA, and the
+       model does not reproduce the 21.5 mV once read at ``u_hist_ram4``'s
+       clock buffer.
+     - The clock buffers have stacks of their own beside them since that
+       reading. The budget stays an estimate, and sign-off's IR check is the
+       measure.
+     - Sign-off ir on the release layout.
+   * - 4
+     - moderate
+     - The back-end document and the floorplan give two different macro
+       supply connections (stripes every 27 rows at 4.3 mA against 8 and 6
+       rows at 9.9 and 8.5 mA).
+     - The back-end document now gives the floorplan's grid and currents,
+       with V8 counted: 1.1 to 1.9 mV a macro.
+     - Sign-off ir and grid.
+   * - 5
+     - moderate
+     - No insertion-delay budget: the trunk is about 357 um from the pin to
+       the east tap before the trees, against 380 ps at the slow corner.
+     - None in the plan. The clock check measures the insertion delay on
+       every layout.
+     - ``make check-clock``.
+   * - 6
+     - moderate
+     - The slice section counts 1,536 registers, which is the 8-lane figure.
+       The check compares sites against the script's own table.
+     - The count is 1,408 at 6 lanes. The check builds its list of intended
+       registers from the names and bit indices, independently of the
+       script, and holds each capture register to its pin's height.
+     - ``make check-slices``.
+   * - 7
+     - moderate
+     - The specification still says that the clock pins of a column meet
+       within 0.5 um, that an ingest strip runs along the north edge and that
+       the core needs only 170 um of height.
+     - The specification's floorplan section describes the split columns and
+       the middle channel, and the core height they need.
+     - Review of the text.
+   * - 8
+     - minor
+     - The outer field macros have their clock pins 42 um from the middle
+       channel, and the plan names the trunk rows by the column clock pins'
+       height, which no longer is one height.
+     - The text names the inner field macros only, and the trunk height as
+       midway between the lowest and the highest clock pin (y = 94.36 um).
+       The east channel has a tap like the others.
+     - ``make check-floorplan``, ``make check-clock``.
+   * - 9
+     - minor
+     - The clock pin lies under ``u_hist_ram0``, which stands on the south
+       edge, so the root buffer legalizes about 18 um east of it.
+     - None. The pin's place is the requirements', and the wire is short.
+     - ``make check-clock``.
+   * - 10
+     - minor
+     - Figures that do not agree: 2,110 nets at column 4 include 22 driven
+       from inside it, the middle channel holds 51 rows, not 52.
+     - Corrected.
+     - Review of the text.
+   * - 11
+     - minor
+     - A pin on M6 or M7 can move 0.032 um in the track snap, not 0.024 um,
+       and the floorplan check held the pin edges only.
+     - Corrected. The check holds each stream's order, layers, pitch and
+       place.
+     - ``make check-floorplan``, seen to fail on the release 1.0 layout.
+   * - 12
+     - minor
+     - The die is 1.489:1, only the core 1.5:1.
+     - None. The requirements size the core.
+     - ``make check-floorplan``.
+   * - 13
+     - minor
+     - In a one-lane channel the lane's histogram column stands at the
+       channel's centre in the middle channel, where the trunk's tap stands.
+     - The columns now end at the lower edge of the middle channel, since a
+       column across it also left global routing a track short.
+     - ``make check-slices``, global route.
+
+The reviewer found sound the macro area and utilization, the channel widths,
+the pin groups' spans and layers, the M6 tracks over the macros and in the
+middle channel, the mesh, rail and stack resistances, the scan stripes and
+the skew budget.

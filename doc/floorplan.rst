@@ -7,10 +7,15 @@ window reads the four state macros and broadcasts each kernel row to the lanes
 on both sides of it. The lanes write their results back into the state and
 field macros, and the streamers read the field and state macros and drive the
 east edge. The 16 macros therefore stand in seven columns with four lane
-channels, the window channel and the streamer channel between them::
+channels, the window channel and the streamer channel between them. Each
+column is split at mid height, so one channel runs across the whole die
+between the lower and the upper macros::
 
-    west                                                                                      east
-    | H0/H4 | lanes A | H1/H5 | lanes B | S0/S1 | window | S2/S3 | lanes C | H2/H6 | lanes D | H3/H7 | F0-F3 | streamers |
+    north                                                                                     north
+    | H4 | lanes A | H5 | lanes B | S1 | window | S3 | lanes C | H6 | lanes D | H7 | F2/F3 | streamers |
+    |----+---------+----+---------+----+--------+----+---------+----+---------+----+-------+-----------|  middle channel
+    | H0 | lanes A | H1 | lanes B | S0 | window | S2 | lanes C | H2 | lanes D | H3 | F0/F1 | streamers |
+    south                                                                                     south
 
 The floorplan stage (``make floorplan``) builds all of it from the synthesized
 netlist. It finds every macro, port and register by name, so a new netlist
@@ -21,9 +26,12 @@ Macro columns
 -------------
 
 Each column holds 168 um of macros: two 84 um macros, or the four 42 um field
-macros, stacked. The lower macro faces its channel, and the upper one is its mirror
-image about the x axis, so the clock pins of both meet at the middle of the
-column and the read pins lie at its two ends.
+macros. The lower macros stand on the south edge of the core and face their
+channel. The upper ones hang from the north edge and are their mirror images
+about the x axis. The clock, address and enable pins of every 84 um macro and
+of the two inner field macros (``u_field_ram1`` and ``2``) therefore face the
+middle channel, and the read pins lie at the core's edges. The outer field
+macros have their clock pins 42 um from it, beside the field streamer.
 
 =========  ===========================  ===========  ===========  ===============
 column     lower, upper                 lower        upper        pins face
@@ -34,21 +42,20 @@ column     lower, upper                 lower        upper        pins face
 4          ``u_state_ram2``, ``3``      R0           MX           window
 5          ``u_hist_ram2``, ``6``       R0           MX           lanes C
 6          ``u_hist_ram3``, ``7``       R0           MX           lanes D
-7          ``u_field_ram0`` to ``3``    MY, MY       R180, R180   streamers
+7          ``u_field_ram0``, ``1``;     MY, MY       R180, R180   streamers
+           ``u_field_ram2``, ``3``
 =========  ===========================  ===========  ===========  ===============
 
 Column 1 stands against the west edge of the core, and columns 6 and 7 stand
-back to back, so no short rows are left beside them. The columns are centred
-vertically on a 2.16 um step, which is a whole number of rows and of M4
-pitches.
-
-The M4 obstruction of a macro fills its outline, and M4 wider than 0.072 um
-must keep 0.072 um from its neighbours. Every macro therefore stands at least
-that far above the one below it, on the first position where its M4 pins sit
-on the routing tracks. That is 0.072 um in the histogram and state columns and
-0.096, 0.072 and 0.096 um in the field column. Columns 6 and 7 stand two sites
-(0.108 um) apart. The clock pins of a column then lie 0.46 um either side of
-its middle, at y = 92.22 and 93.13 um.
+back to back, so no short rows are left beside them. The M4 obstruction of a
+macro fills its outline, and M4 wider than 0.072 um must keep 0.072 um from its
+neighbours. The two field macros of each half therefore stand 0.096 um apart,
+the first position where their M4 pins sit on the routing tracks, and columns 6
+and 7 stand two sites (0.108 um) apart. The middle channel runs from
+y = 86.256 to 102.456 um across every column (86.160 to 102.552 um beside the
+84 um macros), 16.2 um high, which leaves 14.0 um of rows once the 1.08 um
+halos are taken off: 51 rows. They stop 3 um short of every column on both
+sides, so that the channel's mouths hold wires alone.
 
 Sizes
 -----
@@ -72,8 +79,9 @@ die                                280.962 x 188.730 um
 =================================  ===================
 
 A margin of 2.16 um between core and die holds the pins. Rows stop 1.296 um
-short of a macro at its sides and 1.08 um at its ends, and every row piece
-starts and ends with a tap cell.
+short of a column at its sides, over the column's whole height, and 1.08 um
+short of a macro at its ends, and every row piece starts and ends with a tap
+cell.
 
 Channels
 --------
@@ -111,8 +119,9 @@ lanes D    lanes 4 and 5                2,636.4 um2     29.00 um
 east       field streamer               204.6 um2       15.75 um
 =========  ===========================  ==============  ==========
 
-The ingest, the crossbar, the capture registers and the glue logic
-(1,016.7 um2) belong to no channel.
+The window channel also holds the ingest, which stands under the histogram
+pins. The crossbar, the capture registers and the glue logic belong to no
+channel.
 
 Global placement keeps each unit in its channel. The placement stage gives
 every channel a region over its whole height and puts the cells of its units
@@ -120,27 +129,160 @@ into the region's group, then removes the regions once global placement is
 done, so that repair, clock and fill cells can go anywhere. The placer keeps
 every cell of no group out of all regions. Each region therefore stops 2 um
 short of the halo on both sides, and the capture registers, the crossbar and
-the histogram write bus stand in these margins beside the macro pins and in the
-strips above and below the columns. The window region has no margin, because
-only the state macros, which the window itself reads and writes, face it.
+the histogram write bus stand in these margins beside the macro pins. The
+window and east regions have no margin, because only the state and field
+macros, which their own units read and write, face them. With margins there,
+crossbar cells settled in the east channel beside the field macros, and their
+nets crossed columns 6 and 7.
 
 The regions fill 50 to 68% (lanes) and 40% (window) on average, so the target
 density of global placement is 0.7, and the cells of the window channel keep a
 free site on their right. Placement is routability driven.
 
+Nets across the columns
+-----------------------
+
+Every net between two channels crosses a column. Over a macro only M5 to M7
+are free, M6 is the only one of them that runs east to west, and no cell can
+stand there. ``make column-crossings`` counts the crossings of a placed or
+routed database (``CHECK_DB`` picks it, ``CROSSINGS_DIR`` the folder of its
+tables). It finds the columns from the macros' x spans, traces through the
+buffers and inverters that the flow inserted so that each net counts once from
+its logic driver, and counts a net as crossing a column when it has pins on
+both sides of it. Eastbound nets are driven from the west. On a routed
+database it also says where each crossing runs: over a macro, or through the
+rows above, below or between the macros.
+
+The release 1.0 layout (the flow of commit ``71f5876``, built at commit
+``223cfa0``, columns of two abutted macros between a 6.48 um strip at the
+south edge and a 9.86 um strip at the north edge) gave these counts on its
+final database. 3,737 nets cross at least one column, and 1,070 of them cross
+three or more.
+
+======  ========  ==========  ===========  ===========  =============  =============  ===========
+column  macros    all nets,   zone levels  lane         histogram      configuration  crossing
+                  east/west                results      capture                       over macros
+======  ========  ==========  ===========  ===========  =============  =============  ===========
+2       H1, H5    414 / 757   0 / 182      48 / 0       281 / 167      0 / 247        90%
+3       S0, S1    690 / 907   0 / 259      184 / 0      392 / 275      0 / 284        78%
+4       S2, S3    1502 / 586  261 / 0      432 / 175    385 / 264      204 / 57       81%
+5       H2, H6    1285 / 425  213 / 0      283 / 107    350 / 229      185 / 44       90%
+6       H3, H7    395 / 117   0            229 / 0      60 / 109       0              90%
+7       F0 to F3  398 / 108   0            229 / 0      65 / 101       0              93%
+======  ========  ==========  ===========  ===========  =============  =============  ===========
+
+Column 1 stands on the west edge, so nothing crosses it. The clock crosses each
+column once, on M6 over a macro. The other nets are mostly the ingest's write
+bus to the histogram macros (131 to 158 at columns 2 to 5) and the level
+streamer's 64 data wires (columns 4 to 7). The window broadcasts the zone
+levels to both sides and the decoder feeds every lane, about 200 nets each at
+columns 2 to 5. The lane results come back to the result assembler, and the
+assembler sends 432 field words east to the field column, which faces the
+streamers. The histogram path runs from the capture registers beside each
+histogram macro to the crossbar and back to the lanes, 448 to 667 nets at each
+of columns 2 to 5.
+
+Middle channel
+--------------
+
+A channel across the die at mid height cannot carry all of this. Between two
+84 um macros it is 16.4 um high, and with rows in it, as the two strips had,
+its rails, supply stacks and cell pins leave M2 to the cells, so it holds
+about 341 M4 and 256 M6 tracks against the 2,088 nets that cross column 4
+from side to side (22 more are driven from inside it).
+The columns are only 16.72 um wide (33.55 um for columns 6 and 7 together),
+so a net that crosses one column on M6 over a macro needs no repeater inside
+it. The repeaters stand in the channels on both sides, which every such net
+reaches within 17 to 34 um.
+
+The floorplan therefore gives the crossing nets two kinds of path:
+
+* Over the macros on M6, where most crossings stay, as before. Over the 168 um
+  of a column M6 offers 1,312 tracks a macro, and the busiest macro of the
+  release layout used 936 of them.
+* Through the middle channel, which carries the clock trunk and the nets that
+  cross at mid height. The channel has no rows over a column, so there it
+  holds wires alone, with no rails, stacks or cells, and offers M2 to M7 in
+  full, and so do its mouths, 3 um into the channels on both sides. Where it
+  passes through a channel its rows hold the repeaters, the trunk buffers and
+  the units' own cells, and the supply stacks of its rails stand staggered
+  along the rails (see Layers), so that no line of stacks crosses it.
+
+The channel lies where every macro's clock, address and enable pins face, so
+the trunk runs along it with a tap in each channel, and no trunk wire crosses
+a macro. It also brings the two strips of the release layout together, which
+were the only rows outside the channels and where the overflow of the renamed
+netlist stood.
+
+The layout of release 1.1 (the flow of commit ``05b4bd5``) gave these counts
+on its final database, where over the columns M6 over the macros and M2, M4 and
+M6 in the middle channel are the places a crossing can take:
+
+======  ==========  ===========  =============  ===========  =================
+column  all nets,   zone levels  histogram      over macros  in the middle
+        east/west                capture                     channel
+======  ==========  ===========  =============  ===========  =================
+2       692 / 1266  0 / 177      594 / 656      1,741        134
+3       691 / 1059  0 / 260      370 / 329      1,416        327
+4       1516 / 636  263 / 0      369 / 329      1,666        481
+5       1319 / 649  216 / 0      408 / 442      1,696        256
+6       336 / 16    0            0              312          39
+7       335 / 15    0            0              310          39
+======  ==========  ===========  =============  ===========  =================
+
+4,608 nets cross a column (3,737 in release 1.0). Columns 6 and 7 carry 350
+crossings instead of 511, because the east channel's region now has no margin
+for the crossbar. Columns 2 to 5 carry more histogram nets than before, since
+the crossbar belongs to no channel and its cells stand in the margins of every
+lane channel, with the strips above and below the columns gone. The middle
+channel takes 8 to 23% of the crossings of a column, the clock trunk among
+them, and the rest cross on M6 over the macros, with repeaters in the
+channels on both sides.
+
+The first layout with the split columns kept rows in the middle channel over
+the columns too. Global routing then left 340 tracks of overflow at 279 gcell
+edges, every one of them horizontal and inside the channel, most of them over
+column 4 (x = 145 to 152 um), where the results of lanes 3 to 5, the field
+words and the crossbar meet. The capacity of its gcell edges fell from 25
+tracks to 11 to 14 at each M9 strap, where the supply stacks of all 52 rows
+stand in a line, and at the clock trunk's rows, which get a stack every 5 um.
+Cutting the rows over the columns removed both.
+
 Pins
 ----
 
-================================  =====  ========  ============================================
+Each stream is one group of pins in bus order. The handshake pins come first
+(``tvalid``, ``tlast`` and ``tready``, in that order), then ``tdata`` from bit 0
+up, one pin every 0.288 um (histogram stream) or 0.576 um (level and field
+streams) along the edge. The even positions of a group are on the lower layer
+of the edge and the odd ones on the upper layer, so pins on one layer stand
+0.576 or 1.152 um apart. Each pin sits on the nearest track of its own
+layer, which moves it by at most half a track (0.024 um on M4 and M5, 0.032 um
+on M6 and M7) from its nominal place. Along the
+north edge a group runs from west to east, along the east edge from south to
+north.
+
+================================  =====  ========  ==============================================
 ports                             edge   layers    placement
-================================  =====  ========  ============================================
+================================  =====  ========  ==============================================
 ``clk``                           south  M5        2.65 um from the die's southwest corner
 ``rst_n``                         south  M5        0.96 um east of ``clk``
 ``scan_in[k]``, ``scan_out[k]``   south  M5        together, under the middle of chain k's stripe
 ``scan_en``                       south  M5        the middle of the edge
-``hist_*``                        north  M5, M7    by the pin placer, 1.5 um apart on a layer
-``level_*``, ``field_*``          east   M4, M6    by the pin placer, 1.5 um apart on a layer
-================================  =====  ========  ============================================
+``hist_*`` (131 pins)             north  M5, M7    centred on the window channel, x = 105.5 to
+                                                   142.9 um, over the ingest
+``level_*`` (67 pins)             east   M4, M6    centred on the middle channel,
+                                                   y = 75.3 to 113.4 um
+``field_*`` (67 pins)             east   M4, M6    below the level group, y = 36.2 to 74.2 um,
+                                                   beside the field streamer
+================================  =====  ========  ==============================================
+
+At 0.288 um the histogram group fits the window channel's 42.3 um, so no
+input wire crosses a state macro, where the macro grid's via arrays bar M5 and
+M7 from the middle 7.2 um. The level streamer stands in the window channel, so its wires cross the four
+east columns, and the middle channel gives them the straight path to the east
+edge. The field streamer reads the four field macros beside it and stands in
+the east channel at the height of its pins.
 
 Power grid
 ----------
@@ -155,7 +297,8 @@ bumps.
 Load
 ~~~~
 
-The third whole sign-off run measured 153.5 mW at the workload, that is
+The grid is designed for the power that sign-off measured at the workload in
+the release 1.0 run, 153.56 mW (107.29 mW of it in the macros), that is
 219 mA a rail. The macros take 70% of it, because the sign-off adds the
 specification's 3.0 mW (256x128) and 2.0 mW (256x64) to each macro's own
 Liberty power.
@@ -205,9 +348,8 @@ The estimates for the mesh take a 40 um bump cell as a disc fed at its centre,
 with the geometric mean of the two sheet resistances. The rails are the weak
 part of every cell's path: a clock trunk buffer draws about 60 uA and an SRAM
 clock buffer about 40 uA, which costs 2 mV a micron of rail between the cell
-and its stack. These buffers stand in the channels at the height where the
-column clock pins meet, and beside the macros' clock pins, which is why those
-places get extra stacks.
+and its stack. These buffers stand along the middle channel and beside the
+macros' clock pins, which is why those places get extra stacks.
 
 Layers
 ~~~~~~
@@ -229,9 +371,11 @@ below. Each rail end beside a macro gets one more stack, 0.6 um (VDD) or 0.9 um
 (VSS) in from the end, unless a stack of its net stands within 4 um, since the
 nearest M9 strap may lie over the macro. No such stack stands within 3 um of a
 macro's pin edge, where the copies left global routing one track short. The
-rails within 1 um of the column clock pins' height, where the clock trunk
+rails within 1 um of the middle of the middle channel (y = 94.36 um, midway
+between the lowest and the highest macro clock pin), where the clock trunk
 stands, get a stack every 5 um and at both ends, unless a stack of their net
-stands within 1 um.
+stands within 1 um. Over the columns the middle channel has no rails, so these
+stacks stand in the channels only.
 
 The SRAM clock buffers are placed with the clock tree, 3.5 um out from their
 macro's pin edge, beyond the band without rail-end stacks. Each gets a stack on
@@ -266,7 +410,7 @@ pitch of 0.288 um against the row pitch of 0.27 um leaves one row in 17 empty,
 and keeps every register within 0.13 um of its pin's height. Each lane's
 ``histogram_q`` forms one column of 64 registers in bin and bit order, centred
 on the middle of the columns and spread across the lane's channel. The script
-places these 1,536 registers before global placement, fixes them, and writes
+places these 1,408 registers (1,024 capture and 384 lane registers at 6 lanes) before global placement, fixes them, and writes
 their sites to ``slices.tsv`` in the build folder.
 
 Scan

@@ -78,26 +78,46 @@ GDS                                one top cell, named as the LEF macro, whose e
 Pins
 ----
 
-Every signal pin stands on the die edge. The pin placer chose the order on the
-north and east edges, so it is not the bit order. Take each pin's position
-from the LEF.
+Every signal pin stands on the die edge. Each stream is one group in bus
+order, so a neighbour can run its wires to the block without crossing them.
+Position k of a group (k = 0, 1, 2 and so on along the edge, west to east on
+the north edge and south to north on the east edge) holds:
+
+=========  ==================  ================================================
+position   pin                 layer
+=========  ==================  ================================================
+0          ``*_tvalid``        lower layer of the edge (M5 north, M4 east)
+1          ``*_tlast``         upper layer of the edge (M7 north, M6 east)
+2          ``*_tready``        lower layer
+3 + b      ``*_tdata[b]``      lower layer for even k, upper layer for odd k
+=========  ==================  ================================================
+
+Position k stands at the group's first position plus k pitches, on the
+nearest track of its layer, which moves it by at most 0.024 um on M4 and M5 or
+0.032 um on M6 and M7. On the final layout:
 
 =====  ============================================  ========  ================================================
 edge   ports                                         layers    position and order
 =====  ============================================  ========  ================================================
-south  ``clk``                                       M5        2.65 um from the southwest corner
-south  ``rst_n``                                     M5        0.96 um east of ``clk``
+south  ``clk``                                       M5        x = 2.652 um, at the southwest corner
+south  ``rst_n``                                     M5        x = 3.612 um, 0.96 um east of ``clk``
 south  ``scan_in[k]``, ``scan_out[k]``               M5        a pair 0.96 um apart for each chain, in chain
                                                                order from west (k = 0, x = 10.3 um) to east
                                                                (k = 15, x = 270.6 um), 17.3 um from pair to pair
-south  ``scan_en``                                   M5        x = 142.9 um, between chains 7 and 8
-north  ``hist_*`` (131 pins)                         M5, M7    x = 85.2 to 185.1 um, alternating layers
-east   ``level_*`` and ``field_*`` (134 pins)        M4, M6    y = 0.7 to 182.0 um, alternating layers, with
-                                                               ``field_*`` in the middle (y = 77.5 to 131.3 um,
-                                                               four ``level_tdata`` pins among them) and
-                                                               ``level_*`` above and below it
+south  ``scan_en``                                   M5        x = 142.860 um, between chains 7 and 8
+north  ``hist_*`` (131 pins)                         M5, M7    pitch 0.288 um, ``hist_tvalid`` at x = 105.468 um
+                                                               to ``hist_tdata[127]`` at x = 142.908 um, over
+                                                               the window channel
+east   ``field_*`` (67 pins)                         M4, M6    pitch 0.576 um, ``field_tvalid`` at y = 36.204 um
+                                                               to ``field_tdata[63]`` at y = 74.220 um
+east   ``level_*`` (67 pins)                         M4, M6    pitch 0.576 um, ``level_tvalid`` at y = 75.372 um
+                                                               to ``level_tdata[63]`` at y = 113.388 um, centred
+                                                               on the middle channel
 west   none
 =====  ============================================  ========  ================================================
+
+The floorplan check holds each group to this order, its layers and its pitch
+on every layout, and the LEF gives every pin's shape.
 
 The supply pins are the M9 straps (see Power).
 

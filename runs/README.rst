@@ -24,6 +24,11 @@ stacks-6          6         final    +12.5      0.0    +11.2       0         0  
 signoff-4         6         signoff  +17.1      0.0    +10.7       0         0            14,376 (100,982 cells)
 trunk-6           6         final    +9.9       0.0    +15.1       1         0            n/a
 release-1.0       6         signoff  +13.3      0.0    +14.2       1         0            14,228 (99,273 cells)
+split-rows-6      6         groute   n/a        n/a    n/a         340       n/a          n/a (88,470 placed)
+split-6           6         final    +24.1      0.0    +16.2       0         0            n/a
+split-6-rel       6         groute   +20.7      0.0    +12.0       0         n/a          n/a
+split-14          6         final    +19.8      0.0    +15.1       0         0            n/a
+split-14-rel      6         groute   +18.3      0.0    +12.0       0         n/a          n/a
 ================  ========  =======  =========  =====  ==========  ========  ===========  =========================
 
 Records: ``sizing.rst`` (the lane count), ``first_placement.rst`` (the first placements),
@@ -36,7 +41,10 @@ the RTL with ``product_carry_q`` numbered from 0, timed after repair at
 global route with its overflow allowed), ``route_closure.rst`` (the one-track
 overflow of trunk-6, left to detailed routing) and ``signoff_fourth.rst``
 (signoff-4, on the layout of stacks-6), and ``release.rst`` (release-1.0, the
-release run on the layout of trunk-6).
+release run on the layout of trunk-6), and ``middle_channel.rst`` (the split
+columns: split-rows-6 is its run 1, split-6 its run 2 and split-14 its run 14,
+the flow of release 1.1; the ``-rel`` rows are the released RTL of release 1.0
+through the same flow, judged at global route after repair).
 The sign-off rows give sign-off's own slack figures; ``signoff.csv`` holds the
 figures that the record check compares. In the route rows WNS, TNS and hold
 are the flow's figures after the clock tree (route-6-stacks), after repair on the

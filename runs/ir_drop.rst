@@ -9,8 +9,9 @@ rail::
             fail drop/VDD: 20.789 % (at most 2), 146 mV at u_hist_ram7.u_macro (237.868, 134.808)
             fail drop/VSS: 23.18 % (at most 2), 162 mV at u_state_ram0.u_macro (94.666, 50.544)
 
-These lines come from the third whole run, on the layout of commit
-``048a440``. The second run, on an earlier layout with the same grid, read
+These lines come from the third whole run, on the layout that the flow of
+commit ``2997bbb`` builds (commit ``048a440``, which followed it, changed only
+the equivalence job). The second run, on an earlier layout with the same grid, read
 20.816% and 23.193%, with the worst standard cells at 62 mV on VDD and 109 mV
 on VSS and about 40,000 cells over 14 mV on VSS.
 

@@ -2,7 +2,9 @@ Third whole sign-off run
 ========================
 
 The third whole run read the layout that the flow of commit ``2997bbb``
-builds, after the fixes of the first run (``signoff_first.rst``). It ended
+builds, after the fixes of the first run (``signoff_first.rst``). The next
+commit, ``048a440``, changed only the equivalence job, so the layout of either
+commit is the same one. It ended
 ``SIGNOFF FAIL`` with 26 checks passed and two failed::
 
     FAIL  ir           0 of 2 items passed, 1190 s
