@@ -38,7 +38,12 @@ module fakeram_256x128 (
     return 1'b0;
   endfunction
 
+  // Skip the write order in scan shift, where the chains' contents drive the
+  // macro pins and no schedule applies
+  bit scan_shift;
+
   initial begin
+    scan_shift = $test$plusargs("scan_shift");
     path = $sformatf("%m");
     histogram_bank = path_has("u_hist_ram");
     error_bank = path_has("u_state_ram2") || path_has("u_state_ram3");
@@ -64,7 +69,9 @@ module fakeram_256x128 (
   endtask
 
   always @(posedge clk) begin
-    if (!checking) begin
+    if (scan_shift) begin
+      checking = 1'b0;
+    end else if (!checking) begin
       disabled_edges = (ce_in === 1'b0) ? disabled_edges + 1 : 0;
       checking = disabled_edges >= 3;
     end else if (ce_in && !we_in) begin
