@@ -12,7 +12,7 @@ endef
 # The simulator only counts timing check violations, so the count in its last line must be 0. A violation
 # also turns the flop unknown, which the testbench then sees.
 define run_scan_shift
-	$(SIM) sim --threads $(TOOL_THREADS) --timescale 1ns/1ps --top scan_shift_tb +incdir+$(4) \
+	$(SIM) sim --threads $(TOOL_THREADS) --timescale 1ns/1ps --top scan_shift_tb +incdir+$(4) +scan_shift \
 	  -sdf $(2):scan_shift_tb.dut=$(4)/$(1).sdf -tchk_xgen $(3) > $(4)/shift_$(1).log 2>&1; \
 	  status=$$?; grep -E '^scan:|^\[tchk\]|ERROR' $(4)/shift_$(1).log | head -40; \
 	  test $$status -eq 0 && grep -q '^scan: PASS' $(4)/shift_$(1).log && \
