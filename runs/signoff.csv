@@ -9,7 +9,7 @@ zone_optimizer,exceptions,6
 zone_optimizer,hold_slack_ns,0.012285
 zone_optimizer,max_delays_ns,0.4
 zone_optimizer,period_ns,0.7092
-zone_optimizer,power_mw,153.513
+zone_optimizer,power_mw,152.82
 zone_optimizer,setup_slack_ns,0.022893
 zone_optimizer,synth_cells,80665
 zone_optimizer,timed_endpoints,58328
