@@ -153,9 +153,10 @@ Review of the split columns
 ---------------------------
 
 The floorplan change that splits each macro column around a middle channel
-(see the floorplan document, Middle channel) was reviewed before the layout
-run by a reviewer who had no part in it and was given only the requirements
-and the plan. The findings, with what was done:
+(see the floorplan document, Middle channel) was reviewed once its first
+layouts had been judged at global route, and before the layout of the release
+was built, by a reviewer who had no part in it and was given only the
+requirements and the plan. The findings, with what was done:
 
 .. list-table::
    :header-rows: 1

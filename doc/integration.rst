@@ -3,20 +3,21 @@ Integration
 
 The zone optimizer is one flat ASAP7 hard macro, ``zone_optimizer``, clocked
 at 1.41 GHz (709.2 ps) from a single pin at its southwest corner. It contains
-99,273 standard cells, not counting fill, decap and tap cells, and 16 SRAM
+97,396 standard cells, not counting fill, decap and tap cells, and 16 SRAM
 macros. It takes histograms on its north edge, drives its two output streams
 on its east edge and has its clock, reset and scan pins on its south edge. It
 is supplied through its own M9 straps, which the chip feeds from its bumps.
 The ports and their behaviour are given in the interface document. This guide
 tells you how to place, connect, time and supply the block at the chip.
 
-Every figure here was measured on the release run's final layout, built from
-a clean checkout at commit ``223cfa0`` by the flow of commit ``71f5876``,
-unless the text names another source. A second build by the same flow gave an
-identical layout. Its final timing report comes from the final stage, which
-reads the constraints on the extracted wires. ``make views`` writes the same
-views from whatever final layout the flow has built, so check the figures
-against the views and logs that you receive.
+The figures here come from the final layout of the release 1.1 run, built
+from a clean checkout at commit ``1fe56ea`` by the flow of commit
+``05b4bd5``, unless the text names another source. They were measured on an
+identical build of that flow, from its final layout, its views and their
+logs. The final timing report comes from the final stage, which reads the
+constraints on the extracted wires. ``make views`` writes the same views from
+whatever final layout the flow has built, so check the figures against the
+views and logs that you receive.
 
 Block and outline
 -----------------
@@ -60,15 +61,15 @@ file                              use                                      how i
 ================================  =======================================  ===============================================
 
 =================================  ============================================================  ==========================
-read-back                          what it holds                                                 on the release run
+read-back                          what it holds                                                 on this layout
 =================================  ============================================================  ==========================
-abstract and timing views          the LEF and the three Liberty files load together in a        300 of 300 pins, passed
-                                   fresh session, every signal pin of the LEF is in each view
-                                   with the same direction, and the latest clock tree arc
+abstract and timing views          the LEF and the three Liberty files load together in a        300 of 300 pins, latest
+                                   fresh session, every signal pin of the LEF is in each view    arc 308.44, 246.57 and
+                                   with the same direction, and the latest clock tree arc        215.32 ps, passed
                                    falls from slow to typical to fast
-netlist, constraints, parasitics   in a fresh session at the slow corner, each mode's SDC        setup +9.89 ps against
-                                   sources and calls nothing outside itself, every pin it names  +9.9 (func) and +397.45
-                                   exists, and setup slack is within 1.0 ps of the final         against +397.5 (shift),
+netlist, constraints, parasitics   in a fresh session at the slow corner, each mode's SDC        setup +19.77 ps against
+                                   sources and calls nothing outside itself, every pin it names  +19.8 (func) and +384.92
+                                   exists, and setup slack is within 1.0 ps of the final         against +384.9 (shift),
                                    report's for that mode                                        passed
 GDS                                one top cell, named as the LEF macro, whose extent and die    outline equal, 300 of 300
                                    boundary are the LEF outline, and a label and a pin shape     pins, passed
@@ -92,26 +93,32 @@ position   pin                 layer
 3 + b      ``*_tdata[b]``      lower layer for even k, upper layer for odd k
 =========  ==================  ================================================
 
-Position k stands at the group's first position plus k pitches, on the
-nearest track of its layer, which moves it by at most 0.024 um on M4 and M5 or
-0.032 um on M6 and M7. On the final layout:
+Position k stands at the group's start plus k pitches, moved to the nearest
+track of its layer, which moves it by at most 0.024 um on M4 and M5 or 0.032
+um on M6 and M7. The start lies off the tracks, so the first pin stands up to
+that far from it. On the final layout:
 
 =====  ============================================  ========  ================================================
 edge   ports                                         layers    position and order
 =====  ============================================  ========  ================================================
 south  ``clk``                                       M5        x = 2.652 um, at the southwest corner
 south  ``rst_n``                                     M5        x = 3.612 um, 0.96 um east of ``clk``
-south  ``scan_in[k]``, ``scan_out[k]``               M5        a pair 0.96 um apart for each chain, in chain
-                                                               order from west (k = 0, x = 10.3 um) to east
-                                                               (k = 15, x = 270.6 um), 17.3 um from pair to pair
+south  ``scan_in[k]``, ``scan_out[k]``               M5        a pair for each chain, ``scan_out[k]`` 0.96 um
+                                                               east of ``scan_in[k]``, in chain order from
+                                                               ``scan_in[0]`` at x = 10.332 um to
+                                                               ``scan_out[15]`` at x = 270.636 um, 17.28 to
+                                                               17.33 um from pair to pair
 south  ``scan_en``                                   M5        x = 142.860 um, between chains 7 and 8
-north  ``hist_*`` (131 pins)                         M5, M7    pitch 0.288 um, ``hist_tvalid`` at x = 105.468 um
-                                                               to ``hist_tdata[127]`` at x = 142.908 um, over
-                                                               the window channel
-east   ``field_*`` (67 pins)                         M4, M6    pitch 0.576 um, ``field_tvalid`` at y = 36.204 um
-                                                               to ``field_tdata[63]`` at y = 74.220 um
-east   ``level_*`` (67 pins)                         M4, M6    pitch 0.576 um, ``level_tvalid`` at y = 75.372 um
-                                                               to ``level_tdata[63]`` at y = 113.388 um, centred
+north  ``hist_*`` (131 pins)                         M5, M7    pitch 0.288 um from a start at x = 105.474 um,
+                                                               ``hist_tvalid`` at x = 105.468 um to
+                                                               ``hist_tdata[127]`` at x = 142.908 um, over the
+                                                               window channel
+east   ``field_*`` (67 pins)                         M4, M6    pitch 0.576 um from a start at y = 36.180 um,
+                                                               ``field_tvalid`` at y = 36.204 um to
+                                                               ``field_tdata[63]`` at y = 74.220 um
+east   ``level_*`` (67 pins)                         M4, M6    pitch 0.576 um from a start at y = 75.348 um,
+                                                               ``level_tvalid`` at y = 75.372 um to
+                                                               ``level_tdata[63]`` at y = 113.388 um, centred
                                                                on the middle channel
 west   none
 =====  ============================================  ========  ================================================
@@ -125,24 +132,28 @@ Clock
 -----
 
 ``clk`` drives the block's own tree, which reaches every register and the 16
-SRAM clock pins. ``make check-clock`` measures the insertion delay from the
-``clk`` pin to every sink on the final layout, with the late derates of the
-functional constraints. Use the mean for the chip's clock balancing, so that
-the block's registers are clocked with the chip's registers that exchange data
-with them.
+SRAM clock pins, 13,558 sinks in all. Its trunk runs from a root buffer beside
+the pin up the west lane channel to the middle channel and east along it at
+y = 94.2 um, with a tap buffer in each of the six channels between the macro
+columns. No trunk wire crosses a macro. ``make check-clock`` measures the
+insertion delay from the ``clk`` pin to every sink on the final layout, with
+the late derates of the functional constraints. Use the mean for the chip's
+clock balancing, so that the block's registers are clocked with the chip's
+registers that exchange data with them.
 
 ========  ============  ===========  ==========  ======
 corner    earliest      mean         latest      skew
 ========  ============  ===========  ==========  ======
-slow      309.6 ps      327.8 ps     362.0 ps    52.4 ps
-typical   247.6 ps      263.7 ps     294.0 ps    46.4 ps
-fast      214.7 ps      229.5 ps     257.7 ps    43.0 ps
+slow      292.2 ps      313.9 ps     337.0 ps    44.8 ps
+typical   233.2 ps      247.9 ps     267.6 ps    34.4 ps
+fast      200.7 ps      212.9 ps     232.1 ps    31.4 ps
 ========  ============  ===========  ==========  ======
 
 The limits are 380 ps of insertion delay and 60 ps of skew. The latest sink at
-every corner is an SRAM clock pin (``u_hist_ram2.u_macro/clk``). The timing
-views carry the same tree as the minimum and maximum clock tree path arcs of
-``clk``.
+every corner is an SRAM clock pin, ``u_hist_ram1.u_macro/clk`` at the slow
+corner and ``u_field_ram1.u_macro/clk`` at the typical and fast corners. The
+timing views carry the same tree as the minimum and maximum clock tree path
+arcs of ``clk``.
 
 Port timing
 -----------
@@ -153,9 +164,9 @@ other direction, with minimum delays of 0. The scan ports have 284 ps in
 functional mode. In shift mode every port has 2.0 ns in a 5.0 ns period. The
 budgets count from the clock pin of one register whose arrival is near the
 mean of the tree, and ``func.sdc`` names it
-(``g_lane[1].u_lane.clip_carry_q[18]$_DFF_P_/CLK``). Its clock arrives
-282.2 ps (early) to 328.7 ps (late) after the edge at ``clk`` at the slow
-corner, where the mean is 327.8 ps.
+(``g_lane[3].u_lane.gain_q[2]$_DFFE_PP_/CLK``). Its clock arrives
+270.3 ps (early) to 314.6 ps (late) after the edge at ``clk`` at the slow
+corner, where the mean is 313.9 ps.
 
 The timing views count from the ``clk`` pin instead, with the block's tree in
 their arcs, and carry no clock uncertainty, so you add the chip's. At the slow
@@ -163,23 +174,23 @@ corner, with an ideal clock edge, a sharp data edge and 10 fF on each output
 beyond the pin's own capacitance (as a timer reads the view), the views and
 the budgets compare as follows. Each figure is the worse of the rising and
 falling edge. An input is needed by 709.2 ps less its setup figure, and the
-budget lets it arrive 328.7 ps plus the budget after the edge. An output is
+budget lets it arrive 314.6 ps plus the budget after the edge. An output is
 valid after its clock-to-output figure, and the budget asks for it by
-709.2 + 328.7 ps less the budget.
+709.2 + 314.6 ps less the budget.
 
 ===========================  ========  =======================  ===================================
 ports                        budget    slow view                time after the ``clk`` edge
 ===========================  ========  =======================  ===================================
-``hist_tdata/tvalid/tlast``  320 ps    setup at most -0.2       needed by 709.4, budget 648.7
-``level_tready``             285 ps    setup 13.2               needed by 696.0, budget 613.7
-``field_tready``             355 ps    setup -4.0               needed by 713.2, budget 683.7
-``hist_tready``              320 ps    565.7 to output          valid at 565.7, budget 717.9
-``level_*`` outputs          285 ps    at most 609.2 to output  valid at 609.2, budget 752.9
-``field_*`` outputs          355 ps    at most 547.8 to output  valid at 547.8, budget 682.9
+``hist_tdata/tvalid/tlast``  320 ps    setup at most 37.1       needed by 672.1, budget 634.6
+``level_tready``             285 ps    setup 40.8               needed by 668.4, budget 599.6
+``field_tready``             355 ps    setup -8.3               needed by 717.5, budget 669.6
+``hist_tready``              320 ps    539.1 to output          valid at 539.1, budget 703.8
+``level_*`` outputs          285 ps    at most 576.8 to output  valid at 576.8, budget 738.8
+``field_*`` outputs          355 ps    at most 516.0 to output  valid at 516.0, budget 668.8
 ===========================  ========  =======================  ===================================
 
-The input hold figures of the slow view are 174 to 228 ps on the stream inputs
-and 134 to 208 ps on ``scan_in``, because the block's registers are clocked
+The input hold figures of the slow view are 165 to 199 ps on the stream inputs
+and 149 to 190 ps on ``scan_in``, because the block's registers are clocked
 that long after the ``clk`` pin. An input must therefore hold its value for
 that time after the edge, which the budgets' minimum delay of 0 from the
 reference register covers.
@@ -205,9 +216,8 @@ also the test enable of every clock gate, and it must be low in functional
 operation. Shift at up to 200 MHz (5.0 ns), with the 2.0 ns input and output
 delays of ``shift.sdc``. The chains hold 846 or 847 flops. Each scan flop has
 only an inverted output, so the chains of 847 flops (3, 6, 9, 12 and 15 on
-the release run's layout) return the pattern inverted. ``make scan-shift``
-writes the order of each chain and flushes all 16 through the final netlist at
-200 MHz.
+this layout) return the pattern inverted. ``make scan-shift`` writes the order
+of each chain and flushes all 16 through the final netlist at 200 MHz.
 
 Power
 -----
@@ -221,17 +231,19 @@ SRAM clock buffer and clock trunk buffer, one of each net unless the grid
 already has one within 1 um, because these buffers draw 40 to 60 uA and each
 micron of rail to a stack then costs about 2 mV. Feed both nets at the bump
 sites of the power model, on a 40 um grid for each rail with the ``VSS`` grid
-offset by 20 um in both directions. Each bump feeds the two straps of its net
-under its 16 um pad.
+offset by 20 um in both directions, which gives 35 ``VDD`` and 32 ``VSS``
+bumps. Each bump feeds the two straps of its net under its 16 um pad.
 
 ======================================  ==========================================================
-static IR drop, each rail               ``VDD`` 12.5 mV (1.79%), worst at a leaf clock buffer
-                                        near the pin edge of ``u_hist_ram5``, and ``VSS``
-                                        8.5 mV (1.21%), from the release run's sign-off
+static IR drop, each rail               ``VDD`` 10.6 mV (1.52%), worst at ``g_lane[1].u_lane``
+                                        (59.4, 71.0 um), and ``VSS`` 12.8 mV (1.82%), worst at
+                                        ``u_window.west_weights_q[26]`` (105.0, 184.1 um), at
+                                        the north end of the window channel, from the release
+                                        run's sign-off
 limit                                   2% of the supply on each rail, 14 mV
 SRAM macros in the analysis             each macro's Liberty power plus 3.0 mW (256x128) or
                                         2.0 mW (256x64), 107.3 mW in all
-power at the workload                   153.56 mW, from the release run's sign-off, and
+power at the workload                   152.82 mW, from the release run's sign-off, and
                                         written into the power model by ``make views`` run
                                         after it
 sources                                 the bump sites of the power model, never whole straps
@@ -239,11 +251,11 @@ sources                                 the bump sites of the power model, never
 
 The 2% limit is the block's own share. The drop in the chip's grid and bumps
 down to the M9 straps adds to it, so your chip budget must leave room for
-both. The figure leaves 1.5 mV of margin on ``VDD``. Note that the SRAMs take
-107.3 mW of the 153.56 mW at the workload. The analysis adds the
-specification's 44.0 mW for the 16 macros to their power from the kit's
-typical-only Liberty view, and the IR check loads the grid the same way, so
-the power and IR figures are estimates until real memories are merged.
+both. The worse rail, ``VSS``, leaves 1.2 mV of margin. Note that the SRAMs
+take 107.3 mW of the 152.82 mW at the workload. The analysis adds the specification's 44.0 mW
+for the 16 macros to their power from the kit's typical-only Liberty view, and
+the IR check loads the grid the same way, so the power and IR figures are
+estimates until real memories are merged.
 
 Routing over the block
 ----------------------
@@ -258,8 +270,25 @@ sites on its M9 straps.
 SRAM macros
 -----------
 
-The 16 SRAMs are the kit's ``fakeram_256x128`` (12) and ``fakeram_256x64``
-(4). The kit gives them no layout, only an abstract, so the GDS holds an empty cell
+The 16 SRAMs are the kit's ``fakeram_256x128`` (12, 16.72 x 84 um) and
+``fakeram_256x64`` (4, 16.72 x 42 um). They stand in seven columns, each split
+at mid height by the middle channel (y = 86.256 to 102.456 um). The clock,
+address and enable pins of every 84 um macro and of the two inner field macros
+face that channel. The lower left corners of the outlines are:
+
+============  ===============================================  ===================================  ==================
+x (um)        instances (``.u_macro``), south to north         y (um)                               orientation
+============  ===============================================  ===================================  ==================
+2.160         ``u_hist_ram0``, ``u_hist_ram4``                 2.160, 102.552                       MY, R180
+40.588        ``u_hist_ram1``, ``u_hist_ram5``                 2.160, 102.552                       MY, R180
+86.198        ``u_state_ram0``, ``u_state_ram1``               2.160, 102.552                       MY, R180
+145.470       ``u_state_ram2``, ``u_state_ram3``               2.160, 102.552                       R0, MX
+183.898       ``u_hist_ram2``, ``u_hist_ram6``                 2.160, 102.552                       R0, MX
+229.508       ``u_hist_ram3``, ``u_hist_ram7``                 2.160, 102.552                       R0, MX
+246.336       ``u_field_ram0``, ``1``, ``2``, ``3``            2.160, 44.256, 102.456, 144.552      MY, MY, R180, R180
+============  ===============================================  ===================================  ==================
+
+The kit gives them no layout, only an abstract, so the GDS holds an empty cell
 of each name where the macros stand. The routing reaches their pins, but a DRC
 or LVS run on the block's GDS cannot check the memories, and you must merge
 real memories in their place before tape-out, which changes timing and power.

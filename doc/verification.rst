@@ -138,7 +138,9 @@ The macro pins are undefined until reset has acted, which matters in the
 gate-level runs from random starts and from all ones. A model therefore checks
 nothing until it has seen its macro disabled at three rising edges in a row.
 The specification keeps every macro disabled for at least four edges of each
-reset.
+reset. The scan shift simulation gives the models ``+scan_shift``, and they
+then check no write order, because the chains' contents drive the macro pins
+during shift and no pass schedule applies. Sign-off's runs never give it.
 
 Runs
 ----

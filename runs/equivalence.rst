@@ -95,10 +95,17 @@ worst path after global routing runs from ``g_lane[5].u_updater.new_level_q``
 to ``u_results.slot_q``, through an INVx1 at (174.9, 77.8) um driving 32.9 fF
 across the column of ``u_state_ram2``.
 
-The change is therefore not made. The ``[[retimed]]`` entry stays, with the
-cause above as its reason, and the rtl check passes with it. That one
-renaming moves the route this far shows how little margin the present
-placement leaves in the top strip and across the columns.
+The change was therefore not made in release 1.0, and the ``[[retimed]]``
+entry stayed, with the cause above as its reason. That one renaming moves the
+route this far shows how little margin that placement left in the top strip
+and across the columns.
+
+Release 1.1 makes the change and drops the entry. Its floorplan splits the
+columns around a middle channel, and both netlists, the renamed one and the
+one of release 1.0, reach global route with no overflow and positive setup
+after repair (``middle_channel.rst``, run 14: +17.2 ps and +18.3 ps). The rtl
+check of the release 1.1 run reads the final netlist with no ``[[retimed]]``
+entry (``release.rst``).
 
 Final netlist against the RTL
 -----------------------------

@@ -1,5 +1,100 @@
-Release run
-===========
+Release runs
+============
+
+Release 1.1
+-----------
+
+The first release run of 1.1 was one ``make signoff`` in a fresh clone at
+commit ``1fe56ea``, with ``build`` linked to an empty folder. The flow built
+the layout from synthesis on (its scripts are those of commit ``05b4bd5``),
+wrote and read back the views, and ran the whole sign-off run and the
+project's own checks. A second fresh clone at the same commit built the same
+flow and ran ``signoff run signoff/zone_optimizer.toml --release`` with its
+release bars, at the same time. Both builds gave the same slack, power and IR
+figures as the working checkout's build of the same flow.
+
+The sign-off command passed in both clones. Of the own checks, the scan shift
+check failed::
+
+    PASS  slack        42 of 42 items passed, 1772 s
+    PASS  rtl          7 of 7 items passed, 2270 s
+            note: not a full proof: 707 of 42727 compare points rest on 20000 random cycles
+    PASS  ir           2 of 2 items passed, 3264 s
+            drop/VDD: 1.5184 % (at most 2), 10.6 mV at g_lane[1].u_lane._14842_ (59.4, 71.01)
+            drop/VSS: 1.824 % (at most 2), 12.8 mV at u_window.west_weights_q[26]$_DFF_P_ (105.03, 184.14)
+    PASS  drc          3 of 3 items passed, 5192 s
+    PASS  mutants      2 of 2 items passed, 5273 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS zone_optimizer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS: check_clock
+    PASS: check_vt
+    PASS: check_slices
+    PASS: check_floorplan
+    four_state: PASS
+    ERROR: tb/models/fakeram_256x128.sv:62: scan_shift_tb.dut.u_hist_ram2.u_macro: write at address 22 is
+    the first since reset or a read, but every frame starts at address 0
+    signoff: FAILED: scan-shift
+
+The new write-order checks of the SRAM models fired in the scan shift
+simulation, where the chains' contents drive the macro pins and no pass
+schedule applies. The chains themselves shifted without a timing check
+violation. The models now skip the write order when the simulation is given
+``+scan_shift``, which only the scan shift run gives (commits ``06d8a2d`` and
+``e63bf68``). On the same layout the scan shift check then passed at both
+corners, and every bench run passed::
+
+    scan: PASS, 1547 bits checked on 16 chains
+    [tchk] timing checks (...): 0 violation(s) on 0 instance(s)
+
+The release bars, second clone::
+
+    PASS  drc          3 of 3 items passed, 5160 s
+    PASS  mutants      2 of 2 items passed, 5242 s
+            note: survivor 11 (all): rtl/histogram_crossbar.sv:40: u_histogram_crossbar.capture_valid_q stuck at 1
+            note: survivor 96 (control): rtl/zone_updater.sv:42: g_lane[3].u_lane.gather_valid inverted as the
+            condition of 'if (gather_valid) begin', in the logic of g_lane[3].u_updater.level_q
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS zone_optimizer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report marks the run as a release run. The rtl check passed with no
+``[[retimed]]`` entry in both clones.
+
+A second release run of both kinds, from fresh clones at commit ``3fa1b35``
+(the fix and the renewed power record), has not been recorded yet.
+
+The record check compared against ``runs/signoff.csv`` of ``1fe56ea``, whose
+placement, routing and slack figures had been renewed from the same layout
+with ``--record`` before the run. Its power figure, still the third run's
+153.51 mW, passed within 2%, and was renewed from the layout afterwards
+(152.82 mW, commit ``3fa1b35``).
+
+=================================  ===================  ===================
+figure                             release 1.0          release 1.1
+=================================  ===================  ===================
+setup slack, worst                 +13.3 ps             +22.9 ps (slow, func)
+hold slack, worst                  +14.2 ps             +12.3 ps (fast, func)
+shift mode setup / hold            +397.5 / +14.8 ps    +384.5 / +15.5 ps
+IR drop VDD / VSS                  1.79% / 1.21%        1.52% / 1.82%
+DRC / router violations            0 / 0                0 / 0
+clock insertion, slow              362.0 ps             337.0 ps
+clock skew, slow                   52.4 ps              44.8 ps
+SLVT share                         14.76% of 99,273     15.32% of 97,396
+cell area (sign-off)               14,228 um2           14,086 um2
+wire length                        1.152e6 um           1.069e6 um
+power at the workload              153.56 mW            152.82 mW
+line / branch coverage             99.6% / 99.2%        99.6% / 99.2%
+mutants caught                     29 and 18 of 30      29 and 19 of 30
+                                   and 20               and 20
+=================================  ===================  ===================
+
+The mutant check drew the same 50 mutants as in release 1.0, whose run had
+set one of them (bit 1 of the ``u_hist_ram4`` address) aside by its rule for
+RAM pins and drawn one more in its place. The write-order checks of the SRAM
+models now catch that one and the ``chain_valid`` mutant. Two survivors are
+left, with no test that catches them (verification document, Mutants).
+
+Release 1.0
+-----------
 
 Release 1.0 takes its figures from one ``make signoff`` in a fresh clone at
 commit ``223cfa0``, with ``build`` linked to an empty folder. The flow built
@@ -72,8 +167,8 @@ report in place, wrote the power model with the workload figure
 die's 551 windows, as it draws them, and left 49,517 markers of 15 rules that
 stock blocks break too unjudged. The SRAMs are black boxes in DRC and LVS.
 
-Release bars
-------------
+Release 1.0's release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/zone_optimizer.toml --release`` then ran in the same
 clone at ``223cfa0``, on the release run's build, with its own output folder.
