@@ -251,9 +251,10 @@ file                            contents
 ``zone_optimizer.lef``          abstract, with every used layer blocked
 ``zone_optimizer.v``            final netlist
 ``zone_optimizer.spef``         extracted parasitics
-``zone_optimizer.sdc``          functional constraints as timed
-``func.sdc``, ``shift.sdc``     the constraints of both modes
+``func.sdc``, ``shift.sdc``     the constraints of both modes as timed
 ``zone_optimizer.gds``          the final GDS
+``zone_optimizer_power.toml``   power model of the grid
+``slices/``                     slice script and check for a rebuilt netlist
 ==============================  ==============================================
 
 Each timing view comes from a session with that corner alone, because with
