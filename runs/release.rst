@@ -10,8 +10,8 @@ the layout from synthesis on (its scripts are those of commit ``05b4bd5``),
 wrote and read back the views, and ran the whole sign-off run and the
 project's own checks. A second fresh clone at the same commit built the same
 flow and ran ``signoff run signoff/zone_optimizer.toml --release`` with its
-release bars, at the same time. Both builds gave the same slack, power and IR
-figures as the working checkout's build of the same flow.
+release bars, at the same time. The first clone's final DEF and netlist are
+byte for byte those of the working checkout's build of the same flow.
 
 The sign-off command passed in both clones. Of the own checks, the scan shift
 check failed::
@@ -61,6 +61,10 @@ Its report marks the run as a release run. The rtl check passed with no
 
 A second release run of both kinds, from fresh clones at commit ``3fa1b35``
 (the fix and the renewed power record), has not been recorded yet.
+
+The test command of the README ran in a fresh clone at commit ``b113ff6``,
+through ``.ci/run`` with ``HOME`` empty, and passed (``ci: 10 passed, 0
+failed``), the sign-off front with the new models among its steps.
 
 The record check compared against ``runs/signoff.csv`` of ``1fe56ea``, whose
 placement, routing and slack figures had been renewed from the same layout
