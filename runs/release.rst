@@ -59,8 +59,35 @@ The release bars, second clone::
 Its report marks the run as a release run. The rtl check passed with no
 ``[[retimed]]`` entry in both clones.
 
-A second release run of both kinds, from fresh clones at commit ``3fa1b35``
-(the fix and the renewed power record), has not been recorded yet.
+The second release run, of both kinds again, was made from fresh clones at
+commit ``3fa1b35``, which carries the fix and the renewed power record. Its
+final DEF is byte for byte that of the first run, and every figure of its
+reports equals the first run's. ``make signoff``::
+
+    PASS  slack        42 of 42 items passed, 1198 s
+    PASS  rtl          7 of 7 items passed, 1978 s
+    PASS  ir           2 of 2 items passed, 2549 s
+    PASS  drc          3 of 3 items passed, 4791 s
+    PASS  mutants      2 of 2 items passed, 4849 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS zone_optimizer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS: check_clock
+    PASS: check_vt
+    scan: PASS, 1547 bits checked on 16 chains
+    scan: PASS, 1547 bits checked on 16 chains
+    PASS: check_slices
+    PASS: check_floorplan
+    four_state: PASS
+    signoff: the sign-off command and every own check passed
+
+``signoff run signoff/zone_optimizer.toml --release``, second clone::
+
+    PASS  drc          3 of 3 items passed, 4837 s
+    PASS  mutants      2 of 2 items passed, 4917 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS zone_optimizer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.1 is signed off at ``3fa1b35``.
 
 The test command of the README ran in a fresh clone at commit ``b113ff6``,
 through ``.ci/run`` with ``HOME`` empty, and passed (``ci: 10 passed, 0
