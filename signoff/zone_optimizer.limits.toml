@@ -66,3 +66,9 @@ max = 282000
 [[goal]]
 figure = "die_area_um2"
 max = 53026
+
+# Power recovery: workload power at most 115 mW at 1.41 GHz, a quarter below
+# the 152.82 mW of release 1.1, with every other limit unchanged
+[[goal]]
+figure = "power_mw"
+max = 115
