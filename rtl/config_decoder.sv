@@ -5,6 +5,7 @@ module config_decoder
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic [127:0] hist_tdata,
   input  logic         hist_tvalid,
   input  logic         hist_tlast,
@@ -270,21 +271,39 @@ module config_decoder
     end
   end
 
-  // Shadow and active registers
-  always_ff @(posedge clk) begin
+  // Shadow and active registers, each clocked only when it loads and during
+  // reset
+  logic shadow_clk;
+  logic active_clk;
+
+  clock_gate u_shadow_clock_gate (
+    .clk(clk),
+    .enable(apply_q | reset),
+    .test_enable(scan_en),
+    .gated_clk(shadow_clk)
+  );
+
+  clock_gate u_active_clock_gate (
+    .clk(clk),
+    .enable(frame_start | reset),
+    .test_enable(scan_en),
+    .gated_clk(active_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
     if (reset) begin
       shadow_q <= RESET_CONFIG;
     end
-    else if (apply_q) begin
+    else begin
       shadow_q <= shadow_d;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     if (reset) begin
       active_q <= RESET_CONFIG;
     end
-    else if (frame_start) begin
+    else begin
       active_q <= shadow_q;
     end
   end

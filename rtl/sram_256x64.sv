@@ -2,6 +2,8 @@
 
 module sram_256x64 (
   input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -9,8 +11,21 @@ module sram_256x64 (
   output logic [63:0] rdata
 );
 
-  fakeram_256x64 u_macro (
+  logic macro_clk;
+
+  // Clock the macro only on the edges that sample an access, and during reset.
+  // The enable settles in the cycle before the edge, as the macro's own ce_in
+  // does, and the gate's latch holds it while the clock is high. In scan shift
+  // the test enable runs the clock, as it does every other gate's.
+  clock_gate u_clock_gate (
     .clk(clk),
+    .enable(ce | reset),
+    .test_enable(scan_en),
+    .gated_clk(macro_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk(macro_clk),
     .ce_in(ce),
     .we_in(we),
     .addr_in(addr),

@@ -145,6 +145,7 @@ module zone_optimizer
   config_decoder u_config (
     .clk (clk),
     .reset (reset),
+    .scan_en (scan_en),
     .hist_tdata (hist_tdata),
     .hist_tvalid (hist_tvalid),
     .hist_tlast (hist_tlast),
@@ -245,6 +246,8 @@ module zone_optimizer
 
   sram_256x128 u_hist_ram0 (
     .clk (clk),
+    .reset (reset),
+    .scan_en (scan_en),
     .ce (histogram_enable[0]),
     .we (histogram_write[0]),
     .addr (histogram_macro_address[0]),
@@ -254,6 +257,8 @@ module zone_optimizer
 
   sram_256x128 u_hist_ram1 (
     .clk (clk),
+    .reset (reset),
+    .scan_en (scan_en),
     .ce (histogram_enable[1]),
     .we (histogram_write[1]),
     .addr (histogram_macro_address[1]),
@@ -263,6 +268,8 @@ module zone_optimizer
 
   sram_256x128 u_hist_ram2 (
     .clk (clk),
+    .reset (reset),
+    .scan_en (scan_en),
     .ce (histogram_enable[2]),
     .we (histogram_write[2]),
     .addr (histogram_macro_address[2]),
@@ -272,6 +279,8 @@ module zone_optimizer
 
   sram_256x128 u_hist_ram3 (
     .clk (clk),
+    .reset (reset),
+    .scan_en (scan_en),
     .ce (histogram_enable[3]),
     .we (histogram_write[3]),
     .addr (histogram_macro_address[3]),
@@ -281,6 +290,8 @@ module zone_optimizer
 
   sram_256x128 u_hist_ram4 (
     .clk (clk),
+    .reset (reset),
+    .scan_en (scan_en),
     .ce (histogram_enable[4]),
     .we (histogram_write[4]),
     .addr (histogram_macro_address[4]),
@@ -290,6 +301,8 @@ module zone_optimizer
 
   sram_256x128 u_hist_ram5 (
     .clk (clk),
+    .reset (reset),
+    .scan_en (scan_en),
     .ce (histogram_enable[5]),
     .we (histogram_write[5]),
     .addr (histogram_macro_address[5]),
@@ -299,6 +312,8 @@ module zone_optimizer
 
   sram_256x128 u_hist_ram6 (
     .clk (clk),
+    .reset (reset),
+    .scan_en (scan_en),
     .ce (histogram_enable[6]),
     .we (histogram_write[6]),
     .addr (histogram_macro_address[6]),
@@ -308,6 +323,8 @@ module zone_optimizer
 
   sram_256x128 u_hist_ram7 (
     .clk (clk),
+    .reset (reset),
+    .scan_en (scan_en),
     .ce (histogram_enable[7]),
     .we (histogram_write[7]),
     .addr (histogram_macro_address[7]),
@@ -324,11 +341,20 @@ module zone_optimizer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int macro = 0; macro < 8; macro++) begin
-      if (histogram_read_q[macro]) begin
-        hist_capture_q[macro] <= histogram_read_data[macro];
-      end
+  // Clock each macro's capture register only in the cycle after a read of
+  // that macro, and during reset
+  for (genvar macro = 0; macro < 8; macro++) begin : g_capture
+    logic capture_clk;
+
+    clock_gate u_clock_gate (
+      .clk (clk),
+      .enable (histogram_read_q[macro] | reset),
+      .test_enable (scan_en),
+      .gated_clk (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      hist_capture_q[macro] <= histogram_read_data[macro];
     end
   end
 
@@ -363,6 +389,8 @@ module zone_optimizer
 
   sram_256x128 u_state_ram0 (
     .clk (clk),
+    .reset (reset),
+    .scan_en (scan_en),
     .ce (state_enable[0]),
     .we (sequencer_state_write[0]),
     .addr (state_address[0]),
@@ -372,6 +400,8 @@ module zone_optimizer
 
   sram_256x128 u_state_ram1 (
     .clk (clk),
+    .reset (reset),
+    .scan_en (scan_en),
     .ce (state_enable[1]),
     .we (sequencer_state_write[1]),
     .addr (state_address[1]),
@@ -381,6 +411,8 @@ module zone_optimizer
 
   sram_256x128 u_state_ram2 (
     .clk (clk),
+    .reset (reset),
+    .scan_en (scan_en),
     .ce (state_enable[2]),
     .we (sequencer_state_write[2]),
     .addr (state_address[2]),
@@ -390,6 +422,8 @@ module zone_optimizer
 
   sram_256x128 u_state_ram3 (
     .clk (clk),
+    .reset (reset),
+    .scan_en (scan_en),
     .ce (state_enable[3]),
     .we (sequencer_state_write[3]),
     .addr (state_address[3]),
@@ -411,6 +445,8 @@ module zone_optimizer
 
   sram_256x64 u_field_ram0 (
     .clk (clk),
+    .reset (reset),
+    .scan_en (scan_en),
     .ce (field_enable[0]),
     .we (sequencer_field_write),
     .addr (field_address[0]),
@@ -420,6 +456,8 @@ module zone_optimizer
 
   sram_256x64 u_field_ram1 (
     .clk (clk),
+    .reset (reset),
+    .scan_en (scan_en),
     .ce (field_enable[1]),
     .we (sequencer_field_write),
     .addr (field_address[1]),
@@ -429,6 +467,8 @@ module zone_optimizer
 
   sram_256x64 u_field_ram2 (
     .clk (clk),
+    .reset (reset),
+    .scan_en (scan_en),
     .ce (field_enable[2]),
     .we (sequencer_field_write),
     .addr (field_address[2]),
@@ -438,6 +478,8 @@ module zone_optimizer
 
   sram_256x64 u_field_ram3 (
     .clk (clk),
+    .reset (reset),
+    .scan_en (scan_en),
     .ce (field_enable[3]),
     .we (sequencer_field_write),
     .addr (field_address[3]),

@@ -78,7 +78,7 @@ UNIT_FILES_config_decoder_tb = rtl/zone_pkg.sv tb/models/kit_cells.sv rtl/clock_
 UNIT_FILES_histogram_ingest_tb = tb/models/kit_cells.sv rtl/clock_gate.sv rtl/histogram_ingest.sv
 UNIT_FILES_streamers_tb = tb/models/kit_cells.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
   rtl/clock_gate.sv rtl/sram_256x128.sv rtl/sram_256x64.sv rtl/level_streamer.sv rtl/field_streamer.sv
-UNIT_FILES_sram_model_tb = rtl/sram_256x128.sv tb/models/fakeram_256x128.sv
+UNIT_FILES_sram_model_tb = tb/models/kit_cells.sv rtl/clock_gate.sv rtl/sram_256x128.sv tb/models/fakeram_256x128.sv
 UNIT_FILES_gain_lane_tb = rtl/zone_pkg.sv rtl/carry_save_tree.sv rtl/gain_lane.sv
 UNIT_FILES_zone_updater_tb = rtl/zone_pkg.sv rtl/zone_updater.sv
 

@@ -62,6 +62,7 @@ module config_decoder_tb;
   config_decoder u_decoder (
     .clk(clk),
     .reset(reset),
+    .scan_en(1'b0),
     .hist_tdata(hist_tdata),
     .hist_tvalid(hist_tvalid),
     .hist_tlast(hist_tlast),

@@ -13,6 +13,8 @@ module sram_model_tb;
 
   sram_256x128 u_sram (
     .clk(clk),
+    .reset(1'b0),
+    .scan_en(1'b0),
     .ce(ce),
     .we(we),
     .addr(addr),

@@ -53,6 +53,8 @@ module streamers_tb;
   for (genvar bank = 0; bank < 2; bank++) begin : g_level_ram
     sram_256x128 u_ram (
       .clk(clk),
+      .reset(reset),
+      .scan_en(1'b0),
       .ce(bench_access ? bench_level_ce[bank] : level_read_enable && (level_read_bank == 1'(bank))),
       .we(bench_access),
       .addr(bench_access ? bench_address : level_read_address),
@@ -64,6 +66,8 @@ module streamers_tb;
   for (genvar bank = 0; bank < 4; bank++) begin : g_field_ram
     sram_256x64 u_ram (
       .clk(clk),
+      .reset(reset),
+      .scan_en(1'b0),
       .ce(bench_access ? bench_field_ce[bank] : field_read_enable && (field_read_bank == 2'(bank))),
       .we(bench_access),
       .addr(bench_access ? bench_address : field_read_address),
