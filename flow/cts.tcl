@@ -13,17 +13,13 @@ set core [$block getCoreArea]
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_wire_rc -clock -layer M5
 
-# Find the clock net and its sinks other than the macros
+# Find each macro's clock gate, which drives the macro's clock pin alone
+# The gate's enable is the macro's access enable, so the macro is clocked only on the edges that sample
+# an access. The tree builder would put the gates on a macro tree of their own, clocked well before the
+# registers, so each gate is taken off the clock here and hung on the register tree once it stands.
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
-set sinks {}
-foreach iterm [$clock_net getITerms] {
-  if {![$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} { lappend sinks $iterm }
-}
-
-# Take the SRAM clock pins off the net, on the clock and on every gated clock
-# The tree builder would put them on a macro tree of their own, clocked well before the registers, so
-# each pin is hung on a leaf net of its own domain once the register tree stands.
+set macro_gates {}
 set macro_domains {}
 set domain_registers {}
 foreach inst [$block getInsts] {
@@ -31,22 +27,37 @@ foreach inst [$block getInsts] {
   set iterm [$inst findITerm clk]
   set net [$iterm getNet]
   if {$net eq "NULL"} { error "cts: the clock pin of [$inst getName] is open" }
-  lappend macro_domains [list $iterm [$net getName]]
-  if {![dict exists $domain_registers [$net getName]]} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "cts: the clock pin of [$inst getName] is driven by no clock gate"
+  }
+  set gate [$driver getInst]
+  if {[llength [$net getITerms]] != 2} { error "cts: the gate of [$inst getName] drives more than its macro" }
+  set gate_input [[$gate findITerm CLK] getNet]
+  if {$gate_input ne $clock_net} { error "cts: the gate of [$inst getName] is not on clk" }
+  lappend macro_gates $gate
+  lappend macro_domains [list $iterm $gate [$gate_input getName]]
+  if {![dict exists $domain_registers [$gate_input getName]]} {
     set registers {}
-    foreach load [$net getITerms] {
+    foreach load [$gate_input getITerms] {
       set register [$load getInst]
       set master [$register getMaster]
       if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
         lappend registers $register
       }
     }
-    if {![llength $registers]} { error "cts: no register shares the clock net [$net getName] of [$inst getName]" }
-    dict set domain_registers [$net getName] $registers
+    if {![llength $registers]} { error "cts: no register shares the clock net [$gate_input getName] of [$inst getName]" }
+    dict set domain_registers [$gate_input getName] $registers
   }
-  $iterm disconnect
+  [$gate findITerm CLK] disconnect
 }
-puts "cts: [llength $macro_domains] macro clock pins taken off for the register tree, [llength $sinks] sinks on clk"
+
+# Find the sinks of clk, the macro gates aside
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} { lappend sinks $iterm }
+}
+puts "cts: [llength $macro_domains] macro clock gates taken off for the register tree, [llength $sinks] sinks on clk"
 
 # Find the macro columns, the channels between them and the middle channel, which every column clock pin faces
 set columns {}
@@ -139,7 +150,7 @@ proc channel_of {x} {
 # channel, so the gated and free trees stay alike in depth.
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $macro_gates} { lappend gates $inst }
 }
 set gate_copies 0
 foreach gate $gates {
@@ -206,7 +217,7 @@ foreach net [concat [list $riser $spine $branch(west) $branch(east)] $tap_nets] 
 # Collect the gated clocks, which get trees of their own under their gates
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $macro_gates} continue
   set net [[$inst findITerm GCLK] getNet]
   if {$net ne "NULL"} { lappend gated_nets $net }
 }
@@ -221,20 +232,24 @@ clock_tree_synthesis -clk_nets [lmap net $gated_nets { $net getName }] \
 clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] \
   -buf_list $tree_buffers -max_skew 25 -apply_ndr half
 
-# Hang each SRAM clock pin on the register tree, beside the leaf buffer of the nearest register of its own domain
-# The pin loads 25 fF, as much as a whole leaf, so it gets a strong leaf buffer of its own from the same parent net.
-# The buffer stands 3.5 um out from the macro's pin edge, beyond the 3 um band in which the grid has no
+# Hang each macro's clock gate on the register tree, beside its macro's clock pin
+# The pin loads 25 fF, as much as a whole leaf, so the gate is sized up to ICGx5, which drives it with
+# the slew of a strong leaf buffer. The gate's clock comes from the net two levels above the leaf of the
+# nearest register of its own domain, since the gate takes longer than a leaf buffer and the macros
+# were already the latest sinks with a buffer on the leaf's parent net.
+# The gate stands 3.5 um out from the macro's pin edge, beyond the 3 um band in which the grid has no
 # rail-end stacks, so that stacks of its own can stand beside it (see the end of this stage).
 set buffer_clear [expr {round(3.5 * $dbu)}]
+set gate_master [$db findMaster ICGx5_ASAP7_75t_L]
 
-# Keep each buffer four rows further from the middle channel than its pin
+# Keep each gate four rows further from the middle channel than its pin
 # The clock pins of the state macros lie at the mouths of the middle channel, where the nets along it turn
-# past the column, and a buffer with its two stacks there left global routing a track or two short.
+# past the column, and a cell with its two stacks there left global routing a track or two short.
 set buffer_drop [expr {round(4 * $row_height * $dbu)}]
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set macro_buffers {}
 foreach entry $macro_domains {
-  lassign $entry iterm domain
+  lassign $entry iterm gate domain
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -251,28 +266,28 @@ foreach entry $macro_domains {
   if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
     error "cts: the clock of [$best getName] comes from no leaf buffer"
   }
-  set parent [[[$leaf_driver getInst] findITerm A] getNet]
-  set name "[[$iterm getInst] getName]_clock"
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] ${name}_buffer]
+  set parent_driver [[[[$leaf_driver getInst] findITerm A] getNet] getFirstOutput]
+  if {$parent_driver eq "NULL" || ![string match BUF* [[[$parent_driver getInst] getMaster] getName]]} {
+    error "cts: the leaf buffer of [$best getName] is driven by no tree buffer"
+  }
+  set parent [[[$parent_driver getInst] findITerm A] getNet]
+  $gate swapMaster $gate_master
   set outline [[$iterm getInst] getBBox]
   if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
-    set buffer_x [expr {[$outline xMin] - $buffer_clear - [[$buffer getMaster] getWidth]}]
+    set gate_x [expr {[$outline xMin] - $buffer_clear - [$gate_master getWidth]}]
     set outward -1
   } else {
-    set buffer_x [expr {[$outline xMax] + $buffer_clear}]
+    set gate_x [expr {[$outline xMax] + $buffer_clear}]
     set outward 1
   }
-  set buffer_y [expr {$pin_y < $core_middle ? $pin_y - $buffer_drop : $pin_y + $buffer_drop}]
-  $buffer setLocation $buffer_x $buffer_y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $parent
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  lappend macro_buffers [list $buffer $outward]
-  puts [format "cts: %s clock from %s, beside %s %.1f um away" [[$iterm getInst] getName] [$parent getName] \
-    [$best getName] [expr {double($best_distance) / $dbu}]]
+  set gate_y [expr {$pin_y < $core_middle ? $pin_y - $buffer_drop : $pin_y + $buffer_drop}]
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $parent
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  lappend macro_buffers [list $gate $outward]
+  puts [format "cts: %s clock gate %s on %s, near %s %.1f um away" [[$iterm getInst] getName] [$gate getName] \
+    [$parent getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 global_connect
 detailed_placement
@@ -358,7 +373,7 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
-# Give each SRAM clock buffer and trunk buffer a supply stack on its VDD rail and one on its VSS rail
+# Give each macro clock gate and trunk buffer a supply stack on its VDD rail and one on its VSS rail
 # These buffers switch the largest loads at the clock rate, and their rails reach the grid only through
 # the stacks at the M9 strap crossings and the rail-end copies, up to 6 um away along an 18 nm rail: the
 # sign-off analysis read 21.5 mV of VDD drop at an SRAM clock buffer and then 14.1 mV at the spine driver.
@@ -422,7 +437,7 @@ foreach net_name {VDD VSS} other {VSS VDD} offset {0 16} {
       [expr {double($x) / $dbu}] [expr {double($rail) / $dbu}]]
   }
 }
-puts "cts: $added_stacks supply stacks beside [llength $stacked_buffers] SRAM clock and trunk buffers"
+puts "cts: $added_stacks supply stacks beside [llength $stacked_buffers] macro clock gates and trunk buffers"
 
 # Report the tree and the slack at each corner
 foreach corner $corners {
