@@ -316,8 +316,53 @@ Clocks, reset, test and power
 There is one clock, ``clk``. Clock gates, an integrated clock gate cell behind
 ``clock_gate`` with its test enable on ``scan_en``, switch off each lane with
 its updater, the window, the ingest and each streamer while they are idle.
-Every gate's enable is ORed with the synchronized reset, so a reset reaches
-every register whatever state the gates powered up in.
+Each histogram macro's capture register is clocked only in the cycle after a
+read of its macro, the configuration decoder's shadow registers only when a
+configuration packet is applied, and its active registers only at frame
+start. Every gate's enable is ORed with the synchronized reset, so a reset
+reaches every register whatever state the gates powered up in.
+
+Macro clocks
+~~~~~~~~~~~~
+
+Each SRAM wrapper holds a clock gate in front of its macro's clock pin, with
+the macro's ``ce`` ORed with the synchronized reset as its enable. A macro is
+therefore clocked exactly on the edges that sample one of its accesses, and
+on every edge while the block is in reset. A macro's Liberty charges energy
+at every edge of its clock pin whether ``ce`` is high or not, so this is where
+most of the block's power is saved. The enable is formed from registers in
+the cycle before the edge, as ``ce`` always was, and it must settle by the
+rising edge at the gate, where the gate's latch closes. The gate stands beside
+the macro's clock pin, so its clock arrives one gate delay before the
+macro's, and the timer checks the enable against it.
+
+The table gives, for each phase of a frame, the edges on which each macro is
+clocked. Outside reset, no macro is clocked in a phase that the table leaves
+out.
+
+=====================  ===================================================  ==================================================
+phase                  macros clocked                                       edges
+=====================  ===================================================  ==================================================
+ingest                 the free histogram buffer, bank ``n mod 4``          one for each beat ``n`` written
+initialization         S0 and S1                                            the 256 writes on each bank
+gain pass              the frame's histogram buffer                         each histogram word read, one a cycle in a step
+                       S0 and S1                                            each level word read, one a cycle for each bank
+                                                                            in a step, outside the grid none
+                       S2 and S3                                            each error word written at the end of a step
+update pass            S2 and S3                                            each error word read
+                       S0 and S1                                            each level and history word read or written
+closing field pass     S0 and S1                                            each level word read
+                       F0 to F3                                             each field word written
+streaming              S0 and S1, F0 to F3                                  each word that the streamers read
+waiting for a frame    none
+=====================  ===================================================  ==================================================
+
+Ingest and streaming overlap the passes of other frames, and each adds its own
+edges to those of the pass. In scan shift the test enable runs every gate's
+clock, the macros' clocks included. The macros are on no chain, so their pins
+follow the chains' contents and they can be written during shift. Their
+contents are therefore undefined after a scan test, as they were when the
+macro clocks ran free.
 
 ``rst_n`` is synchronized by two flops behind ``reset_synchronizer``. The first
 is set asynchronously by ``rst_n``, and the second is a plain flop. Every
