@@ -232,21 +232,10 @@ clock_tree_synthesis -clk_nets [lmap net $gated_nets { $net getName }] \
 clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] \
   -buf_list $tree_buffers -max_skew 25 -apply_ndr half
 
-# Hang each macro's clock gate on the register tree, beside its macro's clock pin
-# The pin loads 25 fF, as much as a whole leaf, so the gate is sized up to ICGx5, which drives it with
-# the slew of a strong leaf buffer. The gate's clock comes from the net two levels above the leaf of the
-# nearest register of its own domain, since the gate takes longer than a leaf buffer and the macros
-# were already the latest sinks with a buffer on the leaf's parent net.
-# The gate stands 3.5 um out from the macro's pin edge, beyond the 3 um band in which the grid has no
-# rail-end stacks, so that stacks of its own can stand beside it (see the end of this stage).
-set buffer_clear [expr {round(3.5 * $dbu)}]
-set gate_master [$db findMaster ICGx5_ASAP7_75t_L]
-
-# Keep each gate four rows further from the middle channel than its pin
-# The clock pins of the state macros lie at the mouths of the middle channel, where the nets along it turn
-# past the column, and a cell with its two stacks there left global routing a track or two short.
-set buffer_drop [expr {round(4 * $row_height * $dbu)}]
-set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+# Hang each macro's clock gate on the register tree
+# The gate was fixed beside its macro's clock pin before global placement. Its clock comes from the net
+# two levels above the leaf of the nearest register of its own domain, since the gate takes longer than a
+# leaf buffer and the macros were already the latest sinks with a buffer on the leaf's parent net.
 set macro_buffers {}
 foreach entry $macro_domains {
   lassign $entry iterm gate domain
@@ -271,18 +260,8 @@ foreach entry $macro_domains {
     error "cts: the leaf buffer of [$best getName] is driven by no tree buffer"
   }
   set parent [[[$parent_driver getInst] findITerm A] getNet]
-  $gate swapMaster $gate_master
   set outline [[$iterm getInst] getBBox]
-  if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
-    set gate_x [expr {[$outline xMin] - $buffer_clear - [$gate_master getWidth]}]
-    set outward -1
-  } else {
-    set gate_x [expr {[$outline xMax] + $buffer_clear}]
-    set outward 1
-  }
-  set gate_y [expr {$pin_y < $core_middle ? $pin_y - $buffer_drop : $pin_y + $buffer_drop}]
-  $gate setLocation $gate_x $gate_y
-  $gate setPlacementStatus PLACED
+  set outward [expr {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x ? -1 : 1}]
   [$gate findITerm CLK] connect $parent
   [[$gate findITerm GCLK] getNet] setSigType CLOCK
   lappend macro_buffers [list $gate $outward]

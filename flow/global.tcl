@@ -7,6 +7,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 source flow/slices.tcl
+source flow/macro_gates.tcl
 source flow/regions.tcl
 
 # Spread the cells, weighting late nets and crowded gcells
