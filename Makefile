@@ -15,6 +15,7 @@ include tools/tools.mk
 -include tools/equiv.mk
 include tools/sim.mk
 include tb/bench.mk
+include tests/power/power.mk
 
 .PHONY: all synth floorplan global place picture check-floorplan check-slices column-crossings early clean FORCE
 .PHONY: ci model-tests signoff-front flow-slack final-checks final-equiv
