@@ -25,13 +25,12 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: %d cells, %d flops to scan, cell area %.1f um2 after scan replacement, macro area %.1f um2" \
   [llength [$block getInsts]] $scan_flops $cell_area $macro_area]
 
-# Size the core for 63% utilization at 1.5:1, in whole rows and sites
-set utilization 0.63
-set aspect 1.5
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+# Keep the core of the specification's outline, 683 rows of 5,123 sites
+# The outline was sized at RTL freeze for 63% utilization at 1.5:1. A later netlist keeps it, since
+# the die is the integrator's, and sizing the core again from a smaller netlist moved every strap.
+set rows 683
+set sites 5123
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($aspect * $core_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 puts [format "floorplan: core %.3f x %.3f um (%d rows of %d sites), utilization %.2f%%, aspect %.3f" \
   $core_width $core_height $rows $sites [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}] \
