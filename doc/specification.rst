@@ -134,7 +134,11 @@ which the optimizer never reads. No macro is therefore asked for two accesses
 in one cycle, and no arbitration is needed.
 
 Each macro has its own simulation model in the testbench folder, a plain
-overwrite with unknown read data while the macro is not enabled. The kit's
+overwrite whose read data turns unknown at a clock edge with the macro not
+enabled. With the macro clocks gated, such edges come only in reset, and the
+read data then holds the last word read until the next access. The design
+uses read data only in the cycle after its read, so a late use shows in no
+simulation. The kit's
 model ORs each write into the old word, which breaks any rewrite of a word
 with fewer bits set.
 
@@ -318,7 +322,7 @@ There is one clock, ``clk``. Clock gates, an integrated clock gate cell behind
 its updater, the window, the ingest and each streamer while they are idle.
 Each histogram macro's capture register is clocked only in the cycle after a
 read of its macro, the configuration decoder's shadow registers only when a
-configuration packet is applied, and its active registers only at frame
+configuration beat is applied, and its active registers only at frame
 start. Every gate's enable is ORed with the synchronized reset, so a reset
 reaches every register whatever state the gates powered up in.
 
@@ -328,7 +332,10 @@ Macro clocks
 Each SRAM wrapper holds a clock gate in front of its macro's clock pin, with
 the macro's ``ce`` ORed with the synchronized reset as its enable. A macro is
 therefore clocked exactly on the edges that sample one of its accesses, and
-on every edge while the block is in reset. A macro's Liberty charges energy
+on every edge while the block is in reset. Those reset edges, with ``ce`` low,
+are also the edges on which the macro models arm their write-order checks
+(three in a row), so a reset of the minimum length arms them with one edge to
+spare. A macro's Liberty charges energy
 at every edge of its clock pin whether ``ce`` is high or not, so this is where
 most of the block's power is saved. The enable is formed from registers in
 the cycle before the edge, as ``ce`` always was, and it must settle by the
@@ -337,12 +344,12 @@ the macro's clock pin, so its clock arrives one gate delay before the
 macro's, and the timer checks the enable against it.
 
 The table gives, for each phase of a frame, the edges on which each macro is
-clocked. Outside reset, no macro is clocked in a phase that the table leaves
-out.
+clocked. No macro is clocked on any other edge.
 
 =====================  ===================================================  ==================================================
 phase                  macros clocked                                       edges
 =====================  ===================================================  ==================================================
+reset                  every macro                                          every edge, with ``ce`` low
 ingest                 the free histogram buffer, bank ``n mod 4``          one for each beat ``n`` written
 initialization         S0 and S1                                            the 256 writes on each bank
 gain pass              the frame's histogram buffer                         each histogram word read, one a cycle in a step
@@ -355,11 +362,15 @@ closing field pass     S0 and S1                                            each
                        F0 to F3                                             each field word written
 streaming              S0 and S1, F0 to F3                                  each word that the streamers read
 waiting for a frame    none
+scan shift             every macro                                          every edge
 =====================  ===================================================  ==================================================
 
-Ingest and streaming overlap the passes of other frames, and each adds its own
-edges to those of the pass. In scan shift the test enable runs every gate's
-clock, the macros' clocks included. The macros are on no chain, so their pins
+Ingest overlaps the passes of the frame before, and adds its edges to those
+of the pass. Streaming does not overlap a pass, since a frame starts only
+once both streamers have read their last word. A histogram word that two
+steps of a row share is read in both steps, so at 6 lanes a gain pass reads
+43 words a row. In scan shift the test enable runs every gate's clock, the
+macros' clocks included. The macros are on no chain, so their pins
 follow the chains' contents and they can be written during shift. Their
 contents are therefore undefined after a scan test, as they were when the
 macro clocks ran free.
