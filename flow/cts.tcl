@@ -260,6 +260,9 @@ foreach entry $macro_domains {
     error "cts: the leaf buffer of [$best getName] is driven by no tree buffer"
   }
   set parent [[[$parent_driver getInst] findITerm A] getNet]
+  if {[string match clock_* [$parent getName]]} {
+    error "cts: the gate of [[$iterm getInst] getName] would hang on the trunk net [$parent getName]"
+  }
   set outline [[$iterm getInst] getBBox]
   set outward [expr {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x ? -1 : 1}]
   [$gate findITerm CLK] connect $parent
