@@ -275,3 +275,107 @@ The reviewer found sound the macro area and utilization, the channel widths,
 the pin groups' spans and layers, the M6 tracks over the macros and in the
 middle channel, the mesh, rail and stack resistances, the scan stripes and
 the skew budget.
+
+Review of the macro clock gating
+--------------------------------
+
+The power plan of release 1.2 (specification, Macro clocks) gates each SRAM
+macro's clock with its access enable, and the capture and configuration
+registers with their load enables. It was reviewed after its first layouts
+had been judged at global route, and before the release layout was built, by
+a reviewer who had no part in it and was given the requirements, the plan,
+the RTL change and the layout scripts. The findings, with what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 1
+     - serious
+     - The gate's clock comes from two levels above the nearest register's
+       leaf, so its latch closes two tree-buffer delays before the launching
+       registers are clocked. The enable paths mix registers from the north
+       strip and the middle channel.
+     - Kept, since the macros were already the latest sinks. The gating
+       checks are timed at both corners in every mode.
+     - Sign-off's timing (gating slack), the run record of release 1.2.
+   * - 2
+     - serious
+     - One ICGx5 stands in for two buffer stages, and the macros were already
+       the latest sinks (337.0 ps of 380, skew 44.8 of 60 ps at the slow
+       corner in release 1.1).
+     - The macro-pin arrivals and the skew over gated and ungated sinks are
+       measured at every corner on the final layout.
+     - ``make check-clock``.
+   * - 3
+     - moderate
+     - The parent-driver test matched any buffer, so a gate could hang on a
+       trunk tap or delay buffer with its rule and dont-touch.
+     - The clock tree stage stops if a gate would hang on a trunk net.
+     - The stage's own error.
+   * - 4
+     - serious
+     - A mutant that holds a gate's enable high changes no function, so no
+       bench run catches it, and it would lose the power goal.
+     - A test of its own binds counters into the workload run and fails on
+       any macro clock edge with ``ce``, reset and ``scan_en`` low, or any
+       access without an edge. It was seen to fail with one gate's enable
+       forced high and forced low.
+     - ``make power-counts``. Sign-off's mutant check replaces such mutants
+       by proof, as it states.
+   * - 5
+     - moderate
+     - With gated clocks the models no longer turn read data unknown after
+       an idle cycle, so a late use of read data shows in no simulation, and
+       the Memories text was stale.
+     - The specification states that read data holds and is used only in the
+       cycle after its read.
+     - Not covered by a test. Listed as a weakness.
+   * - 6
+     - moderate
+     - The models arm their write-order checks after three edges with ``ce``
+       low, which now come only from reset. A minimum reset gives four.
+     - Stated in the specification.
+     - The bench's reset runs (``reset_hist``, ``reset_streams``). No check
+       fails a run that never armed, since the locked models are unchanged.
+   * - 7
+     - moderate
+     - The phase table said streaming overlaps passes, left out scan shift
+       and reset, missed the histogram words read twice at step boundaries,
+       and the shadow registers load on every applied beat.
+     - Corrected in the specification.
+     - ``make power-counts`` with ``schedule_counts.py``, which derives every
+       macro's accesses from the schedule and matches the simulation.
+   * - 8
+     - minor
+     - Case analysis holds ``scan_en`` in both modes, so no path from it to
+       the gates' test pins is timed, now 16 more gates across the die.
+     - Left as in release 1.0 and 1.1.
+     - Not covered. Listed as a weakness.
+   * - 9
+     - moderate
+     - The power saving was not derived, and whether sign-off takes the
+       gated clock's activity was not confirmed.
+     - The power section of the back-end notes derives it from the counts,
+       and sign-off's power report is read against it.
+     - Sign-off's power check, ``make power-counts``.
+   * - 10
+     - moderate
+     - No proof that the gated registers equal their old enable
+       multiplexers.
+     - The bench, four-state run and netlist equivalence chain pass on the
+       gated RTL. A sequential check of the gated against the ungated RTL was
+       not run.
+     - Not covered in full. Listed as a weakness.
+   * - 11
+     - minor
+     - The design review, verification notes and floorplan document had no
+       record of the change, nor of the stacks beside the gates or the IR
+       effect.
+     - Added to those documents with the release 1.2 figures.
+     - This section, the back-end notes and the run record.
