@@ -120,11 +120,19 @@ and afterwards the trees under the taps, which balance the gated branches
 against the free registers. It is held to 25 ps of skew, since without a bound
 it spends skew on slack.
 
-The SRAM clock pins are taken off the clock before the trees are built, since
-the tree builder would give them a macro tree of their own, clocked far ahead
-of the registers. Each pin is then hung on the register tree by a ``BUFx12f``
-of its own, driven from the same parent net as the leaf buffer of the nearest
-register of its domain. The pin loads 25 fF, as much as a whole leaf.
+Each SRAM macro is clocked through the clock gate in its wrapper, which
+drives the macro's clock pin alone. The global placement stage sizes each of
+these gates up to ``ICGx5``, since the pin loads 25 fF, as much as a whole
+leaf, and fixes it 3.5 um out from the macro's pin edge and four rows further
+from the middle channel than the pin, before any other cell is spread. Its
+enable logic is then placed beside it. The gates are taken off the clock
+before the trees are built, since the tree builder would give them a macro
+tree of their own, clocked far ahead of the registers. Each gate's clock input
+is then hung on the register tree, on the net two levels above the leaf buffer
+of the nearest free-running register. That is one level higher than the
+``BUFx12f`` that drove each macro in release 1.1, because the gate is slower
+than a buffer and the macros were already the latest sinks. The stage stops
+if a gate would hang on a trunk net.
 
 The tree builder balances each tap's tree but not the taps against each other.
 The script therefore measures the latest register arrival behind every tap at

@@ -29,6 +29,8 @@ set utilization [expr {100 * $used / $core_area}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 check [expr {abs($utilization - 63.0) <= 0.5}] [format "utilization at the floorplan %.2f%%, 63%% within 0.5" $utilization]
 check [expr {abs($aspect - 1.5) <= 0.01}] [format "core aspect %.3f, 1.5 within 0.01" $aspect]
+check [expr {[$core dx] == round(276.642 * [$block getDbUnitsPerMicron]) && [$core dy] == round(184.410 * [$block getDbUnitsPerMicron])}] \
+  [format "core %.3f x %.3f um, the outline's 276.642 x 184.410 um" [microns [$core dx]] [microns [$core dy]]]
 ord::clear
 
 # Everything below reads the placed design
