@@ -270,6 +270,101 @@ several corners loaded the faster views take the slow clock-to-output delays.
 The SDC for the views has no ``set_driving_cell``, whose delay would otherwise
 enter every arc.
 
+Power
+-----
+
+Sign-off reads the block's power on the testbench's workload run (two frames,
+12 and 1 iterations) at 709.2 ps, with the final netlist's extracted wires. To
+each macro's Liberty power it adds the specification's fixed 3.0 mW for a
+256x128 macro and 2.0 mW for a 256x64 one, 44 mW for the 16 macros, which no
+change to the design can save.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 drew 152.82 mW (run record *Release*, its second release run).
+Sign-off's figures by class:
+
+=========================  ========  =========================  ========
+class                      mW        class                      mW
+=========================  ========  =========================  ========
+macros                     107.33    internal                   91.23
+clock network              12.49     switching                  15.22
+sequential                 22.08     leakage                    2.37
+combinational              10.93
+=========================  ========  =========================  ========
+
+The first column adds up to the total, and so does the second once the
+macros' fixed 44 mW is added. ``scripts/power_units.py`` groups sign-off's
+``power/instances.tsv`` by unit (the fixed macro power included):
+
+==================================  =======  ========
+unit                                cells    mW
+==================================  =======  ========
+SRAM macros                         16       107.33
+gain lanes (6)                      44,193   14.91
+clock tree buffers                  736      12.00
+repair buffers, top-level logic     21,831   4.25
+zone updaters (6)                   10,784   3.56
+configuration decoder               5,173    2.75
+zone window                         3,571    2.40
+histogram capture registers         1,032    1.83
+result assembler                    3,576    1.51
+others                              8,500    2.28
+==================================  =======  ========
+
+Each macro's Liberty charges 1.345 pJ at both edges of its clock pin, whether
+``ce`` is high or not, so a macro clocked in every cycle draws 3.79 mW at
+1.41 GHz and the 16 draw 60.69 mW. In release 1.1 every macro was clocked in
+every cycle, and the 16 drew 63.33 mW of Liberty power in all. The capture
+and configuration registers were clocked in every cycle too, behind enable
+multiplexers, although they load in few cycles.
+
+Activity
+~~~~~~~~
+
+``make power-counts`` runs the workload with counters bound into the
+testbench (``tests/power/README.rst``). It counts 92,351 cycles, 5 of them in
+reset, which include the testbench's 12,084 idle cycles after the last beat.
+The access counts match those that ``tests/power/schedule_counts.py`` derives
+from the pass schedule at 6 lanes, and each macro gets one more edge in every
+reset cycle.
+
+==========================  ==============  ==============  ====================
+macros                      accesses each   clock edges, %  clock-pin power each
+==========================  ==============  ==============  ====================
+``u_hist_ram0`` to ``3``    3,328 to 4,864  3.6 to 5.3      0.14 to 0.20 mW
+``u_hist_ram4`` to ``7``    512 to 640      0.6 to 0.7      0.02 to 0.03 mW
+S0 and S1                   46,724          50.6            1.92 mW
+S2 and S3                   34,268          37.1            1.41 mW
+F0 to F3                    1,728           1.9             0.07 mW
+==========================  ==============  ==============  ====================
+
+Buffer A holds the frame of 12 iterations and buffer B the frame of one. The
+gated groups are enabled for these shares of the run: each lane and the
+window 82.2%, the ingest 2.2%, the level streamer 1.1%, the field streamer
+2.2%, the capture registers 0.3 to 5.0% by macro, and the configuration
+registers 24 and 7 cycles.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+==============================  ================================================
+change                          saving expected from the counts
+==============================  ================================================
+macro clock gates               52.93 mW of the 60.69 mW that the clock pins
+                                draw when clocked in every cycle
+capture registers               1.77 mW of their 1.83 mW, if their power follows
+                                their clock edges (2.43% of cycles)
+configuration registers         most of the decoder's 2.75 mW. Release 1.1 does
+                                not give the registers' share of it
+leaf buffers of the free clock  some of their 5.42 mW. How many fall behind a
+                                gate depends on the new tree
+==============================  ================================================
+
+The gates' own power comes on top. The expected total is therefore near
+96 mW, against the goal of 115 mW.
+
 Power sources
 -------------
 
