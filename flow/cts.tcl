@@ -233,10 +233,11 @@ clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] \
   -buf_list $tree_buffers -max_skew 25 -apply_ndr half
 
 # Hang each macro's clock gate on the register tree
-# The gate was fixed beside its macro's clock pin before global placement. Its clock comes from the net
-# two levels above the leaf of the nearest register of its own domain, since the gate takes longer than a
-# leaf buffer and the macros were already the latest sinks with a buffer on the leaf's parent net.
+# The gate was fixed beside its macro's clock pin before global placement. Its clock comes first from the
+# net two levels above the leaf of the nearest register of its own domain, since the gate takes longer
+# than a leaf buffer, and is moved one level up or down once the tree is timed.
 set macro_buffers {}
+set gate_levels {}
 foreach entry $macro_domains {
   lassign $entry iterm gate domain
   set box [$iterm getBBox]
@@ -263,6 +264,15 @@ foreach entry $macro_domains {
   if {[string match clock_* [$parent getName]]} {
     error "cts: the gate of [[$iterm getInst] getName] would hang on the trunk net [$parent getName]"
   }
+
+  # Note the leaf's parent and the net above, to choose from once the tree is timed
+  set levels [list [[[$leaf_driver getInst] findITerm A] getNet] $parent]
+  set above [$parent getFirstOutput]
+  if {$above ne "NULL" && [string match BUF* [[[$above getInst] getMaster] getName]]} {
+    set net [[[$above getInst] findITerm A] getNet]
+    if {![string match clock_* [$net getName]]} { lappend levels $net }
+  }
+  dict set gate_levels [$gate getName] [list $levels "[$best getName]/CLK" "[[$iterm getInst] getName]/clk"]
   set outline [[$iterm getInst] getBBox]
   set outward [expr {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x ? -1 : 1}]
   [$gate findITerm CLK] connect $parent
@@ -277,6 +287,31 @@ detailed_placement
 # Time the built tree with the port budgets that count from it
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Move each macro gate to the level that clocks its macro nearest its register's arrival
+# The gate's delay depends on its load and the levels' arrivals differ from net to net, so with one
+# level for all the gates the latest macro stood 40 ps after the registers' mean at the slow corner,
+# and the skew over all sinks reached 62.6 ps of the 60 allowed.
+dict for {name entry} $gate_levels {
+  lassign $entry levels register_pin macro_pin
+  set gate [$block findInst $name]
+  set best_level {}
+  set best_gap inf
+  foreach net $levels {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $net
+    estimate_parasitics -placement
+    set gap [expr {abs([get_property [get_pins $macro_pin] arrival_max_rise] - [get_property [get_pins $register_pin] arrival_max_rise])}]
+    if {$gap < $best_gap} {
+      set best_gap $gap
+      set best_level $net
+    }
+  }
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $best_level
+  puts [format "cts: %s on %s, %.1f ps from its register at the slow corner" $name [$best_level getName] $best_gap]
+}
 estimate_parasitics -placement
 
 # Collect the register sinks behind each tap, through the tree's buffers and the gates
