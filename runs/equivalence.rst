@@ -126,9 +126,76 @@ netlist. The placed mutant gave no answer against the RTL after 413 s and the
 final mutant none against the placed netlist after 31 s, so both targets
 failed. The paired proof named the changed cell as its first suspect.
 
+Points left to random cycles
+----------------------------
+
+The rtl check proves each register's next state with a bounded search and
+leaves a point that the search does not decide to its random runs. The
+release 1.1 runs all read the same layout and gave the same list
+(``rtl/points.txt`` in the check's folder)::
+
+    PASS  rtl          7 of 7 items passed, 3114 s
+            note: not a full proof: 707 of 42727 compare points rest on 20000 random cycles
+
+Every output, clock, reset and macro input was proved, and 12,835 of the
+13,542 register next states. The 707 open points are products in the
+lanes. Their low four bits are proved.
+
+======================  ==============  ========================  ======
+register                unit            bits left                 points
+======================  ==============  ========================  ======
+``excess_q``            gain lane       all 40 (two words)        240
+``step_low_q``          zone updater    4 to 33                   179
+``step_high_q``         zone updater    4 to 33                   180
+``filter_product_q``    zone updater    4 to 21                   108
+======================  ==============  ========================  ======
+
+The reciprocal divider, the carry-save trees and ``product_carry_q`` are
+all proved. The count follows the netlist that is checked:
+
+==========================================  ==================
+netlist                                     points left
+==========================================  ==================
+synthesized, ``product_carry_q`` [18:0]     246 of 42,727
+final, layout of ``2997bbb``                245 of 42,763
+final, release 1.0                          717 of 42,763
+final, release 1.1                          707 of 42,727
+==========================================  ==================
+
+The release 1.0 figures count 12 RTL registers more. Its list names the
+sign bits of ``step_low_q`` and ``step_high_q`` twice in three lanes,
+which were matched by behaviour under the ``[[retimed]]`` entry and not
+by name. Numbering ``product_carry_q`` from bit 0 added no open point. The
+rise from the synthesized netlist to the final one follows the repairs
+after synthesis, which rebuilt 587 logic cones at placement and 395 at
+the clock tree. The final netlist holds 1,510 rebuilt gates, 820 of them
+in the zone updaters. The synthesized netlist keeps the RTL's arithmetic
+structure. Once those cones are rebuilt, the search most likely gives up
+on more product bits. The same layout gives the same list in every run.
+
+The chain of this record leaves nothing to simulation. In release 1.1
+the placed netlist was proved equal to the RTL at all 133 outputs
+(``scan_out`` aside) and 1,968 SRAM input pins with no open point, and
+the final netlist equal to the placed one with all 13,552 registers
+paired and ``scan_en`` free::
+
+    equiv: PASS, place.v equals the RTL (46 s)
+    equiv: PASS, final.v equals the placed netlist, and so the RTL (4 s)
+
+Sign-off's equiv check proved the final netlist equal to the synthesized
+one, all 13,542 registers included. Together they prove every output and
+SRAM pin of both netlists equal to the RTL. They do not prove that each
+of the 707 registers equals its RTL namesake, and the first proof starts
+the RTL from any state, holds ``scan_en`` at 0 and lets an x of the RTL
+take any value. The resets are proved by the rtl check.
+
 Not checked
 -----------
 
 The rtl check ran on the synthesized netlist only, not on the final layout of
 this run. The whole sign-off run, which also reads the final layout, was not
 run here.
+
+The point list of the run on the synthesized netlist (246 points) and the
+report of the run on the layout of ``2997bbb`` (245) were not kept, so only
+the counts of those two runs are known.
