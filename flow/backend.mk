@@ -11,7 +11,7 @@ SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN_TOP)/report.json
 SCAN_DIR := $(LAYOUT_DIR)/scan
 ROUTED_PICTURE := $(BUILD)/$(DESIGN_TOP)_routed.png
 
-.PHONY: cts groute route eco final views picture-routed check-clock check-vt scan-shift signoff
+.PHONY: cts groute route eco final views picture-routed check-clock check-vt port-timing scan-shift signoff
 
 # Stage inputs, hashed as the Makefile's stages are
 CTS_INPUTS := $(LAYOUT_DIR)/place.sha flow/cts.tcl flow/stacks.tcl flow/corners.tcl tools/timing.tcl
@@ -135,6 +135,11 @@ $(ROUTED_PICTURE): $(LAYOUT_DIR)/final.odb flow/picture.tcl
 check-clock: $(LAYOUT_DIR)/final.odb
 	$(call run_layout,scripts/check_clock.tcl,$(LAYOUT_DIR)/check_clock.log)
 	sed -n '/^check: /p; /^corner /,/^$$/p; /^PASS/p' $(LAYOUT_DIR)/check_clock.log
+
+# Setup requirement and arrival of the worst path through each stream port group, slow corner
+port-timing: $(LAYOUT_DIR)/final.odb
+	$(call run_layout,scripts/port_timing.tcl,$(LAYOUT_DIR)/port_timing.log)
+	grep '^port_timing:' $(LAYOUT_DIR)/port_timing.log
 
 # SLVT share of the final netlist
 check-vt: $(LAYOUT_DIR)/final.odb
