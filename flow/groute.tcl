@@ -22,17 +22,16 @@ proc report_slack {label} {
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 # Keep free a share of each layer's tracks for detailed routing, the most where the cell pins crowd
-# M2 keeps 0.30, M3 0.20 and M4 0.10. With 0.45, 0.25 and 0.20, global routing of the split columns left
-# one or two tracks over at a few gcell edges at the mouths of the middle channel beside S2 and S3, at
-# the clock buffer of S2 and at M9 straps, while detailed routing of a layout that had passed ended clean
-# in about a minute.
+# M2 keeps 0.30, M3 0.20 and M4 0.20. With 0.45 on M2 or 0.25 on M3, global routing of the split
+# columns left a track over at the upper corners of S2, where the nets along the middle channel turn
+# down to its pins, while detailed routing of a layout that had passed ended clean in about a minute.
 # M6 keeps all of its tracks. It is the only horizontal layer over the macro columns, and over the S2 and
 # S3 column, which the traffic between the window channel and the east half crosses, it needs every
 # track. M5 and M7 keep 0.05, since the read data of each upper state macro runs down the window channel
 # on them to the multiplexers beside the lower macro's read pins, and they have no pin access.
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.05
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.05

@@ -8,11 +8,6 @@
 set gate_master [$db findMaster ICGx5_ASAP7_75t_L]
 set gate_clear [expr {round(3.5 * $dbu)}]
 
-# Keep each gate four rows further from the middle channel than its pin
-# The clock pins of the state macros lie at the mouths of the middle channel, where the nets along it turn
-# past the column, and a cell with its two stacks there left global routing a track or two short.
-set gate_drop [expr {round(4 * $row_height * $dbu)}]
-set core_middle [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
 set placed_gates 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -25,7 +20,7 @@ foreach inst [$block getInsts] {
   $gate swapMaster $gate_master
   set width [$gate_master getWidth]
 
-  # Find the site beside the pin edge, in the row four rows from the pin, stepping outward while taken
+  # Find the site beside the pin edge, in the pin's row, stepping outward while taken
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -37,8 +32,7 @@ foreach inst [$block getInsts] {
     set direction 1
     set x [expr {[$outline xMax] + $gate_clear}]
   }
-  set y [expr {$pin_y < $core_middle ? $pin_y - $gate_drop : $pin_y + $gate_drop}]
-  set row [expr {round(double($y - [$core_box yMin]) / $row_height_dbu - 0.5)}]
+  set row [expr {round(double($pin_y - [$core_box yMin]) / $row_height_dbu - 0.5)}]
   set row_y [expr {[$core_box yMin] + $row * $row_height_dbu}]
   set site [expr {round(double($x - [$core_box xMin]) / $site_width_dbu)}]
   while 1 {

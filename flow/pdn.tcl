@@ -71,66 +71,7 @@ foreach inst [$block getInsts] {
   if {[$box yMin] >= $core_middle} { set channel_high [expr {min($channel_high, [$box yMin])}] }
 }
 
-# Stagger the strap stacks of the middle channel's rails along the rails
-# Every net that crosses the columns at mid height runs along the middle channel. A stack on each of its
-# rails under every M9 strap made a line across it that took up to half of its horizontal tracks (12 to
-# 15 of 25 a gcell edge), and global routing overflowed at those lines. Each such stack below M8 moves by
-# one of five offsets from -2 to 2 um, rail by rail, onto the nearest M3 track, the other way where that
-# would leave its rail piece, or not at all where neither fits. Its M8 pad and V8 cuts stay
-# under the M9 strap, and the M8 strap drawn over every rail below joins the two.
-set m3_grid [$block findTrackGrid [[$db getTech] findLayer M3]]
-set m3_origin [lindex [$m3_grid getGridX] 0]
-set m3_pitch [expr {[lindex [$m3_grid getGridX] 1] - $m3_origin}]
 set stagger_step [expr {round(1.0 * $dbu)}]
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  set stacks [rail_stacks $net]
-  set template [stack_template $net $stacks]
-  set channel_rails [lsort -integer [lmap rail [dict keys $stacks] { expr {$rail > $channel_low && $rail < $channel_high ? $rail : [continue]} }]]
-  set rails [supply_rails $net]
-  set moves {}
-  foreach rail $channel_rails {
-    set offset [expr {([lsearch $channel_rails $rail] % 5 - 2) * $stagger_step}]
-    if {$offset == 0} continue
-    foreach x [dict get $stacks $rail] {
-      foreach shift [list $offset [expr {-$offset}]] {
-        set inside 0
-        foreach span [dict get $rails $rail] {
-          if {$x >= [lindex $span 0] && $x <= [lindex $span 1] && $x + $shift >= [lindex $span 0] + $stagger_step \
-            && $x + $shift <= [lindex $span 1] - $stagger_step} { set inside 1 }
-        }
-        if {$inside} {
-          lappend moves [list $x $rail $shift]
-          break
-        }
-      }
-    }
-  }
-  set moved 0
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach move $moves {
-    lassign $move x rail offset
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia]} {
-          lassign [$box getViaXY] via_x via_y
-          set via [$box getBlockVia]
-          if {$via eq "NULL"} { set via [$box getTechVia] }
-          if {$via_x == $x && $via_y == $rail && [[$via getBottomLayer] getName] in {M2 M3 M4 M5 M6 M7}} {
-            odb::dbSBox_destroy $box
-          }
-        } elseif {[[$box getTechLayer] getName] in {M3 M4 M5 M6 M7} && [$box xMin] <= $x && [$box xMax] >= $x \
-          && [$box yMin] <= $rail && [$box yMax] >= $rail} {
-          odb::dbSBox_destroy $box
-        }
-      }
-    }
-    set new_x [expr {$m3_origin + round(double($x + $offset - $m3_origin) / $m3_pitch) * $m3_pitch}]
-    copy_stack $swire $template $new_x $rail
-    incr moved
-  }
-  puts "pdn: $moved strap stacks of $net_name on [llength $channel_rails] rails of the middle channel staggered"
-}
 
 # Add the M8 straps by hand
 # pdngen treats M8 straps, which run along the rails, as a layer that the rails must reach and then fails
@@ -247,14 +188,13 @@ foreach net_name {VDD VSS} {
 # rail ends beside the macros lie far from the nearest M9 strap, which may lie over the macro itself. Each
 # rail end with no stack within 4 um gets a copy of a stack of its own net, the VSS
 # copies 0.3 um further in than the VDD ones, so that the stacks of the two nets never stand one above the
-# other on neighbouring rails. In the middle channel these copies stand 3 um further in, clear of the
-# channel's mouths at the columns, where every net along it turns, and step inwards by 0 to 2 um more, rail
-# by rail, so that they make no line across it either. The rails within 1 um of the height where the column clock pins meet, where
-# the clock trunk and the SRAM clock buffers stand, get a stack every 5 um and at both ends, unless a
+# other on neighbouring rails. In the middle channel these copies step inwards by 0 to 2 um, rail by rail,
+# so that they make no line across it. The rails within 1 um of the height where the column clock pins
+# meet, where the clock trunk stands, get a stack every 5 um and at both ends, unless a
 # stack of their own net stands within 1 um, whose vias the copy would break the spacing rules with.
 # No copy stands within 3 um of a macro's pin edge. There every wire to the pins crosses the rail ends,
-# and the copies there left global routing one track short at three such edges. The SRAM clock buffers,
-# which the clock tree stage adds, stand beyond that band and get stacks of their own there.
+# and the copies there left global routing one track short at three such edges. The macro clock gates
+# stand beyond that band and get stacks of their own there at the clock tree stage.
 set heights {}
 set pin_edges {}
 foreach inst [$block getInsts] {
@@ -296,9 +236,8 @@ foreach net_name {VDD VSS} inset {0.6 0.9} {
       set near [expr {[dict exists $stacks $rail] ? [dict get $stacks $rail] : {}}]
       set in_channel [expr {$rail > $channel_low && $rail < $channel_high}]
       set stagger [expr {$in_channel ? (($rail - $channel_low) / $rail_pitch) % 5 * $stagger_step / 2 : 0}]
-      set mouth [expr {$in_channel ? $pin_zone : 0}]
-      if {[$box xMax] - [$box xMin] < 2 * ($end_inset + $mouth + $stagger)} continue
-      set places [list [expr {[$box xMin] + $end_inset + $mouth + $stagger}] [expr {[$box xMax] - $end_inset - $mouth - $stagger}]]
+      if {[$box xMax] - [$box xMin] < 2 * ($end_inset + $stagger)} continue
+      set places [list [expr {[$box xMin] + $end_inset + $stagger}] [expr {[$box xMax] - $end_inset - $stagger}]]
       if {abs($rail - $trunk_y) <= $trunk_band} {
         for {set x [expr {[$box xMin] + $end_inset + $trunk_step + 2 * $stagger}]} {$x < [$box xMax] - $end_inset} {incr x $trunk_step} {
           lappend places $x

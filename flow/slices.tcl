@@ -7,7 +7,7 @@ set site_width_dbu [expr {round($site_width * $dbu)}]
 set row_height_dbu [expr {round($row_height * $dbu)}]
 set core_box [$block getCoreArea]
 
-# Find the lane channels between the macro columns, and the lower edge of the middle channel
+# Find the lane channels between the macro columns, and the middle of the columns
 set channel_edges {lanes0 {u_hist_ram0 u_hist_ram1} lanes1 {u_hist_ram1 u_state_ram0} \
   lanes2 {u_state_ram2 u_hist_ram2} lanes3 {u_hist_ram2 u_hist_ram3}}
 dict for {channel pair} $channel_edges {
@@ -15,7 +15,7 @@ dict for {channel pair} $channel_edges {
   set east [[$block findInst [lindex $pair 1].u_macro] getBBox]
   dict set channel_span $channel [list [expr {[$west xMax] + round($halo_x * $dbu)}] [expr {[$east xMin] - round($halo_x * $dbu)}]]
 }
-set channel_low [[[$block findInst u_hist_ram0.u_macro] getBBox] yMax]
+set column_middle [expr {([[[$block findInst u_hist_ram0.u_macro] getBBox] yMax] + [[[$block findInst u_hist_ram4.u_macro] getBBox] yMin]) / 2}]
 
 # Note the orientation of each row
 foreach row [$block getRows] { dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient] }
@@ -104,16 +104,14 @@ for {set macro 0} {$macro < 8} {incr macro} {
   }
 }
 
-# Place each lane's histogram register as one column, spread across the channel, with its top row at the
-# lower edge of the middle channel
-# A column of 64 fixed registers across the middle channel stood in the way of the nets along it, and
-# global routing left a track over beside it.
+# Place each lane's histogram register as one column, spread across the channel and centred on the middle
+# of the columns
 for {set lane 0} {$lane < $lanes} {incr lane} {
   lassign [dict get $channel_span lanes[lindex $lane_channel $lane]] west east
   set members [lsearch -all $lane_channel [lindex $lane_channel $lane]]
   set slot [lsearch $members $lane]
   set x [expr {round($west + ($slot + 1.0) / ([llength $members] + 1) * ($east - $west))}]
-  set bottom [expr {$channel_low - 64 * $row_height_dbu}]
+  set bottom [expr {$column_middle - 32 * $row_height_dbu}]
   for {set bit 0} {$bit < 64} {incr bit} {
     place_register [dict get $lane_regs $lane,$bit] $x [expr {$bottom + $bit * $row_height_dbu + $row_height_dbu / 2}] 1
   }
