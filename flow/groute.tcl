@@ -49,8 +49,8 @@ if {[file exists $congestion_report]} {
   close $report
   set edges [regexp -all -line {^violation type:} $text]
   set excess 0
-  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
-    set excess [expr {max($excess, $usage - $capacity)}]
+  foreach {match congestion} [regexp -all -inline {congestion:(\d+)} $text] {
+    set excess [expr {max($excess, $congestion)}]
   }
   write_db $layout_dir/groute_failed.odb
   error "groute: global routing left overflow at $edges places, up to $excess tracks, see $congestion_report"
