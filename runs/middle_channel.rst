@@ -102,3 +102,51 @@ final layout of run 14 must show that again.
 Not checked: whether the changes of runs 5 to 11 are each still needed
 beside the later ones. Each took one cause away, and taking one out again
 would need both netlists rerun.
+
+Release 1.2: the changes rechecked
+----------------------------------
+
+With the macro clocks gated, the flow of release 1.2 first closed global
+route with all of changes 5 to 11 in, at +0.7 ps of slow setup and +12.0 ps
+of fast hold after repair, on the specification's core of 683 rows. Each
+change was then taken out alone, on that flow and that netlist, and run to
+global route from the first stage that it touches. The figures are the
+global-route stage's own lines.
+
+=====  ============================================  ==========  ================================
+run    change taken out                              stage       global route
+=====  ============================================  ==========  ================================
+5      strap stacks of the channel's rails           floorplan   no overflow, +18.1 / +12.0 ps
+       staggered (the rail-end copies still
+       stagger)
+6      lane histogram columns ending at the          global      no overflow, +9.9 / +12.0 ps
+       channel's lower edge (centred on the
+       columns' middle instead)
+7, 11  M2 adjustment 0.30 (0.45 instead)             groute      1 edge, 1 track
+8      M4 adjustment 0.10 (0.20 instead)             groute      no overflow, +8.9 / +12.0 ps
+9      rail-end stacks 3 um from the mouths          floorplan   no overflow, +12.1 / +12.0 ps
+10     macro clock cells four rows from the          global      no overflow, +9.8 / +12.0 ps
+       channel (in the pin's row instead)
+all    5, 6, 8, 9 and 10 together                    floorplan   no overflow, +11.1 / +12.0 ps
+=====  ============================================  ==========  ================================
+
+With M2 at 0.45 the overflow stood at the upper west corner of
+``u_state_ram2``::
+
+    violation type: Vertical congestion
+        comment: capacity:22 usage:22 congestion:1
+        bbox = (144.7800, 86.0700) - (145.3500, 86.6400) on Layer -
+
+Changes 5, 6, 8, 9 and 10 are therefore out of the flow of release 1.2, and
+the M2 adjustment of 0.30 stays. The stage's error then read "up to 0 tracks"
+where the router counted one track over, since it took usage less capacity.
+It now takes the report's congestion figure.
+
+The same runs were first made by mistake on a core of 682 rows, which the
+floorplan had sized again from the gated netlist's smaller area. There 5, 6,
+7 and 9 each left one track over and 8 and 10 did not, which shows again how
+close to the router's adjusted capacity the mouths stand. Those runs decide
+nothing for the flow of release 1.2.
+
+Not checked: the released RTL of release 1.0 was not run again, and no pair
+of changes other than all five together was taken out.
