@@ -12,6 +12,14 @@ set spef $layout_dir/final.spef
 if {![file exists $spef]} { error "port_timing: no parasitics in $spef" }
 read_spef -corner slow $spef
 
+# Report the register that the budgets count from, with its early and late clock arrival
+set outside [at_mean_arrival clk]
+set reference [lindex $outside [expr {[lsearch $outside -reference_pin] + 1}]]
+if {$reference eq ""} { error "port_timing: no reference pin in $outside" }
+set reference_pin [get_pins $reference]
+puts [format "port_timing: reference %s, clock at %.1f ps early and %.1f ps late" [get_full_name $reference_pin] \
+  [get_property $reference_pin arrival_min_rise] [get_property $reference_pin arrival_max_rise]]
+
 # Report the worst setup path through each stream port group, times after the clk edge at the clk pin
 set groups {hist_tdata* hist_tvalid hist_tlast hist_tready level_tdata* level_tvalid level_tlast level_tready
   field_tdata* field_tvalid field_tlast field_tready}
