@@ -123,16 +123,17 @@ it spends skew on slack.
 Each SRAM macro is clocked through the clock gate in its wrapper, which
 drives the macro's clock pin alone. The global placement stage sizes each of
 these gates up to ``ICGx5``, since the pin loads 25 fF, as much as a whole
-leaf, and fixes it 3.5 um out from the macro's pin edge and four rows further
-from the middle channel than the pin, before any other cell is spread. Its
+leaf, and fixes it 3.5 um out from the macro's pin edge in the row of the
+clock pin, before any other cell is spread. Its
 enable logic is then placed beside it. The gates are taken off the clock
 before the trees are built, since the tree builder would give them a macro
 tree of their own, clocked far ahead of the registers. Each gate's clock input
-is then hung on the register tree, on the net two levels above the leaf buffer
-of the nearest free-running register. That is one level higher than the
-``BUFx12f`` that drove each macro in release 1.1, because the gate is slower
-than a buffer and the macros were already the latest sinks. The stage stops
-if a gate would hang on a trunk net.
+is then hung on the register tree above the leaf buffer of the nearest
+free-running register. Once the tree is timed, the stage tries the leaf's
+parent net and the one or two above it and keeps the one that clocks the macro
+nearest that register at the slow corner. With every gate two levels up, one
+macro stood 40 ps after the registers' mean and the skew was 62.6 ps. The
+stage stops if a gate would hang on a trunk net.
 
 The tree builder balances each tap's tree but not the taps against each other.
 The script therefore measures the latest register arrival behind every tap at
@@ -199,8 +200,10 @@ carry the power grid alone.
 =======  ==========  ========================================================
 layer    adjustment  reason
 =======  ==========  ========================================================
-M2       0.45        cell pin access crowds it
-M3       0.25        pin access and the vertical hot spot in the window channel
+M2       0.30        cell pin access crowds it. At 0.45 global routing left a
+                     track over at the upper west corner of S2
+M3       0.20        pin access and the vertical hot spot in the window
+                     channel. At 0.25 it left a track over at S2
 M4       0.20        the usual margin
 M5, M7   0.05        no pin access. The read data of the upper state macros
                      runs down the window channel on them

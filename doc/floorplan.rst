@@ -60,23 +60,25 @@ sides, so that the channel's mouths hold wires alone.
 Sizes
 -----
 
-The core holds the standard cells, counted after scan replacement, and the
-macros at 63% utilization, 1.5 times as wide as it is high. The script measures
-the cell area from the netlist, counting each ``DFFHQN`` flop as the ``SDFH``
-flop that replaces it, and rounds the core to whole rows and sites.
+The outline was sized at RTL freeze to hold the standard cells, counted after
+scan replacement, and the macros at 63% utilization, 1.5 times as wide as it
+is high, in whole rows and sites: 683 rows of 5,123 sites. The script keeps
+that core for every later netlist, since the die is fixed at the chip, and
+reports the utilization. The gated netlist of release 1.2 is 174 um2 smaller,
+and sizing the core again would have moved every strap.
 
-=================================  ===================
-figure                             value
-=================================  ===================
-standard cells after synthesis     80,665
-flops                              13,542
-cell area after scan replacement   12,511.3 um2
-macro area                         19,662.7 um2
-core                               276.642 x 184.410 um
-utilization                        63.07%
-aspect                             1.500
-die                                280.962 x 188.730 um
-=================================  ===================
+=================================  ======================  ============
+figure                             release 1.1             release 1.2
+=================================  ======================  ============
+standard cells after synthesis     80,665                  78,972
+flops                              13,542                  13,542
+cell area after scan replacement   12,511.3 um2            12,337.1 um2
+macro area                         19,662.7 um2            19,662.7 um2
+core                               276.642 x 184.410 um    the same
+utilization                        63.07%                  62.73%
+aspect                             1.500                   1.500
+die                                280.962 x 188.730 um    the same
+=================================  ======================  ============
 
 A margin of 2.16 um between core and die holds the pins. Rows stop 1.296 um
 short of a column at its sides, over the column's whole height, and 1.08 um
@@ -205,8 +207,10 @@ The floorplan therefore gives the crossing nets two kinds of path:
   holds wires alone, with no rails, stacks or cells, and offers M2 to M7 in
   full, and so do its mouths, 3 um into the channels on both sides. Where it
   passes through a channel its rows hold the repeaters, the trunk buffers and
-  the units' own cells, and the supply stacks of its rails stand staggered
-  along the rails (see Layers), so that no line of stacks crosses it.
+  the units' own cells, and the rail-end and trunk-row stacks of its rails
+  stand staggered along the rails (see Layers). The grid's stacks under the
+  M9 straps stand in line, as elsewhere, since global routing closes without
+  moving them (run record *Middle channel*, release 1.2).
 
 The channel lies where every macro's clock, address and enable pins face, so
 the trunk runs along it with a tap in each channel, and no trunk wire crosses
@@ -369,7 +373,8 @@ net, so it joins M9 through every stack on its rail, and through a V8 array of
 over the macros and their halos. It stops 0.08 um short of the macro stripes
 below. Each rail end beside a macro gets one more stack, 0.6 um (VDD) or 0.9 um
 (VSS) in from the end, unless a stack of its net stands within 4 um, since the
-nearest M9 strap may lie over the macro. No such stack stands within 3 um of a
+nearest M9 strap may lie over the macro. In the middle channel these copies
+step inwards by 0 to 2 um, rail by rail. No such stack stands within 3 um of a
 macro's pin edge, where the copies left global routing one track short. The
 rails within 1 um of the middle of the middle channel (y = 94.36 um, midway
 between the lowest and the highest macro clock pin), where the clock trunk
@@ -377,14 +382,19 @@ stands, get a stack every 5 um and at both ends, unless a stack of their net
 stands within 1 um. Over the columns the middle channel has no rails, so these
 stacks stand in the channels only.
 
-The SRAM clock buffers are placed with the clock tree, 3.5 um out from their
-macro's pin edge, beyond the band without rail-end stacks. Each gets a stack on
+Each SRAM macro's clock gate is fixed before global placement, 3.5 um out from
+its macro's pin edge in the row of the clock pin, beyond the band without
+rail-end stacks. The clock tree stage hangs it on the register tree at the
+level, the nearest register's leaf parent or one or two above, that clocks the
+macro nearest that register, so the gated and free sinks stay within the skew
+limit together (Clock tree below). Each gets a stack on
 its VDD rail and one on its VSS rail, on the M3 track nearest its middle, the
 VSS stack 0.576 um further from the macro, unless a stack of the same net
 already stands within 1 um on that rail. A stack moves away from the macro
 until no stack of the other net on a neighbouring rail stands within 0.3 um.
-Without them, sign-off read 21.5 mV on VDD at the buffer of ``u_hist_ram4``,
-whose nearest VDD stack stood 6.4 um along its rail. The clock trunk's
+Without them, release 1.1's sign-off read 21.5 mV on VDD at the clock buffer
+of ``u_hist_ram4``, whose nearest VDD stack stood 6.4 um along its rail. The
+gates now switch only on their macros' accesses, but the stacks stay. The clock trunk's
 buffers (the root, the spine and branch drivers and the taps) get stacks by
 the same rule, and the spine driver stands 5 um into the west channel, clear
 of the band beside the pin edge.
@@ -400,6 +410,27 @@ strap of its net that crosses the macro. The array takes two or three M6 tracks
 at its row, and it leaves the outer 4.7 um of the macro free on M5 and M7. The
 rows lie at other heights in a macro that is mirrored about the x axis, so each
 master and mirror image has a grid of its own.
+
+Clock tree
+----------
+
+The trunk runs from a root buffer at the clock pin up the west lane channel
+to the middle channel, east along it at y = 94.4 um to two branch buffers at
+the die's middle, and to a tap buffer in each of the six channels between the
+columns. The tree builder builds the gated trees first, under the gates of the
+lanes, the window, the ingest, the streamers, the eight capture registers and
+the two configuration register groups, and then the trees under the taps,
+which balance those gates' clock pins against the free registers. Delay
+buffers ahead of the early taps bring every tap to within 8 ps of the latest.
+
+The 16 macro clock gates join the tree last, each on a net of the tap tree
+near its macro (see Power grid, Layers). On the release 1.2 layout ``make
+check-clock`` reads, over gated and ungated sinks together, an insertion
+delay of 348.5 ps and a skew of 56.5 ps at the slow corner, against limits of
+380 and 60 ps, with ``u_state_ram3`` the latest sink. Release 1.1 had 337.0
+and 44.8 ps. The skew grew because a gate's delay differs more from a leaf
+buffer's than the old macro clock buffer's did, and the tree places each gate
+on a whole tree level, about 20 ps apart.
 
 Bit slices
 ----------

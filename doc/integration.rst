@@ -3,18 +3,18 @@ Integration
 
 The zone optimizer is one flat ASAP7 hard macro, ``zone_optimizer``, clocked
 at 1.41 GHz (709.2 ps) from a single pin at its southwest corner. It contains
-97,396 standard cells, not counting fill, decap and tap cells, and 16 SRAM
+97,017 standard cells, not counting fill, decap and tap cells, and 16 SRAM
 macros. It takes histograms on its north edge, drives its two output streams
 on its east edge and has its clock, reset and scan pins on its south edge. It
 is supplied through its own M9 straps, which the chip feeds from its bumps.
 The ports and their behaviour are given in the interface document. This guide
 tells you how to place, connect, time and supply the block at the chip.
 
-The figures here come from the final layout of the release 1.1 run, built
-from a clean checkout at commit ``1fe56ea`` by the flow of commit
-``05b4bd5``, unless the text names another source. They were measured on an
-identical build of that flow, from its final layout, its views and their
-logs. The final timing report comes from the final stage, which reads the
+The figures here come from the final layout of release 1.2, built by the
+flow of commit ``78655ea``, unless the text names another source. They were
+measured on the working build of that commit, from its final layout, its
+views and their logs, and the release run's sign-off gives the power and IR
+figures. The final timing report comes from the final stage, which reads the
 constraints on the extracted wires. ``make views`` writes the same views from
 whatever final layout the flow has built, so check the figures against the
 views and logs that you receive.
@@ -64,12 +64,12 @@ file                              use                                      how i
 read-back                          what it holds                                                 on this layout
 =================================  ============================================================  ==========================
 abstract and timing views          the LEF and the three Liberty files load together in a        300 of 300 pins, latest
-                                   fresh session, every signal pin of the LEF is in each view    arc 308.44, 246.57 and
-                                   with the same direction, and the latest clock tree arc        215.32 ps, passed
+                                   fresh session, every signal pin of the LEF is in each view    arc 319.07, 250.81 and
+                                   with the same direction, and the latest clock tree arc        215.94 ps, passed
                                    falls from slow to typical to fast
-netlist, constraints, parasitics   in a fresh session at the slow corner, each mode's SDC        setup +19.77 ps against
-                                   sources and calls nothing outside itself, every pin it names  +19.8 (func) and +384.92
-                                   exists, and setup slack is within 1.0 ps of the final         against +384.9 (shift),
+netlist, constraints, parasitics   in a fresh session at the slow corner, each mode's SDC        setup +12.21 ps against
+                                   sources and calls nothing outside itself, every pin it names  +12.2 (func) and +391.60
+                                   exists, and setup slack is within 1.0 ps of the final         against +391.6 (shift),
                                    report's for that mode                                        passed
 GDS                                one top cell, named as the LEF macro, whose extent and die    outline equal, 300 of 300
                                    boundary are the LEF outline, and a label and a pin shape     pins, passed
@@ -134,7 +134,7 @@ Clock
 ``clk`` drives the block's own tree, which reaches every register and the 16
 SRAM clock pins, 13,558 sinks in all. Its trunk runs from a root buffer beside
 the pin up the west lane channel to the middle channel and east along it at
-y = 94.2 um, with a tap buffer in each of the six channels between the macro
+y = 94.4 um, with a tap buffer in each of the six channels between the macro
 columns. No trunk wire crosses a macro. ``make check-clock`` measures the
 insertion delay from the ``clk`` pin to every sink on the final layout, with
 the late derates of the functional constraints. Use the mean for the chip's
@@ -144,14 +144,17 @@ registers that exchange data with them.
 ========  ============  ===========  ==========  ======
 corner    earliest      mean         latest      skew
 ========  ============  ===========  ==========  ======
-slow      292.2 ps      313.9 ps     337.0 ps    44.8 ps
-typical   233.2 ps      247.9 ps     267.6 ps    34.4 ps
-fast      200.7 ps      212.9 ps     232.1 ps    31.4 ps
+slow      292.0 ps      323.6 ps     348.5 ps    56.5 ps
+typical   233.1 ps      254.9 ps     272.3 ps    39.2 ps
+fast      201.8 ps      218.3 ps     232.9 ps    31.1 ps
 ========  ============  ===========  ==========  ======
 
-The limits are 380 ps of insertion delay and 60 ps of skew. The latest sink at
-every corner is an SRAM clock pin, ``u_hist_ram1.u_macro/clk`` at the slow
-corner and ``u_field_ram1.u_macro/clk`` at the typical and fast corners. The
+The limits are 380 ps of insertion delay and 60 ps of skew. The latest sink
+is ``u_state_ram3.u_macro/clk`` at the slow corner and a lane register
+(``g_lane[2].u_lane.clip_histogram_q[34]``) at the typical and fast corners.
+Each SRAM macro is clocked through a clock gate beside its clock pin, which
+passes only the edges of its accesses, and the measurement counts every edge
+as passed. The
 timing views carry the same tree as the minimum and maximum clock tree path
 arcs of ``clk``.
 
@@ -163,34 +166,37 @@ The functional budgets are 320 ps on the ``hist_`` stream, 285 ps on
 other direction, with minimum delays of 0. The scan ports have 284 ps in
 functional mode. In shift mode every port has 2.0 ns in a 5.0 ns period. The
 budgets count from the clock pin of one register whose arrival is near the
-mean of the tree, and ``func.sdc`` names it
-(``g_lane[3].u_lane.gain_q[2]$_DFFE_PP_/CLK``). Its clock arrives
-270.3 ps (early) to 314.6 ps (late) after the edge at ``clk`` at the slow
-corner, where the mean is 313.9 ps.
+mean of the tree, and ``func.sdc`` finds it when it is read on the built
+tree (``g_lane[3].u_lane.result_backlight_q[11]$_DFFE_PP_/CLK`` on this
+layout). Its clock arrives 278.5 ps (early) to 324.0 ps (late) after the edge
+at ``clk`` at the slow corner, where the mean is 323.6 ps.
 
-The timing views count from the ``clk`` pin instead, with the block's tree in
-their arcs, and carry no clock uncertainty, so you add the chip's. At the slow
-corner, with an ideal clock edge, a sharp data edge and 10 fF on each output
-beyond the pin's own capacitance (as a timer reads the view), the views and
-the budgets compare as follows. Each figure is the worse of the rising and
-falling edge. An input is needed by 709.2 ps less its setup figure, and the
-budget lets it arrive 314.6 ps plus the budget after the edge. An output is
-valid after its clock-to-output figure, and the budget asks for it by
-709.2 + 314.6 ps less the budget.
+The SDC launches each input at the reference register's late arrival plus
+the budget, and captures each output at its early arrival, less the 21 ps of
+setup uncertainty and plus the credit for the clock path that the output's
+register shares with it, less the budget. ``make port-timing`` reports the
+worst path through each port group at the slow corner, on the final layout,
+as the SDC reads it. The times count from the edge at the ``clk`` pin.
 
-===========================  ========  =======================  ===================================
-ports                        budget    slow view                time after the ``clk`` edge
-===========================  ========  =======================  ===================================
-``hist_tdata/tvalid/tlast``  320 ps    setup at most 37.1       needed by 672.1, budget 634.6
-``level_tready``             285 ps    setup 40.8               needed by 668.4, budget 599.6
-``field_tready``             355 ps    setup -8.3               needed by 717.5, budget 669.6
-``hist_tready``              320 ps    539.1 to output          valid at 539.1, budget 703.8
-``level_*`` outputs          285 ps    at most 576.8 to output  valid at 576.8, budget 738.8
-``field_*`` outputs          355 ps    at most 516.0 to output  valid at 516.0, budget 668.8
-===========================  ========  =======================  ===================================
+===========================  ========  ================================================  ========
+ports                        budget    the SDC at the port, after the ``clk`` edge       slack
+===========================  ========  ================================================  ========
+``hist_tdata/tvalid/tlast``  320 ps    arrives by 644.0 ps                               +21.7 ps
+``level_tready``             285 ps    arrives by 609.0 ps                               +46.9 ps
+``field_tready``             355 ps    arrives by 679.0 ps                               +18.2 ps
+``hist_tready``              320 ps    valid at 607.3 ps, required by 659.5 ps           +52.2 ps
+``level_*`` outputs          285 ps    valid by 642.7 ps, required by 688.9 to 694.5 ps  +51.8 ps
+``field_*`` outputs          355 ps    valid by 560.6 ps, required by 618.9 to 624.5 ps  +63.9 ps
+===========================  ========  ================================================  ========
 
-The input hold figures of the slow view are 165 to 199 ps on the stream inputs
-and 149 to 190 ps on ``scan_in``, because the block's registers are clocked
+Release 1.1's table counted the outputs' requirement from the reference
+register's late arrival with no uncertainty, which was 35 to 56 ps later than
+the SDC that you receive. The timing views count from the ``clk`` pin, with
+the block's tree in their arcs, and carry no clock uncertainty, so you add the
+chip's.
+
+The input hold figures of the slow view are 155 to 199 ps on the stream inputs
+and 163 to 196 ps on ``scan_in``, because the block's registers are clocked
 that long after the ``clk`` pin. An input must therefore hold its value for
 that time after the edge, which the budgets' minimum delay of 0 from the
 reference register covers.
@@ -227,7 +233,7 @@ pins are the M9 straps, 1.6 um wide and running north to south over the whole
 core, a strap of each net every 10 um and the two nets 5 um apart (28 of each
 net). M8 straps and via stacks take them down to the M1 and M2 rails and to
 the M4 supply rows of the SRAMs. Extra stacks stand on the rails beside every
-SRAM clock buffer and clock trunk buffer, one of each net unless the grid
+SRAM clock gate and clock trunk buffer, one of each net unless the grid
 already has one within 1 um, because these buffers draw 40 to 60 uA and each
 micron of rail to a stack then costs about 2 mV. Feed both nets at the bump
 sites of the power model, on a 40 um grid for each rail with the ``VSS`` grid
