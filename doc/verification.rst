@@ -450,6 +450,29 @@ failed in the first cycle after reset. The four-state run without a reset
 failed on unknown outputs. The write-order checks of the macro models failed
 on the two mutants that they catch, with the lines in the table of mutants.
 
+Clock gates
+~~~~~~~~~~~
+
+Gating a clock changes no output, so no run of the testbench fails when a
+gate's enable is held high. ``make power-counts`` covers that instead. It runs
+the workload with counters bound into the testbench and fails on any gated
+clock edge in a cycle whose enable was low, on any enabled cycle without an
+edge, and on any macro whose accesses differ from those that
+``tests/power/schedule_counts.py`` derives from the pass schedule. It passed
+on the RTL of release 1.2, with every one of the 36 gated clocks following its
+enable. It failed with the enable of ``u_field_ram0``'s gate forced high
+(90,617 stray edges) and forced low (the testbench failed as well), and the
+schedule script failed on a log with one access count changed
+(``tests/power/README.rst``). Sign-off's mutant check replaces a mutant that
+only holds a gate's enable high by proof.
+
+With the macro clocks gated, a macro model turns its read data unknown only
+after an edge in reset, so a read data word used later than the cycle after
+its read would go unseen. No check covers that. The models arm their
+write-order checks on three edges in a row with the macro disabled, which now
+come only from reset. The bench's resets are long enough, and
+``make power-counts`` shows 5 such edges in the workload run.
+
 What is not covered here
 ------------------------
 
@@ -464,6 +487,11 @@ What is not covered here
   macro pin, such as the two surviving mutants.
 * The write order of S0 and S1, and the address and data of each write
   beyond the order that the macro models check.
+* A late use of SRAM read data, as above, and a sequential proof that the
+  gated registers equal the enable multiplexers they replace. The bench, the
+  four-state run and the netlist equivalence chain pass on the gated RTL.
+* The timing of ``scan_en`` to the clock gates' test pins, which case
+  analysis holds in both modes.
 
 Equivalence
 -----------
