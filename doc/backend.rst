@@ -365,8 +365,49 @@ leaf buffers of the free clock  some of their 5.42 mW. How many fall behind a
                                 gate depends on the new tree
 ==============================  ================================================
 
-The gates' own power comes on top. The expected total is therefore near
+The gates' own power comes on top. The expected total was therefore near
 96 mW, against the goal of 115 mW.
+
+Release 1.2
+~~~~~~~~~~~
+
+The layout of release 1.2 draws 94.54 mW at the workload (sign-off's power
+check on the working build of commit ``78655ea``, run with ``--record``), 38%
+less than release 1.1 and 20.46 mW under the goal of 115 mW.
+
+=========================  ===========  ===========
+class                      release 1.1  release 1.2
+=========================  ===========  ===========
+macros                     107.33       54.20
+clock network              12.49        11.28
+sequential                 22.08        18.14
+combinational              10.93        10.92
+internal                   91.23        34.40
+switching                  15.22        13.77
+leakage                    2.37         2.37
+total                      152.82       94.54
+=========================  ===========  ===========
+
+==================================  ===========  ===========
+unit                                release 1.1  release 1.2
+==================================  ===========  ===========
+SRAM macros                         107.33       54.20
+gain lanes (6)                      14.91        14.80
+clock tree buffers                  12.00        11.19
+repair buffers, top-level logic     4.25         4.39
+zone updaters (6)                   3.56         3.52
+configuration decoder               2.75         0.66
+zone window                         2.40         2.38
+histogram capture registers         1.83         0.08
+result assembler                    1.51         1.50
+others                              2.28         1.82
+==================================  ===========  ===========
+
+The macros saved 53.13 mW, against the 52.93 mW expected from the counts, and
+the capture and configuration registers 3.84 mW. The clock tree has 868
+buffers against 736 and saved 0.81 mW only, since the gated groups' trees
+still run in every cycle up to their gates. What is left is mostly the
+macros' fixed 44 mW and the lanes, whose gates are open in 82% of the run.
 
 Power sources
 -------------
