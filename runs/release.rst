@@ -211,3 +211,27 @@ It applies the release bars, under which an open item fails, and passed::
     SIGNOFF PASS zone_optimizer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Its report marks the run as a release run.
+
+Release 1.2
+-----------
+
+The release run of 1.2 was one ``make signoff`` in a fresh clone at commit
+``78655ea``, with ``build`` linked to an empty folder, and, at the same time
+in a second fresh clone at that commit, ``make final views`` followed by
+``signoff run signoff/zone_optimizer.toml --release``. Both clones built a
+final DEF byte for byte that of the working build of that commit (sha256
+``d8720f45...``), on which ``runs/signoff.csv`` had been renewed with
+``--record`` before the release commit.
+
+First clone, ``make signoff``, the checks with figures::
+
+    PASS  rtl          7 of 7 items passed, 2424 s
+    PASS  power        3 of 3 items passed, 2847 s
+    PASS  ir           2 of 2 items passed, 3255 s
+
+The sign-off power is 94.54 mW at the workload in the recording run. The IR
+analysis of the release run read VDD 1.33% (9.3 mV) and VSS 1.89% (13.2 mV),
+the VSS worst at the west end of the window channel's top rows (104.5,
+183.6 um), where release 1.1 read 12.8 mV. The rtl check left 710 compare
+points to random cycles, all bits of ``excess_q``, ``step_low_q``,
+``step_high_q`` and ``filter_product_q`` in the six lanes.
