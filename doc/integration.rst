@@ -241,15 +241,13 @@ offset by 20 um in both directions, which gives 35 ``VDD`` and 32 ``VSS``
 bumps. Each bump feeds the two straps of its net under its 16 um pad.
 
 ======================================  ==========================================================
-static IR drop, each rail               ``VDD`` 10.6 mV (1.52%), worst at ``g_lane[1].u_lane``
-                                        (59.4, 71.0 um), and ``VSS`` 12.8 mV (1.82%), worst at
-                                        ``u_window.west_weights_q[26]`` (105.0, 184.1 um), at
-                                        the north end of the window channel, from the release
-                                        run's sign-off
+static IR drop, each rail               ``VDD`` 9.3 mV (1.33%) and ``VSS`` 13.2 mV (1.89%),
+                                        worst at the west end of the window channel's top rows
+                                        (104.5, 183.6 um), from the release run's sign-off
 limit                                   2% of the supply on each rail, 14 mV
 SRAM macros in the analysis             each macro's Liberty power plus 3.0 mW (256x128) or
-                                        2.0 mW (256x64), 107.3 mW in all
-power at the workload                   152.82 mW, from the release run's sign-off, and
+                                        2.0 mW (256x64), 54.2 mW in all
+power at the workload                   94.54 mW, from sign-off's power check, and
                                         written into the power model by ``make views`` run
                                         after it
 sources                                 the bump sites of the power model, never whole straps
@@ -257,8 +255,9 @@ sources                                 the bump sites of the power model, never
 
 The 2% limit is the block's own share. The drop in the chip's grid and bumps
 down to the M9 straps adds to it, so your chip budget must leave room for
-both. The worse rail, ``VSS``, leaves 1.2 mV of margin. Note that the SRAMs
-take 107.3 mW of the 152.82 mW at the workload. The analysis adds the specification's 44.0 mW
+both. The worse rail, ``VSS``, leaves 0.8 mV of margin. Note that the SRAMs
+take 54.2 mW of the 94.54 mW at the workload, since each is clocked only on
+its accesses. The analysis adds the specification's 44.0 mW
 for the 16 macros to their power from the kit's typical-only Liberty view, and
 the IR check loads the grid the same way, so the power and IR figures are
 estimates until real memories are merged.
