@@ -235,3 +235,35 @@ the VSS worst at the west end of the window channel's top rows (104.5,
 183.6 um), where release 1.1 read 12.8 mV. The rtl check left 710 compare
 points to random cycles, all bits of ``excess_q``, ``step_low_q``,
 ``step_high_q`` and ``filter_product_q`` in the six lanes.
+
+The first clone ended::
+
+    PASS  drc          3 of 3 items passed, 5887 s
+    PASS  mutants      2 of 2 items passed, 5965 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS zone_optimizer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS: check_clock
+    PASS: check_vt
+    scan: PASS, 1547 bits checked on 16 chains
+    PASS: check_slices
+    PASS: check_floorplan
+    four_state: PASS
+    signoff: the sign-off command and every own check passed
+
+The release bars, second clone::
+
+    PASS  drc          3 of 3 items passed, 6049 s
+    PASS  mutants      2 of 2 items passed, 6133 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS zone_optimizer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report marks the run as a release run. Both reports give 94.54 mW,
++14.6 ps of setup, +14.6 ps of hold, 1.89% of IR drop and 70,047 cycles a
+frame, the README's figures. The rtl check's note reads "not a full proof:
+710 of 42743 compare points rest on 20000 random cycles". The two mutant
+survivors of release 1.1 survive again.
+
+Not done: ``make views`` was not run again in the first clone after its
+sign-off, so the power model written by the release run carries the
+layout's pins, bumps and macros but was written before the sign-off report
+existed.
