@@ -263,7 +263,8 @@ frame, the README's figures. The rtl check's note reads "not a full proof:
 710 of 42743 compare points rest on 20000 random cycles". The two mutant
 survivors of release 1.1 survive again.
 
-Not done: ``make views`` was not run again in the first clone after its
-sign-off, so the power model written by the release run carries the
-layout's pins, bumps and macros but was written before the sign-off report
-existed.
+The power model of the views was written by ``make views`` before the
+sign-off report existed, so it carried no workload power. The same command
+line of ``scripts/power_model.py`` was then run again in the first clone on
+its sign-off report, and printed ``power: 94.54 mW at the workload, 54.20 mW
+of it in the macros``. The other views were not written again.
