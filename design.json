@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.7092,
-      "target_ns": 0.7092
+      "period_ns": 0.625,
+      "target_ns": 0.625
     }
   ],
   "reset": {

@@ -1,7 +1,7 @@
 # Functional mode constraints
 
 # Clock
-create_clock -name clk -period 709.2 [get_ports clk]
+create_clock -name clk -period 625.0 [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -59,9 +59,9 @@ set_input_delay {*}$outside -min 0 [get_ports field_tready]
 
 # Scan ports, at 40% of the period outside as in shift mode
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 284 $scan_inputs
+set_input_delay {*}$outside -max 250 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 284 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 250 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Reset

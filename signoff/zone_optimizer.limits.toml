@@ -15,11 +15,12 @@ top_supply_layer = "M9"
 [power]
 macro_mw = { fakeram_256x128 = 3.0, fakeram_256x64 = 2.0 }
 
-# Functional clock: 1.41 GHz
+# Functional clock: the 1.6 GHz speed grade, 625.0 ps. The 1.41 GHz grade
+# (709.2 ps) is closed by release 1.2; every other limit holds for both grades.
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.7092
+period_ns = 0.625
 uncertainty_ns = [0.008, 0.021]
 
 # Scan shift clock: 200 MHz
@@ -56,7 +57,7 @@ modes = ["func"]
 input_ns = [0.0, 0.355]
 output_ns = [0.0, 0.355]
 
-# Throughput: 12 iterations within 200 us at 709.2 ps
+# Throughput: 12 iterations within 200 us at the slower grade, 709.2 ps
 [[goal]]
 figure = "bench_frame_cycles"
 max = 282000
@@ -67,8 +68,8 @@ max = 282000
 figure = "die_area_um2"
 max = 53026
 
-# Power recovery: workload power at most 115 mW at 1.41 GHz, a quarter below
-# the 152.82 mW of release 1.1, with every other limit unchanged
+# Workload power at most 115 mW, a quarter below the 152.82 mW of release 1.1,
+# held at the functional clock above
 [[goal]]
 figure = "power_mw"
 max = 115

@@ -49,8 +49,8 @@ reason = "scan flops are swapped in after the floorplan and stitched into 16 cha
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.284]
-output_ns = [0.0, 0.284]
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
 
 # Every port in shift mode, at 40% of the 5 ns period
 [[timing.port]]
