@@ -332,14 +332,14 @@ Rebuilding the views
 From a clean checkout, with the tools of ``tools/`` installed and ``build``
 linked to a folder outside the checkout, run::
 
-    make views
+    make signoff
 
-This builds the flow from synthesis to the final layout and GDS, then writes
-and reads back the views in ``build/zone_optimizer/views``. The power model
-takes its workload figure from the last sign-off run
-(``build/signoff/zone_optimizer/report.json``), so run ``make signoff`` and
-then ``make views`` again to bring it in. The model says so when that run read
-another layout or none. To write views from a final layout in another folder
+This builds the flow from synthesis to the final layout and GDS, runs the
+sign-off command on it, then writes and reads back the views in
+``build/zone_optimizer/views``. The power model takes its workload figure from
+that run's report (``build/signoff/zone_optimizer/report.json``), so the views
+come after it. ``make views`` alone stops when that report is missing or read
+another layout. To write views from a final layout in another folder
 without rebuilding it, name the folder and mark its database and GDS as old::
 
     make views LAYOUT_DIR=DIR -o DIR/final.odb -o DIR/final.gds

@@ -54,16 +54,21 @@ with open(arguments.limits, "rb") as source:
 macro_mw = limits["power"]["macro_mw"]
 ir_limit = limits["limits"]["ir_drop_pct"]
 
-# Take the power at the workload from the last sign-off run, if it read this layout
+# Take the power at the workload from the sign-off run of this layout
+# The model is written only after that run, so a missing report or one of another layout stops it.
 with open(arguments.def_file, "rb") as source:
     digest = hashlib.sha256(source.read()).hexdigest()
-workload = None
-if os.path.exists(arguments.report):
-    with open(arguments.report) as source:
-        report = json.load(source)
-    read = [value for key, value in report.get("inputs", {}).items() if key.endswith(".def")]
-    workload = (report["figures"], digest in read)
-
+if not os.path.exists(arguments.report):
+    sys.exit(f"power: no sign-off report in {arguments.report}: run the sign-off command on this layout first")
+with open(arguments.report) as source:
+    report = json.load(source)
+read = [value for key, value in report.get("inputs", {}).items() if key.endswith(".def")]
+if digest not in read:
+    sys.exit(f"power: the sign-off report {arguments.report} read another layout than {arguments.def_file}")
+figures = report.get("figures", {})
+missing = [name for name in ("power_mw", "macro_power_mw", "leakage_power_mw", "workload_ns") if name not in figures]
+if missing:
+    sys.exit(f"power: the sign-off report has no {', '.join(missing)}")
 
 def boxes(values):
     return "[" + ", ".join("[" + ", ".join(f"{value:.3f}" for value in box) + "]" for box in values) + "]"
@@ -102,23 +107,16 @@ lines += [
 for name, master, x, y, orient in sorted(macros):
     lines.append(f"\"{name}\" = {{ master = \"{master}\", added_power_mw = {macro_mw[master]}, "
                  f"x = {int(x) / units:.3f}, y = {int(y) / units:.3f}, orient = \"{orients[orient]}\" }}")
-lines += ["", "# Power at the workload, from the last sign-off run"]
-if workload is None:
-    lines.append(f"# None: {arguments.report} does not exist")
-    print(f"power: no sign-off report in {arguments.report}, so no workload power")
-else:
-    figures, same = workload
-    if not same:
-        lines.append("# The run read another layout than this one, so the figures are of an earlier layout")
-        print("power: the last sign-off run read another layout")
-    lines += [
-        "[workload]",
-        f"total_mw = {figures['power_mw']:.2f}",
-        f"macro_mw = {figures['macro_power_mw']:.2f}",
-        f"leakage_mw = {figures['leakage_power_mw']:.2f}",
-        f"workload_ns = {figures['workload_ns']:.0f}",
-    ]
-    print(f"power: {figures['power_mw']:.2f} mW at the workload, {figures['macro_power_mw']:.2f} mW of it in the macros")
+lines += [
+    "",
+    "# Power at the workload, from the sign-off run of this layout",
+    "[workload]",
+    f"total_mw = {figures['power_mw']:.2f}",
+    f"macro_mw = {figures['macro_power_mw']:.2f}",
+    f"leakage_mw = {figures['leakage_power_mw']:.2f}",
+    f"workload_ns = {figures['workload_ns']:.0f}",
+]
+print(f"power: {figures['power_mw']:.2f} mW at the workload, {figures['macro_power_mw']:.2f} mW of it in the macros")
 with open(arguments.out, "w") as target:
     target.write("\n".join(lines) + "\n")
 print(f"power: wrote {arguments.out}")
