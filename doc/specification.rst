@@ -7,7 +7,8 @@ them from the 8-bin peak-luminance histograms of the 2,048 pixel blocks, one
 block per zone. A frame runs 12 iterations of a gain pass and an update pass,
 then one closing field pass, and streams the final levels and the backlight
 field with its gain. The block is one flat ASAP7 hard macro, ``zone_optimizer``,
-clocked at 1.41 GHz (709.2 ps). Its ports, packets, registers and streams are
+clocked at 1.6 GHz (625.0 ps). Release 1.2 closed the same block at 1.41 GHz
+(709.2 ps), and every other target holds for both grades. Its ports, packets, registers and streams are
 given in the interface document, which you should read first.
 
 The sizing parameter ``LANES`` sets the number of gain lanes. It may be 4 to
@@ -263,7 +264,15 @@ Gain lane
 Zone updater
    One slice for each lane. It takes ``G``, multiplies by ``mu``, shifts, adds
    the level and clamps, then forms the three filter products, their sum, the
-   rounding and the clamp. It receives one zone every 7 cycles.
+   rounding and the clamp. It receives one zone every 7 cycles. It keeps its
+   own copy of ``mu`` and ``step_shift``, one cycle behind the active
+   configuration registers, and picks each filter coefficient into a register
+   a cycle ahead of its multiply. At 625 ps the path from the active registers,
+   which sit in the configuration decoder on a gated clock, through the
+   coefficient multiplexer into the filter multiplier missed the clock after
+   routing (see the back-end notes, Speed grade of 625 ps). The active registers change only at frame start, outside every
+   update pass, so the copy is never read stale, and neither the latency nor
+   the rate changes.
 
 Histogram path
    The histogram words that a step needs (at most 6 at 10 lanes) are read one a
@@ -394,7 +403,7 @@ synchronizer stage.
 ========================  ==========================================================
 target                    figure
 ========================  ==========================================================
-functional clock          709.2 ps at SS, 0.63 V, 100 C, with 5% OCV derates
+functional clock          625.0 ps at SS, 0.63 V, 100 C, with 5% OCV derates
 hold                      also at FF
 scan shift clock          5.0 ns
 uncertainty               21 ps setup, 8 ps hold
@@ -412,8 +421,9 @@ Port budgets
 The functional budgets are the specification's: 320 ps on the ``hist_``
 interface, 285 ps on ``level_`` and 355 ps on ``field_``, each counted from the
 mean clock arrival at the registers, and applied to the ready signal in the
-other direction. Every port meets a flop through at most one multiplexer, so
-each budget leaves at least 350 ps inside the block.
+other direction. The budgets are the same at both speed grades, so at 625.0 ps
+the ``field_`` budget leaves 270 ps inside the block. Every port meets a flop
+through at most one multiplexer to stay within that.
 
 In shift mode the clock period is 5.0 ns. Every input, ``scan_en`` and
 ``scan_in`` included, has 2.0 ns of input delay, and every output has 2.0 ns of
@@ -530,8 +540,9 @@ cycle. The window shifts in ``R + 2`` into its broadcast register, so the lanes
 see the row in ``X = R + 3``. The lane's results are at its outputs in
 ``X + LANE_GAIN_LATENCY`` (the error sum, gain and backlight) or
 ``X + LANE_GATHER_LATENCY`` (the gathered error in the update pass). The
-updater's results follow ``UPDATER_LATENCY`` cycles after its inputs. The
-three figures are constants of ``zone_pkg`` that the sequencer uses by name.
+updater's results follow ``UPDATER_LATENCY`` cycles after its inputs, and it
+reads ``active`` from the cycle before ``gather_valid`` to the end of the
+update. The three figures are constants of ``zone_pkg`` that the sequencer uses by name.
 The error word is written at most 30 cycles after ``R``.
 
 ===================  ===================================================================
