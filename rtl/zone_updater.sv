@@ -27,6 +27,18 @@ module zone_updater
 
   assign update_valid = valid_q[6];
 
+  // Copy the configuration beside the lane. The copy is a cycle behind the
+  // active registers, which change only at frame start, outside every update
+  // pass, and it keeps the wire from the configuration decoder and its gated
+  // clock off the multipliers' cycle.
+  logic [7:0] mu_q;
+  logic [4:0] step_shift_q;
+
+  always_ff @(posedge clk) begin
+    mu_q <= active.mu;
+    step_shift_q <= active.step_shift;
+  end
+
   // Take the zone, and mu * G as two half products
   logic signed [34:0] step_low_q;
   logic signed [34:0] step_high_q;
@@ -34,8 +46,8 @@ module zone_updater
   logic [9:0] history_q;
 
   always_ff @(posedge clk) begin
-    step_low_q <= 35'(gather) * signed'({31'b0, active.mu[3:0]});
-    step_high_q <= 35'(gather) * signed'({31'b0, active.mu[7:4]});
+    step_low_q <= 35'(gather) * signed'({31'b0, mu_q[3:0]});
+    step_high_q <= 35'(gather) * signed'({31'b0, mu_q[7:4]});
   end
 
   always_ff @(posedge clk) begin
@@ -63,8 +75,8 @@ module zone_updater
   logic step_over_q;
   logic step_under_q;
 
-  assign shifted = step_product_q >>> active.step_shift;
-  assign reach = {29{1'b1}} << active.step_shift;
+  assign shifted = step_product_q >>> step_shift_q;
+  assign reach = {29{1'b1}} << step_shift_q;
   assign disagrees = (step_product_q[38:10] ^ {29{step_product_q[38]}}) & reach;
 
   always_ff @(posedge clk) begin
@@ -96,20 +108,24 @@ module zone_updater
   end
 
   // Multiply the filter terms in turn on one multiplier: b1 * x_prev, then
-  // a1 * l, then b0 * x once the step is known
-  logic signed [11:0] coefficient;
+  // a1 * l, then b0 * x once the step is known. Each coefficient is picked a
+  // cycle ahead into a register, off the multiplier's cycle.
+  logic signed [11:0] coefficient_q;
   logic [9:0] operand;
   logic signed [21:0] filter_product_q;
 
-  assign coefficient = ({12{valid_q[1]}} & active.b1)
-                     | ({12{valid_q[2]}} & active.a1)
-                     | ({12{valid_q[4]}} & active.b0);
+  always_ff @(posedge clk) begin
+    coefficient_q <= ({12{gather_valid}} & active.b1)
+                   | ({12{valid_q[1]}} & active.a1)
+                   | ({12{valid_q[3]}} & active.b0);
+  end
+
   assign operand = ({10{valid_q[1]}} & history_q)
                  | ({10{valid_q[2]}} & level_q)
                  | ({10{valid_q[4]}} & step_q);
 
   always_ff @(posedge clk) begin
-    filter_product_q <= coefficient * signed'({12'b0, operand});
+    filter_product_q <= coefficient_q * signed'({12'b0, operand});
   end
 
   // Collect b1 * x_prev - a1 * l with the rounding constant

@@ -145,12 +145,18 @@ module zone_updater_tb;
       wait_left = 0;
     end else if (update_index < update_count) begin
       update = update_at(update_index);
+      // Hold the configuration from the cycle ahead of the zone, as the
+      // updater takes its copy of it a cycle late
       if (!waiting) begin
         waiting = 1'b1;
         wait_left += int'(update.gap);
+        if (wait_left == 0)
+          wait_left = 1;
       end
       if (wait_left > 0) begin
         wait_left--;
+        if (wait_left == 0)
+          active <= config_t'(config_words[update.config_index]);
       end else begin
         gather_valid <= 1'b1;
         gather <= update.gather;
