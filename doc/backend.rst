@@ -88,6 +88,100 @@ estimates, which global routing moves by tens of picoseconds, so its margins
 are small. The functional SDC adds its own 18 ps of hold uncertainty at the
 SRAM clock pins (see Clock structure), which sign-off reads as well.
 
+Speed grade of 625 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.2 layout, timed as it stands at 625.0 ps with sign-off's slack
+check, misses setup by 69.6 ps at the slow corner, and 2,046 of 29,036
+endpoints miss. Hold is unchanged at +14.6 ps. ``scripts/path_groups.tcl``
+lists every failing endpoint with its worst path in the flow's timer, and
+``scripts/path_groups.py`` groups them by start and end unit. The flow's timer
+reads 2,352 endpoints below 0 ps on the same layout. In the table below the
+registers named are those of each group's worst path. The worst path's delay
+is split into the clock-to-output delay of its start, the cell delays after
+it, the wire delays, and the clock term, which is the launch clock arrival
+less the capture clock arrival and the common-path credit, plus the setup
+time and the 21 ps uncertainty. For a path from a port the clock term holds
+the input delay as well. Slack is the period less these four.
+
+=========================================  =====================================  ====  =====  =====  =====  ==========  =====  =====  =====
+start                                      end                                    < 0   < -50  worst  depth  clock to Q  cells  wires  clock
+=========================================  =====================================  ====  =====  =====  =====  ==========  =====  =====  =====
+gain_lane ``tree_sum_q``                   gain_lane ``row_sum_q``                1094  223    -70.6  18     72.3        561.7  3.6    58.1
+``field_tready`` port                      field_streamer ``count_q``             39    1      -66.0  11     0.0         247.5  4.3    439.2
+config_decoder ``active_q``                zone_updater ``filter_product_q``      333   40     -63.0  23     62.0        542.1  15.4   68.5
+``hist_tvalid`` port                       config_decoder ``ready_q``             4     1      -62.5  9      0.0         274.2  4.6    408.7
+zone_updater ``filter_offset_q``           zone_updater ``filter_offset_q``       124   3      -61.4  19     72.7        560.2  3.5    50.0
+histogram_ingest ``write_data_q``          u_hist_ram3 macro                      3     1      -52.2  9      67.5        446.2  74.2   89.3
+zone_window ``east_slots_q``               gain_lane ``product_sum_q``            464   0      -39.7  10     82.1        440.5  27.4   114.7
+config_decoder ``active_q``                gain_lane ``remainder_q``              160   0      -39.3  14     68.3        464.4  30.2   101.5
+``level_tready`` port                      level_streamer ``count_q``             17    0      -37.3  7      0.0         264.2  36.6   361.5
+iteration_sequencer ``plan_phase``         iteration_sequencer ``state_address``  8     0      -35.4  13     77.1        501.2  22.2   60.0
+reset_synchronizer ``reset_q``             ``level_tvalid`` port                  1     0      -32.4  6      64.2        202.0  33.4   357.8
+reset_synchronizer ``reset_q``             ``hist_tready`` port                   1     0      -32.0  6      63.9        172.4  27.9   392.8
+result_assembler ``slot_q``                u_field_ram3 macro                     1     0      -28.7  8      69.7        442.6  22.5   119.0
+histogram_crossbar ``capture_bank_q``      histogram_crossbar ``staging_q``       65    0      -28.1  10     67.6        410.6  58.1   116.9
+level_streamer ``out_data_q``              ``level_tdata`` port                   12    0      -24.9  4      57.5        205.0  34.9   352.5
+zone_window ``shift_low_select``           zone_window ``west_slots_q``           7     0      -22.9  8      73.8        461.9  36.2   76.0
+gain_lane ``error_sum_q``                  result_assembler ``slot_q``            4     0      -21.1  7      107.3       412.6  19.8   106.3
+reset_synchronizer ``reset_q``             ``field_tvalid`` port                  1     0      -20.3  5      64.2        117.7  35.6   427.8
+``hist_tlast`` port                        config_decoder ``apply_q``             1     0      -11.6  8      0.0         225.8  6.3    404.5
+histogram_ingest ``active_q``              histogram_crossbar ``staging_q``       5     0      -10.8  11     57.1        428.4  47.9   102.5
+result_assembler ``slot_q``                u_field_ram1 macro                     1     0      -8.3   13     67.7        460.7  17.1   87.9
+iteration_sequencer ``distribute_offset``  result_assembler ``lane_history_q``    2     0      -8.3   9      113.3       433.7  30.7   55.6
+iteration_sequencer ``write_init``         u_state_ram0 macro                     2     0      -5.2   10     80.5        416.5  65.4   67.8
+level_streamer ``read_entry_q``            level_streamer ``out_data_q``          1     0      -3.3   7      109.5       425.3  36.3   57.2
+histogram_ingest ``write_data_q``          u_hist_ram2 macro                      1     0      -1.4   8      58.2        405.7  67.4   95.1
+config_decoder ``data_q``                  config_decoder ``shadow_q``            1     0      -0.1   12     87.2        467.0  8.9    61.9
+=========================================  =====================================  ====  =====  =====  =====  ==========  =====  =====  =====
+
+No failing group starts at an SRAM macro, so the macros' 218 ps clock to
+output (240 ps with the 10% derate) is not among the causes. Four groups end
+at a macro input (the histogram write data, the field result words and the
+state initialization), nine go through a port, and none ends at a clock gate's
+enable. The wires are short in every group. Their load shows in the cell
+delays.
+
+Within the gain lanes and the updaters, the groups by pipeline stage are:
+
+============  =========================  ==========================================  ===  =====  =====  =====  ==========  =====  =====  =====
+unit          stage                      worst path                                  < 0  < -50  worst  depth  clock to Q  cells  wires  clock
+============  =========================  ==========================================  ===  =====  =====  =====  ==========  =====  =====  =====
+gain lane     adder tree and accumulate  ``tree_sum_q`` to ``row_sum_q``             185  8      -70.6  18     72.3        561.7  3.6    58.1
+gain lane     clip energy                ``code_pair_q`` to ``excess_q``             577  212    -68.6  19     78.9        561.3  2.8    50.5
+zone updater  updater filter             ``filter_offset_q`` to ``filter_offset_q``  65   2      -61.4  19     72.7        560.2  3.5    50.0
+gain lane     divider                    ``remainder_q`` to ``remainder_q``          120  3      -57.3  16     86.2        538.8  2.8    54.4
+zone updater  updater step               ``step_high_q`` to ``step_product_q``       36   1      -52.2  17     72.0        542.7  2.9    59.6
+gain lane     error sum                  ``halo_sum_q`` to ``halo_term_q``           212  0      -44.5  20     71.1        544.3  2.7    51.4
+zone updater  step_q                     ``step_delta_q`` to ``step_q``              23   0      -14.7  14     98.1        489.7  3.7    48.1
+============  =========================  ==========================================  ===  =====  =====  =====  ==========  =====  =====  =====
+
+The stages were built for 709.2 ps. Each holds 16 to 20 cells with 540 to 560
+ps of cell delay, and the synthesized adder in ``tree_sum_q`` to
+``row_sum_q`` is close to a ripple carry. Each group closes as follows.
+
+========================================  ==========================================================
+group                                     how it closes
+========================================  ==========================================================
+gain lane and updater stages              synthesis at 625 ps, at high effort, with SLVT within the
+                                          28% share
+configuration to the zone updater         RTL: the updater copies ``mu`` and ``step_shift`` and picks
+                                          each filter coefficient a cycle ahead
+configuration to the gain lanes           synthesis at 625 ps
+zone window to the gain lanes             clock tree: the taps balanced on their mean arrival
+ports                                     synthesis at 625 ps, port paths unchanged in the RTL
+SRAM inputs, crossbar, sequencer          synthesis at 625 ps and placement as in release 1.2
+========================================  ==========================================================
+
+Synthesis at 625 ps with the RTL and flow of release 1.2 left 76 endpoints
+below 0 ps after routing (the flow's timer, slow corner), in six groups. The
+configuration to the zone updater was the worst at -11.7 ps, with a clock
+term of 102 ps against 55 to 60 in the lanes: the active registers are on
+the configuration decoder's gated clock at 318 ps, and lane 5's updater is
+clocked at 248 ps (early derate) from the tap whose registers arrive 20 to 30
+ps before the others'. The clip energy and adder tree stages came next at
+-5 ps. The run record of the speed grade has the runs that decided each change.
+
 Clock structure
 ---------------
 
