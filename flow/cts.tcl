@@ -331,17 +331,19 @@ proc tap_sinks {net} {
   return $pins
 }
 
-# Give the latest arrival at the slow corner among a tap's sinks
-proc latest_arrival {pins} {
-  set latest 0
+# Give the mean arrival at the slow corner over a tap's sinks
+proc mean_arrival {pins} {
+  set total 0.0
   foreach name $pins {
-    set latest [expr {max($latest, [get_property [get_pins $name] arrival_max_rise])}]
+    set total [expr {$total + [get_property [get_pins $name] arrival_max_rise]}]
   }
-  return $latest
+  return [expr {$total / max(1, [llength $pins])}]
 }
 
-# Delay each early tap by buffers ahead of it, to within half a buffer of the latest
-# The tree builder balances each tap's tree but not the taps against each other.
+# Delay each early tap by buffers ahead of it, to within half a buffer of the latest mean
+# The tree builder balances each tap's tree but not the taps against each other. Balanced on each tap's
+# latest register, the routed tree left the bulk of one tap 30 ps ahead of the others, and that tap's
+# earliest registers set the skew over all sinks.
 set tap_pins {}
 foreach net $tap_nets {
   dict set tap_pins [$net getName] [tap_sinks $net]
@@ -350,7 +352,7 @@ unset_dont_touch $trunk_insts
 set delay_master BUFx2_ASAP7_75t_SL
 set tolerance 8.0
 set delay_buffers 0
-set arrivals [dict map {net pins} $tap_pins { latest_arrival $pins }]
+set arrivals [dict map {net pins} $tap_pins { mean_arrival $pins }]
 set target [tcl::mathfunc::max {*}[dict values $arrivals]]
 for {set round 0} {$round < 12} {incr round} {
   set added 0
@@ -368,10 +370,10 @@ for {set round 0} {$round < 12} {incr round} {
   incr delay_buffers $added
   global_connect
   estimate_parasitics -placement
-  set arrivals [dict map {net pins} $tap_pins { latest_arrival $pins }]
+  set arrivals [dict map {net pins} $tap_pins { mean_arrival $pins }]
 }
 dict for {net arrival} $arrivals {
-  puts [format "cts: %s registers latest at %.1f ps at the slow corner" $net $arrival]
+  puts [format "cts: %s registers at %.1f ps on average at the slow corner" $net $arrival]
 }
 puts [format "cts: %d delay buffers ahead of the taps, aiming at %.1f ps" $delay_buffers $target]
 detailed_placement
