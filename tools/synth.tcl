@@ -56,7 +56,9 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # Price SLVT leakage high enough to keep SLVT under the specification's 28% share
 set_layout_estimate -figures {leak_price 0.5}
 
-synthesize
+# Build at high effort, which keeps the better of a high and a medium build
+# At 625 ps the gain lanes' clip and adder tree stages missed by 4 to 5 ps after routing at the default effort.
+synthesize -effort high
 write_netlist -flat -paths $out_dir/synth.v
 
 # Report the size and the estimate
