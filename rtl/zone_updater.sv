@@ -158,4 +158,23 @@ module zone_updater
   assign new_level = new_level_q;
   assign new_history = step_q;
 
+  // Check the configuration's read window
+  // The copies and the coefficient register read active from the cycle
+  // before gather_valid to three cycles after it, so it must not change in
+  // between. Hold the check off until the first reset has cleared the state.
+  // reset_seen and active_previous feed only the assertion, so synthesis
+  // drops them.
+  logic reset_seen = 1'b0;
+  config_t active_previous;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    active_previous <= active;
+  end
+
+  active_steady: assert property (@(posedge clk) disable iff (reset || !reset_seen)
+    (gather_valid || |valid_q[3:1]) |-> active == active_previous);
+
 endmodule

@@ -143,6 +143,11 @@ module zone_updater_tb;
         void'(queue.pop_back());
       waiting = 1'b0;
       wait_left = 0;
+
+      // Give the next zone's configuration during reset, so that a zone can
+      // come in the first cycle after it
+      if (update_index < update_count)
+        active <= config_t'(config_words[update_at(update_index).config_index]);
     end else if (update_index < update_count) begin
       update = update_at(update_index);
       // Hold the configuration from the cycle ahead of the zone, as the
@@ -150,8 +155,6 @@ module zone_updater_tb;
       if (!waiting) begin
         waiting = 1'b1;
         wait_left += int'(update.gap);
-        if (wait_left == 0)
-          wait_left = 1;
       end
       if (wait_left > 0) begin
         wait_left--;
