@@ -136,11 +136,12 @@ config_decoder ``data_q``                  config_decoder ``shadow_q``          
 =========================================  =====================================  ====  =====  =====  =====  ==========  =====  =====  =====
 
 No failing group starts at an SRAM macro, so the macros' 218 ps clock to
-output (240 ps with the 10% derate) is not among the causes. Four groups end
+output (240 ps with the 10% derate) is not among the causes. Five groups end
 at a macro input (the histogram write data, the field result words and the
-state initialization), nine go through a port, and none ends at a clock gate's
-enable. The wires are short in every group. Their load shows in the cell
-delays.
+state initialization), eight go through a port, and none ends at a clock
+gate's enable. The wire delays are small within the lanes and the updaters,
+where their load shows in the cell delays, and reach 58 to 74 ps only on the
+paths that cross a channel to a macro or to the crossbar.
 
 Within the gain lanes and the updaters, the groups by pipeline stage are:
 

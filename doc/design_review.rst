@@ -379,3 +379,95 @@ the RTL change and the layout scripts. The findings, with what was done:
        effect.
      - Added to those documents with the release 1.2 figures.
      - This section, the back-end notes and the run record.
+
+Review of the 1.6 GHz plan
+--------------------------
+
+The plan for the 625.0 ps grade (specification, Pipeline, and the back-end
+notes, Speed grade of 625 ps) was reviewed before the release layout was
+built, by a reviewer who had no part in it and was given the requirements,
+the analysis of the release 1.2 layout at the new clock, the RTL change in
+the zone updater with its unit bench, and the clock tree and synthesis
+changes. The reviewer ran the unit bench, the locked bench and the
+four-state run, and no layout. The findings, with what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 1
+     - medium
+     - The unit bench's wait of one cycle before each zone, added so that
+       the configuration is held ahead of the zone, meant that no zone came
+       in the first cycle after a reset (6 such zones in the old bench, 0 in
+       the new one).
+     - The bench gives the next zone's configuration during reset and no
+       longer waits. A probe counted 6 zones in the first cycle after a
+       reset again.
+     - ``make unit``.
+   * - 2
+     - medium
+     - The operand multiplexer is still in the filter multiplier's cycle. In
+       run B the flow read +8.7 ps from ``step_q`` to ``filter_product_q``,
+       below the ECO stage's 10 ps target.
+     - Kept. Sign-off reads +10.4 ps on that path in run B. The worst path
+       at sign-off is the ``field_tready`` port at +7.9 ps, whose budget is
+       fixed, and which no updater change would move.
+     - Sign-off's slack check. The run record of the speed grade.
+   * - 3
+     - medium
+     - Run B was judged by the flow's figures only, and the pending list
+       still gave the release 1.2 layout's -69.6 ps. IR, hold at the SRAM
+       pins and power at 625 ps were not yet measured.
+     - Sign-off's slack, power, IR and clock checks were run on run B, and
+       the pending row was renewed with each later figure until release.
+     - The run record of the speed grade, ``signoff/pending``.
+   * - 4
+     - low
+     - The specification said every port meets a flop through at most one
+       multiplexer, which the tables contradict, and gave the room inside
+       the block without the setup time, uncertainty and clock offset.
+     - The statement is replaced by the budgets' room less those terms, and
+       ``make port-timing`` gives each port group's slack.
+     - ``make port-timing`` in the release record.
+   * - 5
+     - low
+     - The updater's read window for ``active`` was given as "to the end of
+       the update", which overlaps the next zone's window.
+     - It is given as the cycle before ``gather_valid`` to the third cycle
+       after it.
+     - Finding 6.
+   * - 6
+     - low
+     - Nothing checks that ``active`` holds through that window, so a later
+       sequencer change could break the updater silently.
+     - An assertion in the updater checks it. It fails on the old unit
+       bench and on a forced miss in the locked bench, and passes the 12
+       locked runs.
+     - The unit bench and every locked run.
+   * - 7
+     - low
+     - The interface document, the verification notes, the integration
+       guide and the README still gave 709.2 ps.
+     - Each now gives 625.0 ps, and the README gives both grades.
+     - Read at release.
+   * - 8
+     - low
+     - The back-end notes' text counted four groups at a macro and nine
+       through a port, and called every wire short.
+     - Corrected to five and eight, with the wire delays of the channel
+       crossings.
+     - None.
+   * - 9
+     - low
+     - The tap balance's comment promised taps within half a buffer of the
+       target, while a delayed tap can overshoot it (run B's tap means spread
+       11.9 ps).
+     - The comment now says so. The skew over all sinks is measured on every
+       final layout.
+     - ``make check-clock``.

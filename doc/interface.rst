@@ -18,7 +18,7 @@ AXI4-Stream handshake: a beat transfers on a rising edge of ``clk`` where both
 ==============  =====  =====  ==========  ============================================
 port            dir    width  edge        meaning
 ==============  =====  =====  ==========  ============================================
-clk             in     1      southwest   the only clock, 709.2 ps in functional mode
+clk             in     1      southwest   the only clock, 625.0 ps in functional mode
 rst_n           in     1      south       block reset, active low, asynchronous assert
 hist_tdata      in     128    north       histogram and configuration packets
 hist_tvalid     in     1      north

@@ -8,8 +8,9 @@ block per zone. A frame runs 12 iterations of a gain pass and an update pass,
 then one closing field pass, and streams the final levels and the backlight
 field with its gain. The block is one flat ASAP7 hard macro, ``zone_optimizer``,
 clocked at 1.6 GHz (625.0 ps). Release 1.2 closed the same block at 1.41 GHz
-(709.2 ps), and every other target holds for both grades. Its ports, packets, registers and streams are
-given in the interface document, which you should read first.
+(709.2 ps), and every other target holds for both grades. Its ports, packets,
+registers and streams are given in the interface document, which you should
+read first.
 
 The sizing parameter ``LANES`` sets the number of gain lanes. It may be 4 to
 10, and every unit, the reference model and the testbench are correct at each
@@ -422,8 +423,11 @@ The functional budgets are the specification's: 320 ps on the ``hist_``
 interface, 285 ps on ``level_`` and 355 ps on ``field_``, each counted from the
 mean clock arrival at the registers, and applied to the ready signal in the
 other direction. The budgets are the same at both speed grades, so at 625.0 ps
-the ``field_`` budget leaves 270 ps inside the block. Every port meets a flop
-through at most one multiplexer to stay within that.
+the ``field_`` budget leaves 270 ps inside the block, from which the setup
+time, the uncertainty and the capture register's clock offset from the mean
+come off. The ready inputs reach the streamers' counters and data registers
+through several cells of control logic, and ``make port-timing`` gives the
+slack of the worst path through each port group.
 
 In shift mode the clock period is 5.0 ns. Every input, ``scan_en`` and
 ``scan_in`` included, has 2.0 ns of input delay, and every output has 2.0 ns of
@@ -541,8 +545,8 @@ see the row in ``X = R + 3``. The lane's results are at its outputs in
 ``X + LANE_GAIN_LATENCY`` (the error sum, gain and backlight) or
 ``X + LANE_GATHER_LATENCY`` (the gathered error in the update pass). The
 updater's results follow ``UPDATER_LATENCY`` cycles after its inputs, and it
-reads ``active`` from the cycle before ``gather_valid`` to the end of the
-update. The three figures are constants of ``zone_pkg`` that the sequencer uses by name.
+reads ``active`` from the cycle before ``gather_valid`` to the third cycle
+after it, which an assertion in the updater checks. The three figures are constants of ``zone_pkg`` that the sequencer uses by name.
 The error word is written at most 30 cycles after ``R``.
 
 ===================  ===================================================================

@@ -34,7 +34,7 @@ program exits without error and prints ``BENCH PASS`` and no ``BENCH FAIL``. The
 To repeat one run by hand, give the program its plusargs and the clock
 period::
 
-    build/bench/rtl/bench +test=reset_hist +seed=9 +period_ns=0.7092
+    build/bench/rtl/bench +test=reset_hist +seed=9 +period_ns=0.625
 
 ``+cases=FOLDER`` reads the cases from another folder than ``tests/cases``.
 
@@ -50,7 +50,7 @@ different numbers of frames.
 How a run works
 ---------------
 
-The clock period comes from ``+period_ns``, which sign-off sets to 0.7092.
+The clock period comes from ``+period_ns``, which sign-off sets to 0.625.
 The testbench changes its inputs a quarter period after each rising edge and
 samples the outputs at the falling edge, so a beat transfers at a rising edge
 where both ``tvalid`` and ``tready`` were high in that sample.

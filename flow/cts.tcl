@@ -340,7 +340,8 @@ proc mean_arrival {pins} {
   return [expr {$total / max(1, [llength $pins])}]
 }
 
-# Delay each early tap by buffers ahead of it, to within half a buffer of the latest mean
+# Delay each tap whose mean is more than the tolerance before the latest mean by buffers ahead of it
+# A delayed tap can end a few picoseconds past the target, since a buffer adds more than the tolerance.
 # The tree builder balances each tap's tree but not the taps against each other. Balanced on each tap's
 # latest register, the routed tree left the bulk of one tap 30 ps ahead of the others, and that tap's
 # earliest registers set the skew over all sinks.
