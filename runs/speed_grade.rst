@@ -85,5 +85,5 @@ layout read +8.7 ps. The skew fell to 43.7 ps, with the earliest register at
 Sign-off's slack check then passed setup and hold in both modes at every
 corner. Its worst setup path runs from the ``field_tready`` port to the field
 streamer's ``count_q`` at +7.9 ps, through the port's fixed budget of 355 ps.
-The filter multiplier's path from ``step_q`` read +10.4 ps. The power rose by
-0.5 mW over run A with the 150 copy and coefficient registers.
+The filter multiplier's path from ``step_q`` read +10.4 ps. The power was
+0.5 mW above run A's.
