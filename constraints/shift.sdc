@@ -19,9 +19,9 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 
 # Mode
-# Hold scan_en at 1 because every chain shifts in this mode. This selects SI at every scan flop
-# and opens the test enable of every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free, so that this mode times the scan enable tree from the port to the SE pin of
+# every scan flop and clock gate, and the capture cycle's functional paths at the shift clock. The
+# functional mode holds scan_en at 0, so no other mode times them.
 
 # Port electrical boundary
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -11,7 +11,7 @@ SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN_TOP)/report.json
 SCAN_DIR := $(LAYOUT_DIR)/scan
 ROUTED_PICTURE := $(BUILD)/$(DESIGN_TOP)_routed.png
 
-.PHONY: cts groute route eco final views picture-routed check-clock check-vt port-timing scan-shift signoff
+.PHONY: cts groute route eco final views picture-routed check-clock check-vt port-timing scan-enable-tree scan-shift signoff
 
 # Stage inputs, hashed as the Makefile's stages are
 CTS_INPUTS := $(LAYOUT_DIR)/place.sha flow/cts.tcl flow/stacks.tcl flow/corners.tcl tools/timing.tcl
@@ -85,7 +85,6 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds_merge.py
 
 # Hand-off views: constraints as timed, a timing view per corner, each from a session of its own, then the
 # abstract, netlist, parasitics, GDS, slice placement and power model, each read back once it is written
-# The power model needs the sign-off report of this layout, so make signoff writes the views after its run.
 # The timing views' SDC leaves out the driving cell of the ports, whose delay would otherwise enter every arc.
 views: $(VIEWS_DIR)/views.done
 $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.sha $(LAYOUT_DIR)/final.gds
@@ -142,6 +141,11 @@ port-timing: $(LAYOUT_DIR)/final.odb
 	$(call run_layout,scripts/port_timing.tcl,$(LAYOUT_DIR)/port_timing.log)
 	grep '^port_timing:' $(LAYOUT_DIR)/port_timing.log
 
+# Scan enable tree in shift mode: levels, SE pins reached, arrivals and slack at the slow and fast corners
+scan-enable-tree: $(LAYOUT_DIR)/final.odb
+	$(call run_layout_with,scripts/scan_enable_tree.tcl,$(LAYOUT_DIR)/scan_enable_tree.log,SDC_FILE=$(SHIFT_SDC))
+	grep '^scan_enable_tree:' $(LAYOUT_DIR)/scan_enable_tree.log
+
 # SLVT share of the final netlist
 check-vt: $(LAYOUT_DIR)/final.odb
 	python3 scripts/check_vt.py $(LAYOUT_DIR)/final.v
@@ -164,15 +168,12 @@ scan-shift: $(LAYOUT_DIR)/final.odb tests/scan/chains.tcl tests/scan/scan_shift_
 	  $(call run_scan_shift,$$corner,$$delays,$(SCAN_FILES),$(SCAN_DIR)) || failed=$$((failed + 1)); \
 	done; test $$failed -eq 0
 
-# Sign-off: the whole flow to GDS, the sign-off command, then the hand-off views and the project's own checks
-# The views follow the sign-off run because the power model takes its workload power from that run's report.
+# Sign-off: the whole flow to GDS, the sign-off command and the project's own checks
 # Every check runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_CHECKS := check-clock check-vt scan-shift check-slices check-floorplan four-state
-signoff: $(LAYOUT_DIR)/final.gds
+signoff: $(LAYOUT_DIR)/final.gds views picture-routed
 	@failed=""; \
 	signoff run signoff/$(DESIGN_TOP).toml -j $(TOOL_THREADS) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory views || failed="$$failed views"; \
-	$(MAKE) --no-print-directory picture-routed || failed="$$failed picture-routed"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  CHECK_DB=$(LAYOUT_DIR)/final.odb $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

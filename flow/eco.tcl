@@ -21,12 +21,13 @@ read_sdc $::env(SDC_FILE)
 set_max_transition 290 [current_design]
 
 # Count what is left to repair
-# Count slews with scan_en free, because the case analysis hides the scan enable tree from the repair,
-# while sign-off holds its slews to the limit in both modes
+# Count hold and slews with scan_en free, because the case analysis hides the scan enable tree from the
+# repair, while sign-off's shift mode times it. Its hold checks are then the shift mode's, since both
+# SDCs give scan_en a minimum input delay of 0.
 proc report_misses {label} {
   set setup [expr {min([worst_slack -max -scene slow], [worst_slack -max -scene fast])}]
-  set hold [expr {min([worst_slack -min -scene slow], [worst_slack -min -scene fast])}]
   unset_case_analysis [get_ports scan_en]
+  set hold [expr {min([worst_slack -min -scene slow], [worst_slack -min -scene fast])}]
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
     [sta::max_fanout_violation_count]}]
   set_case_analysis 0 [get_ports scan_en]
@@ -100,7 +101,9 @@ while {$rounds < 3} {
     repair_timing -setup -repair_tns 100 -setup_margin [expr {$setup_target + 2}] -skip_pin_swap
   }
   if {$hold < $hold_target && ($rounds == 1 || $hold < 0)} {
+    unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin [expr {$hold_target + 2}]
+    set_case_analysis 0 [get_ports scan_en]
   }
 
   # Legalize with the unchanged cells locked, so that only new and resized cells move

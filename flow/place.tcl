@@ -6,8 +6,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Buffer the ports, as the sign-off's electrical check asks
-# scan_en is under case analysis, so buffer_ports passes it over, and the repairs build its tree instead.
+# Free scan_en meanwhile, because buffer_ports passes over an input under case analysis, and the shift
+# mode times scan_en as a switching input.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then setup at the slow corner with ideal clocks
