@@ -6,24 +6,26 @@ layout, writes the GDS and the hand-off views, and runs the project's own
 post-layout checks. Each stage is a make target that reads the database of the
 stage before it and reruns only when the content of its inputs changes.
 
-=======================  ===============================================  ==================================
-command                  what it does                                     writes
-=======================  ===============================================  ==================================
-``make cts``             clock trunk, gate copies, trees, balance,        ``cts.odb``
-                         repair at the slow and fast corners
-``make groute``          global route, repair on its wires, antenna       ``groute.odb``
-                         jumpers
-``make route``           detailed route, fill, extraction                 ``route.odb``, ``.def``, ``.spef``
-``make eco``             repair of what the routed layout still misses    ``eco.odb``, ``.def``, ``.spef``
-``make final``           final database, netlist, parasitics, timing      ``final.odb``, ``.def``, ``.v``,
-                         report of both modes at three corners, GDS       ``.spef``, ``.gds``
-``make views``           hand-off views                                   ``views/``
-``make picture-routed``  picture of the final layout                      ``../zone_optimizer_routed.png``
-``make check-clock``     insertion delay and skew at every corner
-``make check-vt``        SLVT share of the final netlist
-``make scan-shift``      shift through all 16 chains at 200 MHz           ``scan/``
-``make signoff``         everything above and the sign-off command
-=======================  ===============================================  ==================================
+=========================  ===============================================  ==================================
+command                    what it does                                     writes
+=========================  ===============================================  ==================================
+``make cts``               clock trunk, gate copies, trees, balance,        ``cts.odb``
+                           repair at the slow and fast corners
+``make groute``            global route, repair on its wires, antenna       ``groute.odb``
+                           jumpers
+``make route``             detailed route, fill, extraction                 ``route.odb``, ``.def``, ``.spef``
+``make eco``               repair of what the routed layout still misses    ``eco.odb``, ``.def``, ``.spef``
+``make final``             final database, netlist, parasitics, timing      ``final.odb``, ``.def``, ``.v``,
+                           report of both modes at three corners, GDS       ``.spef``, ``.gds``
+``make views``             hand-off views                                   ``views/``
+``make picture-routed``    picture of the final layout                      ``../zone_optimizer_routed.png``
+``make check-clock``       insertion delay and skew at every corner
+``make check-vt``          SLVT share of the final netlist
+``make scan-shift``        shift through all 16 chains at 200 MHz           ``scan/``
+``make scan-enable-tree``  levels, ``SE`` pins, arrivals and slack of the   ``scan_enable_tree.log``
+                           scan enable tree in shift mode
+``make signoff``           everything above and the sign-off command
+=========================  ===============================================  ==================================
 
 The files are written to ``build/zone_optimizer``.
 
@@ -34,10 +36,13 @@ Every session reads the slow corner through the flow's set-up and adds the
 fast corner, and the typical one where it reports, as scenes of their own
 (``flow/corners.tcl``). The SRAM macros have a typical view only, so every
 scene uses it, and the SDC derates their delays by 10% where the cells get
-5%. The repair stages time the functional mode only. The shift mode adds no
-path to repair, because it checks hold on the same paths with the same port
-delays of zero, without the extra uncertainty at the SRAM clock pins, and its
-period is 5 ns. The final stage times both modes, as sign-off does.
+5%. The repair stages time the functional mode, in which the case analysis
+holds ``scan_en`` at 0. The ECO stage lifts it to count and repair the scan
+enable tree's slew and hold (see Scan enable). Every other shift path is
+checked for hold on the same paths as in the functional mode, with the same
+port delays of zero and without the extra uncertainty at the SRAM clock pins,
+at a period of 5 ns, so it adds nothing to repair. The final stage times both
+modes, as sign-off does.
 
 The timer settings that the tool needs to time as sign-off does are kept in
 ``tools/timing.tcl``, which ``flow/corners.tcl`` sources. They time the inputs
@@ -244,6 +249,87 @@ runs with both corners loaded. The functional SDC gives the SRAM clock pins
 ask for 50 ps of hold and their inputs gain wire delay between placement and
 extraction. The flow and sign-off read the same SDC, so the margin holds in
 both.
+
+Scan enable
+-----------
+
+``scan_en`` enters on the south edge and drives the ``SE`` pin of every scan
+flop and every clock gate: 13,541 ``SDFH`` flops and 36 ``ICG`` cells. The
+placement stage buffers the port with the case analysis lifted, because
+``buffer_ports`` passes over an input that the functional SDC holds constant.
+The repair stages then build the tree below that buffer for slew, capacitance
+and fanout. The functional mode holds ``scan_en`` at 0, so only the shift mode
+times the tree, at the 5.0 ns shift clock with the port's 2.0 ns input delay
+and a minimum delay of 0. The ECO stage counts and repairs hold with
+``scan_en`` free. The functional SDC gives ``scan_en`` the same minimum input
+delay of 0, so these are the shift mode's hold checks.
+
+``make scan-enable-tree`` walks the tree from the port through buffers and
+inverters on the final layout, prints every level and times the ``SE`` pins in
+shift mode at the slow and fast corners. It fails when an ``SDFH`` or ``ICG``
+cell's ``SE`` pin is not on the tree or sits behind an odd number of
+inverters, when the tree reaches any other pin, when the port drives more than
+its one buffer, when an ``SE`` pin has no arrival, or when the setup or hold
+slack is negative.
+
+The figures below come from the layout rebuilt from the release 1.2 netlist
+with the port buffer and the ECO's hold repair on ``scan_en`` (``make final``
+at 709.2 ps), with ``make scan-enable-tree`` and sign-off's timing checks on
+that layout. The tree has 408 buffers and inverters on 29 levels below the
+port. Levels are counted from the port's net (level 0):
+
+=======  =====  =====================================  ===========  ===========  =====
+levels   cells  cell types                             fan-out      flop SE      gate
+                                                       (mean)       pins         SE pins
+=======  =====  =====================================  ===========  ===========  =====
+0        1      the port                               1            0            0
+1 to 3   5      1 BUFx3 (SLVT), 2 BUFx12f, 2 BUFx4     1 to 12      6            0
+                                                       (3.4)
+4 to 10  48     44 BUFx12f, 3 BUFx2, 1 BUFx4           1 to 81      1,606        0
+                                                       (34.7)
+11 to    217    187 BUFx12f, 25 smaller buffers,       1 to 65      7,186        18
+20              5 inverters                            (34.2)
+21 to    138    121 BUFx12f, 15 smaller buffers,       1 to 74      4,743        18
+29              2 inverters                            (35.3)
+all      408    354 BUFx12f, 47 smaller buffers,                    13,541       36
+                7 inverters in pairs
+=======  =====  =====================================  ===========  ===========  =====
+
+Every buffer is LVT except the port buffer and two others in SLVT, and the
+inverters are SLVT. The tree is a deep one that the repairs grew for slew and
+fanout, not a balanced one, and it has time to spare at 5 ns.
+
+=========================================  ============  ============
+figure, shift mode                         slow corner   fast corner
+=========================================  ============  ============
+latest arrival at an ``SE`` pin, from      1,727.5 ps    1,065.1 ps
+the port
+earliest arrival at an ``SE`` pin, from    131.4 ps      82.3 ps
+the port
+worst setup slack at an ``SE`` pin         1,117.7 ps    1,829.4 ps
+(``make scan-enable-tree``)
+worst hold slack at an ``SE`` pin          58.7 ps       40.6 ps
+(``make scan-enable-tree``)
+worst setup slack at an ``SE`` pin         1,141.9 ps    1,837.9 ps
+(sign-off)
+worst hold slack at an ``SE`` pin          57.3 ps       38.7 ps
+(sign-off)
+shift mode setup slack (sign-off)          1,141.9 ps    1,837.9 ps
+shift mode hold slack (sign-off)           40.2 ps       15.4 ps
+=========================================  ============  ============
+
+The latest arrival is at ``g_lane[1].u_lane.clip_histogram_q[28]``, and the
+worst setup slack is at the clock gate of ``u_hist_ram1``, whose clock arrives
+earlier than the flops'. The shift mode's worst hold slack is on ``SI`` pins,
+not on the tree. At the typical corner sign-off reads 1,601.6 ps of setup and
+49.1 ps of hold at the ``SE`` pins.
+
+On the release 1.2 layout itself the port drove an ``SE`` pin
+(``u_window.east_slots_q[8][5]``) beside the first tree buffer, with no port
+buffer. Sign-off's electrical check failed the port, and that pin missed hold
+by 43.7 ps at the slow corner, 32.9 ps at the typical corner and 26.6 ps at
+the fast corner. Its setup slack at the ``SE`` pins was 1,044.6 ps at the slow
+corner.
 
 Macro supply
 ------------

@@ -355,8 +355,9 @@ the RTL change and the layout scripts. The findings, with what was done:
      - minor
      - Case analysis holds ``scan_en`` in both modes, so no path from it to
        the gates' test pins is timed, now 16 more gates across the die.
-     - Left as in release 1.0 and 1.1.
-     - Not covered. Listed as a weakness.
+     - Left as in release 1.0 and 1.1. Since release 1.3 the shift mode
+       leaves ``scan_en`` free and times it to every ``SE`` pin.
+     - Sign-off's shift mode, ``make scan-enable-tree``.
    * - 9
      - moderate
      - The power saving was not derived, and whether sign-off takes the

@@ -436,6 +436,26 @@ leaves 3.0 ns for the wire from the south edge to the first or last flop of a
 chain, or to the clock gates' test pins, which is far more than the die needs.
 The minimum delays are 0 in both modes.
 
+Scan capture
+~~~~~~~~~~~~
+
+A scan test shifts with ``scan_en`` high, then captures for one cycle of the
+5.0 ns shift clock with ``scan_en`` low. You deassert ``scan_en`` after the
+last shift edge, no earlier than the mean clock arrival at the registers and
+no later than 2.0 ns after it, which are the input delays that shift mode
+gives every input. The tree below
+the port then brings it to every scan flop's and every clock gate's ``SE`` pin
+before the next rising edge, which is the capture edge. On that edge every
+scan flop loads ``D`` and every clock gate follows its functional enable. You
+assert ``scan_en`` again in the same way before the first edge of the next
+shift.
+
+The shift mode times both parts of this cycle at the shift clock: the scan
+enable from the port to every ``SE`` pin, for setup and for hold with a
+minimum input delay of 0, and the functional paths that the capture edge
+samples. No mode times a capture one functional period (625 ps) after the last
+shift edge, so at-speed capture is not claimed.
+
 Power grid
 ~~~~~~~~~~
 

@@ -490,8 +490,9 @@ What is not covered here
 * A late use of SRAM read data, as above, and a sequential proof that the
   gated registers equal the enable multiplexers they replace. The bench, the
   four-state run and the netlist equivalence chain pass on the gated RTL.
-* The timing of ``scan_en`` to the clock gates' test pins, which case
-  analysis holds in both modes.
+* The timing of a capture one functional period after the last shift edge
+  (at-speed capture). The shift mode times ``scan_en`` to every ``SE`` pin,
+  and the capture paths, at the 5 ns shift clock.
 
 Equivalence
 -----------
