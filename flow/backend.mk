@@ -170,7 +170,7 @@ scan-shift: $(LAYOUT_DIR)/final.odb tests/scan/chains.tcl tests/scan/scan_shift_
 
 # Sign-off: the whole flow to GDS, the sign-off command and the project's own checks
 # Every check runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_CHECKS := check-clock check-vt scan-shift check-slices check-floorplan four-state
+SIGNOFF_CHECKS := check-clock check-vt scan-shift scan-enable-tree check-slices check-floorplan four-state
 signoff: $(LAYOUT_DIR)/final.gds views picture-routed
 	@failed=""; \
 	signoff run signoff/$(DESIGN_TOP).toml -j $(TOOL_THREADS) || failed="$$failed signoff"; \
