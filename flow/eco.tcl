@@ -60,6 +60,29 @@ proc upsize_slew_drivers {} {
   puts "eco: $upsized slew drivers upsized"
 }
 
+# Swap the LVT cells on the paths still short of the setup target for their SLVT twins
+# The twins have the same footprint and pins, so a swap needs no new placement or routing. Setup repair
+# after the first round works only on negative slack, and a path from an input port read up to 4 ps
+# more slack in the flow than in sign-off, so the paths between zero and the target are swapped instead.
+proc swap_short_paths {target} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $target] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set inst [get_cells -quiet -of_objects $pin]
+      if {$inst eq {} || [get_property $pin direction] ne "output"} continue
+      set master [get_property $inst ref_name]
+      if {![regexp {^(\w+)_ASAP7_75t_L$} $master -> base] || [regexp {^(DFF|SDF|ICG|TAP|FILL|DECAP)} $base]} continue
+      set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+      if {$twin eq {}} continue
+      replace_cell $inst [lindex $twin 0]
+      puts "eco: [get_full_name $inst] $master to ${base}_ASAP7_75t_SL"
+      incr swapped
+    }
+  }
+  puts "eco: $swapped cells swapped for their SLVT twins"
+}
+
 # Repair in up to three rounds, each on the wires extracted after the last
 # A round repairs with margins on slack, slew and load, so that its own new wires do not undo it, and
 # repairs setup after every other repair, which can cost it.
@@ -99,6 +122,8 @@ while {$rounds < 3} {
   }
   if {$rounds == 1 || $setup < 0} {
     repair_timing -setup -repair_tns 100 -setup_margin [expr {$setup_target + 2}] -skip_pin_swap
+  } elseif {$setup < $setup_target} {
+    swap_short_paths $setup_target
   }
   if {$hold < $hold_target && ($rounds == 1 || $hold < 0)} {
     unset_case_analysis [get_ports scan_en]
@@ -107,11 +132,13 @@ while {$rounds < 3} {
   }
 
   # Legalize with the unchanged cells locked, so that only new and resized cells move
+  # A cell swapped for its twin of another threshold counts as unchanged, and keeps its wires.
   set changed {}
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    set master [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}]
+    if {[dict exists $masters $name] && [regsub {_ASAP7_75t_\w+$} [dict get $masters $name] {}] eq $master} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
