@@ -335,13 +335,14 @@ mesh, M9 and M8           4 mV    M9 1.6 um every 10 um a net (2.5 ohm a square 
                                   north to south), M8 0.23 um on every 0.27 um     3 mV at a
                                   track (0.94 ohm a square east to west), across   macro
                                   the macro columns too                            column
-stacks                    1 mV    two cuts a via layer, about 40 ohm, at every     0.5 mV
-                                  crossing of a rail and an M9 strap of its net,
-                                  about 13 uA each
+stacks                    1 mV    two cuts on V2 and V3 and one on V4 to V7,       0.7 mV
+                                  57 ohm, at every crossing of a rail and an M9
+                                  strap of its net, about 13 uA each
 rails                     3 mV    M1 and M2 18 nm wide, 28 ohm/um together, a      1 mV
                                   stack every 10 um, one 0.6 or 0.9 um from each
-                                  rail end, and one every 5 um on the rails of
-                                  the clock trunk's rows
+                                  rail end or just outside a pin band, and one
+                                  every 5 um on the rails of the clock trunk's
+                                  rows
 macro connection          2 mV    8 rows a net joined on a 256x128 macro and 6 on  0.8 mV
                                   a 256x64, 64 cuts a via layer (0.63 ohm a row
                                   from M4 to M8)
@@ -361,8 +362,9 @@ Layers
 M1 and M2 carry the rails. M9 straps, 1.6 um wide, run north to south with a
 strap of each net every 10 um and the two nets 5 um apart, centred in the core.
 They are the block's supply pins. Each M9 strap reaches every rail of its net
-that it crosses through a via stack two cuts wide, with minimum pads on M5 to
-M8, so that the signal tracks under the straps stay free. The cuts are 0.114 um
+that it crosses through a via stack with two cuts on V2, V3 and V8 and one on
+V4 to V7 under minimum pads on M5 to M8, so that the signal tracks under the
+straps stay free. The cuts are 0.114 um
 apart, which keeps the V6 and V8 cuts at the spacing that the rule deck asks.
 
 M8 carries no signals. A strap 0.23 um wide lies on the track of every rail,
@@ -375,7 +377,13 @@ below. Each rail end beside a macro gets one more stack, 0.6 um (VDD) or 0.9 um
 (VSS) in from the end, unless a stack of its net stands within 4 um, since the
 nearest M9 strap may lie over the macro. In the middle channel these copies
 step inwards by 0 to 2 um, rail by rail. No such stack stands within 3 um of a
-macro's pin edge, where the copies left global routing one track short. The
+macro's pin edge, where the copies left global routing one track short. A rail
+end in that band whose net has no stack within 4 um of the band's edge gets
+its stack on the first M3 track outside the band instead, moved away from the
+macro until no stack of the other net on a neighbouring rail stands within
+0.3 um. These are the VDD rail ends beside H0 and H4, H1 and H5, S2 and S3,
+and the VSS rail ends beside S0 and S1, H3 and H7 and the field macros, whose
+first stack otherwise stood 6 to 8.5 um along the rail. The
 rails within 1 um of the middle of the middle channel (y = 94.36 um, midway
 between the lowest and the highest macro clock pin), where the clock trunk
 stands, get a stack every 5 um and at both ends, unless a stack of their net

@@ -29,6 +29,9 @@ split-6           6         final    +24.1      0.0    +16.2       0         0  
 split-6-rel       6         groute   +20.7      0.0    +12.0       0         n/a          n/a
 split-14          6         final    +19.8      0.0    +15.1       0         0            n/a
 split-14-rel      6         groute   +18.3      0.0    +12.0       0         n/a          n/a
+band-625          6         groute   -34.6      -5556  +2.2        0         n/a          n/a
+rel12-grid-625    6         groute   n/a        n/a    n/a         2         n/a          n/a
+band-6            6         final    +19.7      0.0    +16.1       0         0            n/a
 grade-625-A       6         signoff  -10.9      -69.6  +12.9       0         0            n/a (82,580 synthesized)
 grade-625-B       6         signoff  +7.9       0.0    +15.2       0         0            n/a (81,517 synthesized)
 ================  ========  =======  =========  =====  ==========  ========  ===========  =========================
@@ -48,7 +51,10 @@ columns: split-rows-6 is its run 1, split-6 its run 2 and split-14 its run 14,
 the flow of release 1.1; the ``-rel`` rows are the released RTL of release 1.0
 through the same flow, judged at global route after repair), and ``speed_grade.rst``
 (grade-625-A and grade-625-B, the runs at 625 ps, with sign-off's slack, power,
-IR and clock checks).
+IR and clock checks), and ``ir_trace.rst`` (the VSS drop at 625 ps: band-625 and
+rel12-grid-625 are release 1.2's netlist at 625 ps with the stacks at the pin
+bands and with release 1.2's grid, and band-6 is the same netlist with those
+stacks at 709.2 ps).
 The sign-off rows give sign-off's own slack figures; ``signoff.csv`` holds the
 figures that the record check compares. In the route rows WNS, TNS and hold
 are the flow's figures after the clock tree (route-6-stacks), after repair on the
