@@ -254,7 +254,7 @@ Scan enable
 -----------
 
 ``scan_en`` enters on the south edge and drives the ``SE`` pin of every scan
-flop and every clock gate: 13,541 ``SDFH`` flops and 36 ``ICG`` cells. The
+flop and every clock gate: 13,691 ``SDFH`` flops and 36 ``ICG`` cells. The
 placement stage buffers the port with the case analysis lifted, because
 ``buffer_ports`` passes over an input that the functional SDC holds constant.
 The repair stages then build the tree below that buffer for slew, capacitance
@@ -272,64 +272,52 @@ inverters, when the tree reaches any other pin, when the port drives more than
 its one buffer, when an ``SE`` pin has no arrival, or when the setup or hold
 slack is negative.
 
-The figures below come from the layout rebuilt from the release 1.2 netlist
-with the port buffer and the ECO's hold repair on ``scan_en`` (``make final``
-at 709.2 ps), with ``make scan-enable-tree`` and sign-off's timing checks on
-that layout. The tree has 408 buffers and inverters on 29 levels below the
+The figures below come from ``make scan-enable-tree`` on the release 1.3
+layout (the working build of commit ``fd83734``, whose final DEF the release
+runs rebuild). The tree has 422 buffers and inverters on 20 levels below the
 port. Levels are counted from the port's net (level 0):
 
-=======  =====  =====================================  ===========  ===========  =====
-levels   cells  cell types                             fan-out      flop SE      gate
-                                                       (mean)       pins         SE pins
-=======  =====  =====================================  ===========  ===========  =====
-0        1      the port                               1            0            0
-1 to 3   5      1 BUFx3 (SLVT), 2 BUFx12f, 2 BUFx4     1 to 12      6            0
-                                                       (3.4)
-4 to 10  48     44 BUFx12f, 3 BUFx2, 1 BUFx4           1 to 81      1,606        0
-                                                       (34.7)
-11 to    217    187 BUFx12f, 25 smaller buffers,       1 to 65      7,186        18
-20              5 inverters                            (34.2)
-21 to    138    121 BUFx12f, 15 smaller buffers,       1 to 74      4,743        18
-29              2 inverters                            (35.3)
-all      408    354 BUFx12f, 47 smaller buffers,                    13,541       36
-                7 inverters in pairs
-=======  =====  =====================================  ===========  ===========  =====
+========  =====  =========================================  ===========  ==========  =======
+levels    cells  cell types                                 fan-out      flop SE     gate SE
+                                                            (mean)       pins        pins
+========  =====  =========================================  ===========  ==========  =======
+0         1      the port                                   1            0           0
+1 to 3    9      port buffer BUFx3 (SLVT), 4 BUFx12f,       1 to 59      104         0
+                 2 BUFx4, 1 BUFx2, 1 inverter               (14.1)
+4 to 10   105    84 BUFx12f, 6 BUFx2, 15 inverters          1 to 64      3,086       4
+                                                            (30.5)
+11 to 15  214    182 BUFx12f, 19 smaller buffers,           1 to 66      7,035       10
+                 13 inverters                               (34.0)
+16 to 20  94     84 BUFx12f, 10 smaller buffers             3 to 65      3,466       22
+                                                            (37.7)
+all       422    350 BUFx12f, 43 smaller buffers,                        13,691      36
+                 29 inverters, none that inverts an SE pin
+========  =====  =========================================  ===========  ==========  =======
 
-Every buffer is LVT except the port buffer and two others in SLVT, and the
-inverters are SLVT. The tree is a deep one that the repairs grew for slew and
-fanout, not a balanced one, and it has time to spare at 5 ns.
+The tree is a deep one that the repairs grew for slew and fanout, not a
+balanced one, and it has time to spare at 5 ns.
 
 =========================================  ============  ============
 figure, shift mode                         slow corner   fast corner
 =========================================  ============  ============
-latest arrival at an ``SE`` pin, from      1,727.5 ps    1,065.1 ps
+latest arrival at an ``SE`` pin, from      1,256.6 ps    708.7 ps
 the port
-earliest arrival at an ``SE`` pin, from    131.4 ps      82.3 ps
+earliest arrival at an ``SE`` pin, from    111.8 ps      63.2 ps
 the port
-worst setup slack at an ``SE`` pin         1,117.7 ps    1,829.4 ps
-(``make scan-enable-tree``)
-worst hold slack at an ``SE`` pin          58.7 ps       40.6 ps
-(``make scan-enable-tree``)
-worst setup slack at an ``SE`` pin         1,141.9 ps    1,837.9 ps
-(sign-off)
-worst hold slack at an ``SE`` pin          57.3 ps       38.7 ps
-(sign-off)
-shift mode setup slack (sign-off)          1,141.9 ps    1,837.9 ps
-shift mode hold slack (sign-off)           40.2 ps       15.4 ps
+worst setup slack at an ``SE`` pin         1,628.6 ps    2,177.8 ps
+worst hold slack at an ``SE`` pin          49.4 ps       25.3 ps
 =========================================  ============  ============
 
-The latest arrival is at ``g_lane[1].u_lane.clip_histogram_q[28]``, and the
-worst setup slack is at the clock gate of ``u_hist_ram1``, whose clock arrives
-earlier than the flops'. The shift mode's worst hold slack is on ``SI`` pins,
-not on the tree. At the typical corner sign-off reads 1,601.6 ps of setup and
-49.1 ps of hold at the ``SE`` pins.
+The latest arrival is at the field streamer's ``entry_data_q`` at the slow
+corner. The worst hold slack of the shift mode as a whole is on ``SI`` and
+functional pins, not on the tree.
 
-On the release 1.2 layout itself the port drove an ``SE`` pin
-(``u_window.east_slots_q[8][5]``) beside the first tree buffer, with no port
-buffer. Sign-off's electrical check failed the port, and that pin missed hold
-by 43.7 ps at the slow corner, 32.9 ps at the typical corner and 26.6 ps at
-the fast corner. Its setup slack at the ``SE`` pins was 1,044.6 ps at the slow
-corner.
+On the release 1.2 layout, timed with the new shift constraints, the port
+drove an ``SE`` pin (``u_window.east_slots_q[8][5]``) beside the first tree
+buffer, with no port buffer. Sign-off's electrical check failed the port, and
+that pin missed hold by 43.7 ps at the slow corner, 32.9 ps at the typical
+corner and 26.6 ps at the fast corner. The port buffer and the ECO's hold
+repair with ``scan_en`` free are the fixes.
 
 Macro supply
 ------------

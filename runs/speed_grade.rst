@@ -87,3 +87,45 @@ corner. Its worst setup path runs from the ``field_tready`` port to the field
 streamer's ``count_q`` at +7.9 ps, through the port's fixed budget of 355 ps.
 The filter multiplier's path from ``step_q`` read +10.4 ps. The power was
 0.5 mW above run A's.
+
+Runs C, D and E
+---------------
+
+Run C added the timed scan enable (commit ``92bdc46``): the port buffer on
+``scan_en`` and the ECO's hold repair with ``scan_en`` free. Run D added the
+stacks at the macro pin bands of the IR trace (commit ``637d818``, run record
+*VSS drop at 625 ps*). Run E added the ECO's threshold swap on the paths
+between zero and the setup target (commit ``fd83734``). Runs C and D are whole
+flows. Run E reran the ECO and final stages of run D's routed layout.
+
+=====================================  ================  ================  ================
+figure                                 run C             run D             run E
+=====================================  ================  ================  ================
+SLVT after placement                   15.9%             18.2%             18.2%
+global route, after repair             +11.8 ps          -0.8 ps           as run D
+routed                                 +7.5 ps           +5.3 ps           as run D
+ECO, best round                        not recorded      +5.2 ps           +11.9 ps
+final, setup / hold                    +11.7 / +15.7 ps  +3.1 / +15.9 ps   +9.8 / +15.9 ps
+sign-off setup / hold                  +11.9 / +15.3 ps  -0.002 ps, 1      +7.1 / +15.0 ps
+                                                         endpoint
+power at the workload                  102.08 mW         not run           see the release
+IR, VDD / VSS                          1.37% / 1.65%     not run           see the release
+=====================================  ================  ================  ================
+
+The new grid moved the placement, and run D's one failing endpoint at
+sign-off was the path from the ``hist_tvalid`` port to the configuration
+decoder's ``ready_q``. The flow read +4.0 ps there, so its ECO stage, whose
+later rounds repair setup only below zero, left it alone. Its cells after the
+port buffer were SLVT already, and ``ready_q`` is clocked 42 ps before the mean
+arrival that the port budget counts from. Run E's ECO swaps the LVT cells on
+the paths between zero and its 10 ps target for their SLVT twins, which keep
+footprint and pins, so no wire is touched. It swapped one cell, the port's
+input buffer (``BUFx2``), and sign-off then read +7.1 ps on that path, still
+the worst.
+
+The clock skew at the slow corner (``make check-clock``) is 52.9 ps on run E,
+against 43.7 ps on run B. The earliest sinks are again the histogram capture
+registers of tap 4 (287.3 ps) and the latest is ``u_state_ram2``'s clock pin
+(340.2 ps). The tap balance on the mean left tap 4's bulk early once more on
+this placement. The margin to the 60 ps limit is 7.1 ps, where release 1.2
+left 3.5 ps.
