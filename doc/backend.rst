@@ -446,7 +446,8 @@ Power
 -----
 
 Sign-off reads the block's power on the testbench's workload run (two frames,
-12 and 1 iterations) at 709.2 ps, with the final netlist's extracted wires. To
+12 and 1 iterations) at the signed-off period (625.0 ps in release 1.3, 709.2
+ps before), with the final netlist's extracted wires. To
 each macro's Liberty power it adds the specification's fixed 3.0 mW for a
 256x128 macro and 2.0 mW for a 256x64 one, 44 mW for the 16 macros, which no
 change to the design can save.
@@ -577,6 +578,52 @@ the capture and configuration registers 3.84 mW. The clock tree has 868
 buffers against 736 and saved 0.81 mW only, since the gated groups' trees
 still run in every cycle up to their gates. What is left is mostly the
 macros' fixed 44 mW and the lanes, whose gates are open in 82% of the run.
+
+Release 1.3
+~~~~~~~~~~~
+
+At 625.0 ps the workload runs the same cycles in 12% less time, so every
+dynamic figure was expected to rise by 709.2/625.0 = 1.135. The macros' fixed
+44 mW and the leakage were expected to stay. From release 1.2's 94.54 mW that
+gives 44 + 2.37 + 48.17 x 1.135 = 101.0 mW. The release 1.3 layout draws
+101.76 mW (sign-off's power check on the working build of commit ``fd83734``,
+run with ``--record``), 13.24 mW under the goal of 115 mW.
+
+=========================  ===========  ======================  ===========
+class                      release 1.2  release 1.3, expected   release 1.3
+=========================  ===========  ======================  ===========
+macros                     54.20        55.30                   55.29
+clock network              11.28        12.80                   12.16
+sequential                 18.14        20.58                   21.17
+combinational              10.92        12.39                   13.14
+internal                   34.40        39.03                   39.28
+switching                  13.77        15.62                   16.04
+leakage                    2.37         2.37                    2.44
+total                      94.54        101.02                  101.76
+=========================  ===========  ======================  ===========
+
+==================================  ===========  ======================  ===========
+unit                                release 1.2  release 1.3, expected   release 1.3
+==================================  ===========  ======================  ===========
+SRAM macros                         54.20        55.30                   55.29
+gain lanes (6)                      14.80        16.79                   17.08
+clock tree buffers                  11.19        12.70                   12.06
+repair buffers, top-level logic     4.39         4.98                    5.28
+zone updaters (6)                   3.52         3.99                    4.53
+configuration decoder               0.66         0.75                    0.79
+zone window                         2.38         2.70                    2.87
+histogram capture registers         0.08         0.09                    0.08
+result assembler                    1.50         1.70                    1.71
+others                              1.82         2.07                    2.07
+==================================  ===========  ======================  ===========
+
+The expected macro figure scales only the macros' Liberty power beyond their
+2.06 mW of leakage. The total came out 0.74 mW above the scaled figure. The
+zone updaters drew 0.54 mW more than scaled, with the 150 registers of their
+configuration copies and coefficients, and the lanes and repair buffers 0.59
+mW more, with the larger cells of the synthesis at 625 ps (81,517 cells
+against 78,972). The clock tree drew 0.64 mW less than scaled. Its 836
+buffers are fewer than release 1.2's 868.
 
 Power sources
 -------------
