@@ -238,6 +238,25 @@ Near the new stacks it marks the same via enclosure rules (V2.M3.AUX.2,
 V4.M5.AUX.2, V5.M6.AUX.2, V7.M8.AUX.2) that it marks at every older stack, all
 of them among the unjudged rules of stock blocks.
 
+On the release 1.3 layout
+-------------------------
+
+The release 1.3 layout has the new stacks and the 625 ps netlist. Sign-off's
+whole run with ``--record`` on it (working build of commit ``fd83734``) read
+both rails well within the limit, and ``scripts/ir_trace.py`` gave the worst
+points:
+
+=====  ==================  ==================================================
+rail   drop                worst point
+=====  ==================  ==================================================
+VDD    7.41 mV, 1.06%      ``clkbuf_2_3__f__06160_`` (172.152, 85.05)
+VSS    7.80 mV, 1.11%      ``clkbuf_leaf_10_u_window__0431_`` (117.288, 17.82)
+=====  ==================  ==================================================
+
+Release 1.2's VSS worst point (104.571, 183.6) reads 2.99 mV on this layout.
+Both worst points are clock tree buffers that the tree builder placed, which
+get no stack of their own.
+
 What was not checked
 --------------------
 

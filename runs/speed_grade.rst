@@ -108,8 +108,8 @@ ECO, best round                        not recorded      +5.2 ps           +11.9
 final, setup / hold                    +11.7 / +15.7 ps  +3.1 / +15.9 ps   +9.8 / +15.9 ps
 sign-off setup / hold                  +11.9 / +15.3 ps  -0.002 ps, 1      +7.1 / +15.0 ps
                                                          endpoint
-power at the workload                  102.08 mW         not run           see the release
-IR, VDD / VSS                          1.37% / 1.65%     not run           see the release
+power at the workload                  102.08 mW         not run           101.76 mW
+IR, VDD / VSS                          1.37% / 1.65%     not run           1.06% / 1.11%
 =====================================  ================  ================  ================
 
 The new grid moved the placement, and run D's one failing endpoint at
@@ -129,3 +129,7 @@ registers of tap 4 (287.3 ps) and the latest is ``u_state_ram2``'s clock pin
 (340.2 ps). The tap balance on the mean left tap 4's bulk early once more on
 this placement. The margin to the 60 ps limit is 7.1 ps, where release 1.2
 left 3.5 ps.
+
+Run E is the release layout. Sign-off's whole run with ``--record`` on it
+ended ``SIGNOFF PASS`` with 28 checks, and renewed ``runs/signoff.csv``. The
+new grid took VSS from 1.65% on run C to 1.11%, and VDD from 1.37% to 1.06%.
