@@ -2,18 +2,19 @@ Integration
 ===========
 
 The zone optimizer is one flat ASAP7 hard macro, ``zone_optimizer``, clocked
-at 1.41 GHz (709.2 ps) from a single pin at its southwest corner. It contains
-97,017 standard cells, not counting fill, decap and tap cells, and 16 SRAM
+at 1.6 GHz (625.0 ps) from a single pin at its southwest corner. It contains
+100,411 standard cells, not counting fill, decap and tap cells, and 16 SRAM
 macros. It takes histograms on its north edge, drives its two output streams
 on its east edge and has its clock, reset and scan pins on its south edge. It
 is supplied through its own M9 straps, which the chip feeds from its bumps.
 The ports and their behaviour are given in the interface document. This guide
 tells you how to place, connect, time and supply the block at the chip.
 
-The figures here come from the final layout of release 1.2, built by the
-flow of commit ``78655ea``, unless the text names another source. They were
-measured on the working build of that commit, from its final layout, its
-views and their logs, and the release run's sign-off gives the power and IR
+The figures here come from the final layout of release 1.3, built by the
+flow of commit ``fd83734`` and again by the release runs at commit
+``7288628``, unless the text names another source. They were measured on the
+working build of commit ``fd83734``, from its final layout, its views and
+their logs, and its sign-off run with ``--record`` gives the power and IR
 figures. The final timing report comes from the final stage, which reads the
 constraints on the extracted wires. ``make views`` writes the same views from
 whatever final layout the flow has built, so check the figures against the
@@ -56,7 +57,7 @@ file                              use                                      how i
                                                                            that takes a loaded floorplan
 ``zone_optimizer_power.toml``     power model of the grid                  supply straps and macros from the final DEF,
                                                                            bump sites from the power source script, power
-                                                                           from the last sign-off run
+                                                                           from the sign-off run of the same layout
 ``logs/``                         logs of the sessions and read-backs      the SDC of the timing views is kept here too
 ================================  =======================================  ===============================================
 
@@ -64,12 +65,12 @@ file                              use                                      how i
 read-back                          what it holds                                                 on this layout
 =================================  ============================================================  ==========================
 abstract and timing views          the LEF and the three Liberty files load together in a        300 of 300 pins, latest
-                                   fresh session, every signal pin of the LEF is in each view    arc 319.07, 250.81 and
-                                   with the same direction, and the latest clock tree arc        215.94 ps, passed
+                                   fresh session, every signal pin of the LEF is in each view    arc 310.52, 238.32 and
+                                   with the same direction, and the latest clock tree arc        203.22 ps, passed
                                    falls from slow to typical to fast
-netlist, constraints, parasitics   in a fresh session at the slow corner, each mode's SDC        setup +12.21 ps against
-                                   sources and calls nothing outside itself, every pin it names  +12.2 (func) and +391.60
-                                   exists, and setup slack is within 1.0 ps of the final         against +391.6 (shift),
+netlist, constraints, parasitics   in a fresh session at the slow corner, each mode's SDC        setup +9.82 ps against
+                                   sources and calls nothing outside itself, every pin it names  +9.8 (func) and +387.99
+                                   exists, and setup slack is within 1.0 ps of the final         against +388.0 (shift),
                                    report's for that mode                                        passed
 GDS                                one top cell, named as the LEF macro, whose extent and die    outline equal, 300 of 300
                                    boundary are the LEF outline, and a label and a pin shape     pins, passed
@@ -132,7 +133,7 @@ Clock
 -----
 
 ``clk`` drives the block's own tree, which reaches every register and the 16
-SRAM clock pins, 13,558 sinks in all. Its trunk runs from a root buffer beside
+SRAM clock pins, 13,708 sinks in all. Its trunk runs from a root buffer beside
 the pin up the west lane channel to the middle channel and east along it at
 y = 94.4 um, with a tap buffer in each of the six channels between the macro
 columns. No trunk wire crosses a macro. ``make check-clock`` measures the
@@ -144,14 +145,14 @@ registers that exchange data with them.
 ========  ============  ===========  ==========  ======
 corner    earliest      mean         latest      skew
 ========  ============  ===========  ==========  ======
-slow      292.0 ps      323.6 ps     348.5 ps    56.5 ps
-typical   233.1 ps      254.9 ps     272.3 ps    39.2 ps
-fast      201.8 ps      218.3 ps     232.9 ps    31.1 ps
+slow      287.3 ps      304.0 ps     340.2 ps    52.9 ps
+typical   229.5 ps      239.9 ps     259.6 ps    30.1 ps
+fast      198.6 ps      205.9 ps     219.8 ps    21.3 ps
 ========  ============  ===========  ==========  ======
 
 The limits are 380 ps of insertion delay and 60 ps of skew. The latest sink
-is ``u_state_ram3.u_macro/clk`` at the slow corner and a lane register
-(``g_lane[2].u_lane.clip_histogram_q[34]``) at the typical and fast corners.
+is ``u_state_ram2.u_macro/clk`` at the slow and typical corners and
+``u_field_ram1.u_macro/clk`` at the fast corner.
 Each SRAM macro is clocked through a clock gate beside its clock pin, which
 passes only the edges of its accesses, and the measurement counts every edge
 as passed. The
@@ -163,13 +164,13 @@ Port timing
 
 The functional budgets are 320 ps on the ``hist_`` stream, 285 ps on
 ``level_`` and 355 ps on ``field_``, for data and for the ready signal in the
-other direction, with minimum delays of 0. The scan ports have 284 ps in
-functional mode. In shift mode every port has 2.0 ns in a 5.0 ns period. The
+other direction, with minimum delays of 0. They are the same at 625.0 ps as
+they were at 709.2 ps. The scan ports have 250 ps in functional mode. In shift mode every port has 2.0 ns in a 5.0 ns period. The
 budgets count from the clock pin of one register whose arrival is near the
 mean of the tree, and ``func.sdc`` finds it when it is read on the built
-tree (``g_lane[3].u_lane.result_backlight_q[11]$_DFFE_PP_/CLK`` on this
-layout). Its clock arrives 278.5 ps (early) to 324.0 ps (late) after the edge
-at ``clk`` at the slow corner, where the mean is 323.6 ps.
+tree (``u_window.east_weights_q[45]$_DFF_P_/CLK`` on this layout). Its clock
+arrives 261.4 ps (early) to 304.0 ps (late) after the edge at ``clk`` at the
+slow corner, where the mean is 304.0 ps.
 
 The SDC launches each input at the reference register's late arrival plus
 the budget, and captures each output at its early arrival, less the 21 ps of
@@ -181,22 +182,23 @@ as the SDC reads it. The times count from the edge at the ``clk`` pin.
 ===========================  ========  ================================================  ========
 ports                        budget    the SDC at the port, after the ``clk`` edge       slack
 ===========================  ========  ================================================  ========
-``hist_tdata/tvalid/tlast``  320 ps    arrives by 644.0 ps                               +21.7 ps
-``level_tready``             285 ps    arrives by 609.0 ps                               +46.9 ps
-``field_tready``             355 ps    arrives by 679.0 ps                               +18.2 ps
-``hist_tready``              320 ps    valid at 607.3 ps, required by 659.5 ps           +52.2 ps
-``level_*`` outputs          285 ps    valid by 642.7 ps, required by 688.9 to 694.5 ps  +51.8 ps
-``field_*`` outputs          355 ps    valid by 560.6 ps, required by 618.9 to 624.5 ps  +63.9 ps
+``hist_tdata/tvalid/tlast``  320 ps    arrives by 624.0 ps                               +10.8 ps
+``level_tready``             285 ps    arrives by 589.0 ps                               +30.4 ps
+``field_tready``             355 ps    arrives by 659.0 ps                               +13.1 ps
+``hist_tready``              320 ps    valid at 541.2 ps, required by 559.1 ps           +17.8 ps
+``level_*`` outputs          285 ps    valid by 566.3 ps, required by 588.5 ps           +22.2 ps
+``field_*`` outputs          355 ps    valid by 507.6 ps, required by 518.5 to 524.1 ps  +16.4 ps
 ===========================  ========  ================================================  ========
 
-Release 1.1's table counted the outputs' requirement from the reference
-register's late arrival with no uncertainty, which was 35 to 56 ps later than
-the SDC that you receive. The timing views count from the ``clk`` pin, with
+The slacks are the flow's. Sign-off reads the worst input path, from
+``hist_tvalid``, at +7.1 ps. Release 1.1's table counted the outputs'
+requirement from the reference register's late arrival with no uncertainty,
+which was 35 to 56 ps later than the SDC that you receive. The timing views count from the ``clk`` pin, with
 the block's tree in their arcs, and carry no clock uncertainty, so you add the
 chip's.
 
-The input hold figures of the slow view are 155 to 199 ps on the stream inputs
-and 163 to 196 ps on ``scan_in``, because the block's registers are clocked
+The input hold figures of the slow view reach 192 to 231 ps on the stream
+inputs and 171 to 225 ps on ``scan_in`` (each pin's largest table entry), because the block's registers are clocked
 that long after the ``clk`` pin. An input must therefore hold its value for
 that time after the edge, which the budgets' minimum delay of 0 from the
 reference register covers.
@@ -220,9 +222,11 @@ Scan
 stage along 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. ``scan_en`` is
 also the test enable of every clock gate, and it must be low in functional
 operation. Shift at up to 200 MHz (5.0 ns), with the 2.0 ns input and output
-delays of ``shift.sdc``. The chains hold 846 or 847 flops. Each scan flop has
-only an inverted output, so the chains of 847 flops (3, 6, 9, 12 and 15 on
-this layout) return the pattern inverted. ``make scan-shift`` writes the order
+delays of ``shift.sdc``, which times ``scan_en`` to every ``SE`` pin as well.
+Deassert it for a capture cycle as the specification's Scan capture section
+gives. The chains hold 855 or 856 flops. Each scan flop has only an inverted
+output, so the chains of 855 flops (0, 3, 6, 9 and 12 on this layout) return
+the pattern inverted. ``make scan-shift`` writes the order
 of each chain and flushes all 16 through the final netlist at 200 MHz.
 
 Power
@@ -235,28 +239,30 @@ net). M8 straps and via stacks take them down to the M1 and M2 rails and to
 the M4 supply rows of the SRAMs. Extra stacks stand on the rails beside every
 SRAM clock gate and clock trunk buffer, one of each net unless the grid
 already has one within 1 um, because these buffers draw 40 to 60 uA and each
-micron of rail to a stack then costs about 2 mV. Feed both nets at the bump
+micron of rail to a stack then costs about 2 mV. A rail end beside a macro's
+pin band gets a stack just outside the band where its net has none near it.
+Feed both nets at the bump
 sites of the power model, on a 40 um grid for each rail with the ``VSS`` grid
 offset by 20 um in both directions, which gives 35 ``VDD`` and 32 ``VSS``
 bumps. Each bump feeds the two straps of its net under its 16 um pad.
 
 ======================================  ==========================================================
-static IR drop, each rail               ``VDD`` 9.3 mV (1.33%) and ``VSS`` 13.2 mV (1.89%),
-                                        worst at the west end of the window channel's top rows
-                                        (104.5, 183.6 um), from the release run's sign-off
+static IR drop, each rail               ``VDD`` 7.41 mV (1.06%) at (172.152, 85.05 um) and
+                                        ``VSS`` 7.80 mV (1.11%) at (117.288, 17.82 um), both
+                                        at clock tree buffers, from sign-off's IR check
 limit                                   2% of the supply on each rail, 14 mV
 SRAM macros in the analysis             each macro's Liberty power plus 3.0 mW (256x128) or
-                                        2.0 mW (256x64), 54.2 mW in all
-power at the workload                   94.54 mW, from sign-off's power check, and
-                                        written into the power model by ``make views`` run
+                                        2.0 mW (256x64), 55.3 mW in all
+power at the workload                   101.76 mW at 625.0 ps, from sign-off's power check,
+                                        and written into the power model by ``make views``
                                         after it
 sources                                 the bump sites of the power model, never whole straps
 ======================================  ==========================================================
 
 The 2% limit is the block's own share. The drop in the chip's grid and bumps
 down to the M9 straps adds to it, so your chip budget must leave room for
-both. The worse rail, ``VSS``, leaves 0.8 mV of margin. Note that the SRAMs
-take 54.2 mW of the 94.54 mW at the workload, since each is clocked only on
+both. The worse rail, ``VSS``, leaves 6.2 mV of margin. Note that the SRAMs
+take 55.3 mW of the 101.76 mW at the workload, since each is clocked only on
 its accesses. The analysis adds the specification's 44.0 mW
 for the 16 macros to their power from the kit's typical-only Liberty view, and
 the IR check loads the grid the same way, so the power and IR figures are
