@@ -149,7 +149,13 @@ The runs are listed, with their plusargs, in ``design.json``. Every run
 compares the field stream with the model's backlight and gain of the levels
 that the same frame streams, which covers finding 1 of the design review.
 Every run also carries the RTL's latency assertion in the iteration
-sequencer, which covers findings 2 and 16.
+sequencer, which covers findings 2 and 16, and the zone updater's assertion
+that ``active`` holds from the cycle before ``gather_valid`` to the third
+cycle after it (review of the 1.6 GHz plan, finding 6). That assertion failed
+on a forced miss in the locked bench and on the zone updater's unit bench of
+release 1.2, which changed ``active`` with ``gather_valid``. The unit bench
+now gives each zone's configuration from the cycle before it, during reset
+too.
 
 .. list-table::
    :header-rows: 1
