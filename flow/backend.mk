@@ -85,6 +85,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds_merge.py
 
 # Hand-off views: constraints as timed, a timing view per corner, each from a session of its own, then the
 # abstract, netlist, parasitics, GDS, slice placement and power model, each read back once it is written
+# The power model needs the sign-off report of this layout, so make signoff writes the views after its run.
 # The timing views' SDC leaves out the driving cell of the ports, whose delay would otherwise enter every arc.
 views: $(VIEWS_DIR)/views.done
 $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.sha $(LAYOUT_DIR)/final.gds
@@ -168,12 +169,15 @@ scan-shift: $(LAYOUT_DIR)/final.odb tests/scan/chains.tcl tests/scan/scan_shift_
 	  $(call run_scan_shift,$$corner,$$delays,$(SCAN_FILES),$(SCAN_DIR)) || failed=$$((failed + 1)); \
 	done; test $$failed -eq 0
 
-# Sign-off: the whole flow to GDS, the sign-off command and the project's own checks
+# Sign-off: the whole flow to GDS, the sign-off command, then the hand-off views and the project's own checks
+# The views follow the sign-off run because the power model takes its workload power from that run's report.
 # Every check runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_CHECKS := check-clock check-vt scan-shift scan-enable-tree check-slices check-floorplan four-state
-signoff: $(LAYOUT_DIR)/final.gds views picture-routed
+signoff: $(LAYOUT_DIR)/final.gds
 	@failed=""; \
 	signoff run signoff/$(DESIGN_TOP).toml -j $(TOOL_THREADS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	$(MAKE) --no-print-directory picture-routed || failed="$$failed picture-routed"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  CHECK_DB=$(LAYOUT_DIR)/final.odb $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
