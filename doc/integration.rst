@@ -12,7 +12,7 @@ tells you how to place, connect, time and supply the block at the chip.
 
 The figures here come from the final layout of release 1.3, built by the
 flow of commit ``fd83734`` and again by the release runs at commit
-``7288628``, unless the text names another source. They were measured on the
+``e0f0bb2``, unless the text names another source. They were measured on the
 working build of commit ``fd83734``, from its final layout, its views and
 their logs, and its sign-off run with ``--record`` gives the power and IR
 figures. The final timing report comes from the final stage, which reads the
