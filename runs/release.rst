@@ -268,3 +268,103 @@ sign-off report existed, so it carried no workload power. The same command
 line of ``scripts/power_model.py`` was then run again in the first clone on
 its sign-off report, and printed ``power: 94.54 mW at the workload, 54.20 mW
 of it in the macros``. The other views were not written again.
+
+Release 1.3
+-----------
+
+Release 1.3 closes the block at 625.0 ps. ``runs/signoff.csv`` was renewed
+with ``--record`` on the working build of commit ``fd83734`` (``SIGNOFF PASS``,
+28 checks, the record check not compared), and committed as ``7288628``.
+
+The first release attempt at ``7288628`` did not count. Its ``make signoff``
+stopped at the views, before the sign-off run, because the make file's
+``signoff`` target still built the views first: an older copy of
+``flow/backend.mk``, taken in with the scan enable change, had undone the new
+order, and the power model rightly refused to run without a report. The
+second clone of that attempt, ``make final`` and ``signoff run --release``,
+ended ``SIGNOFF PASS`` with 29 checks. Commit ``e0f0bb2`` restored the order
+and changed nothing else that a build reads, and is the release commit.
+
+The release run of 1.3 was one ``make signoff`` in a fresh clone at commit
+``e0f0bb2``, with ``build`` linked to an empty folder, and, at the same time
+in a second fresh clone at that commit, ``make final`` followed by ``signoff
+run signoff/zone_optimizer.toml --release -j 6``. Both clones, the clones of
+the first attempt and the working build of ``fd83734`` built the same final
+DEF, byte for byte (sha256 ``0c1d0b028431bc2e...``).
+
+The release bars, second clone::
+
+    PASS  rtl          7 of 7 items passed, 1518 s
+    PASS  drc          3 of 3 items passed, 2227 s
+    PASS  mutants      2 of 2 items passed, 2334 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS zone_optimizer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report marks the run as a release run, and gives 101.76 mW at the
+workload (55.29 mW in the macros), +7.1 ps of setup, +15.0 ps of hold, IR
+drop of 1.06% on VDD and 1.11% (7.80 mV) on VSS, and 70,047 cycles a frame,
+the README's figures. The rtl check's note reads "not a full proof: 711 of
+43193 compare points rest on 20000 random cycles", all bits of the same four
+product registers as before. The second clone of the first attempt read 246
+of 43193 on the same netlist. The two mutant survivors of release 1.1
+survive again (``capture_valid_q`` stuck at 1, and ``gather_valid`` inverted
+as the load enable of lane 3's ``level_q``).
+
+Worst paths
+~~~~~~~~~~~
+
+From the second clone's sign-off reports. The worst setup path at the slow
+corner in functional mode runs from the ``hist_tvalid`` port, launched at the
+reference register's late clock arrival (309.0 ps) plus its 320 ps budget, to
+the configuration decoder's ``ready_q``, clocked early on tap 2 (times in
+ns)::
+
+    Startpoint: hist_tvalid (input port clocked by clk)
+    Endpoint: u_config.ready_q$_SDFF_PP1_
+    Path Type: max
+                                  0.3200    0.6290 ^ input external delay
+         1    2.4368    0.0160    0.0046    0.6336 ^ hist_tvalid (in)
+         1    7.4476    0.0433    0.0326    0.6661 ^ input11076/Y (BUFx2_ASAP7_75t_SL)
+                        0.0111    0.0000    0.8401 ^ u_config.ready_q$_SDFF_PP1_/D (SDFHx1_ASAP7_75t_L)
+                                            0.8401   data arrival time
+                        0.0221    0.0011    0.8908 ^ u_config.ready_q$_SDFF_PP1_/CLK (SDFHx1_ASAP7_75t_L)
+                                 -0.0210    0.8698   clock uncertainty
+                                 -0.0226    0.8472   library setup time
+                                            0.8472   data required time
+                                            0.0071   slack (MET)
+
+The worst hold path at the fast corner in functional mode is a scan
+connection inside lane 0, from ``tree_carry_q[17]`` to the ``SI`` pin of
+``product_sum_q[3][15]``::
+
+    Startpoint: g_lane[0].u_lane.tree_carry_q[17]$_DFF_P_
+    Endpoint: g_lane[0].u_lane.product_sum_q[3][15]$_DFF_P_
+    Path Type: min
+                        0.0102    0.0007    0.1814 ^ g_lane[0].u_lane.tree_carry_q[17]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+         3    2.1957    0.0189    0.0316    0.2130 v g_lane[0].u_lane.tree_carry_q[17]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+                        0.0190    0.0001    0.2132 v g_lane[0].u_lane.product_sum_q[3][15]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+                                            0.2132   data arrival time
+                        0.0117    0.0012    0.2100 ^ g_lane[0].u_lane.product_sum_q[3][15]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.0080    0.2180   clock uncertainty
+                                 -0.0249    0.1931   clock reconvergence pessimism
+                                  0.0051    0.1981   library hold time
+                                            0.1981   data required time
+                                            0.0150   slack (MET)
+
+In shift mode the same path is the worst for hold, at +15.0 ps. The worst
+setup path of the shift clock, apart from the reset's bounded wire, is the
+scan enable, from the ``scan_en`` port to the ``SE`` pin of the field
+streamer's ``entry_data_q[2][62]``::
+
+    Startpoint: scan_en (input port clocked by clk)
+    Endpoint: u_field_out.entry_data_q[2][62]$_DFFE_PP_
+    Path Type: max
+                                  2.0000    2.3090 ^ input external delay
+         1    1.0197    0.0122    0.0018    2.3108 ^ scan_en (in)
+                        0.1243    0.0142    3.5361 ^ u_field_out.entry_data_q[2][62]$_DFFE_PP_/SE (SDFHx1_ASAP7_75t_L)
+                                            3.5361   data arrival time
+                        0.0144    0.0005    5.2623 ^ u_field_out.entry_data_q[2][62]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                 -0.0210    5.2413   clock uncertainty
+                                 -0.0489    5.1924   library setup time
+                                            5.1924   data required time
+                                            1.6563   slack (MET)
