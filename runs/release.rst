@@ -292,6 +292,31 @@ run signoff/zone_optimizer.toml --release -j 6``. Both clones, the clones of
 the first attempt and the working build of ``fd83734`` built the same final
 DEF, byte for byte (sha256 ``0c1d0b028431bc2e...``).
 
+First clone, ``make signoff``. The sign-off run came first, then the views,
+whose power model took its workload figure from that run's report, then the
+picture and the own checks::
+
+    PASS  drc          3 of 3 items passed, 3148 s
+    PASS  mutants      2 of 2 items passed, 3250 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS zone_optimizer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    power: 101.76 mW at the workload, 55.29 mW of it in the macros
+    PASS: check_views
+    PASS: check_view_timing
+    PASS: check_view_timing
+    PASS: check_view_gds
+    PASS: check_clock
+    PASS: check_vt
+    scan: PASS, 1541 bits checked on 16 chains
+    scan_enable_tree: PASS
+    PASS: check_slices
+    PASS: check_floorplan
+    four_state: PASS
+    signoff: the sign-off command and every own check passed
+
+The scan shift line appears once for each corner, slow and fast. No view was
+written or mended after the run.
+
 The release bars, second clone::
 
     PASS  rtl          7 of 7 items passed, 1518 s
