@@ -26,8 +26,8 @@ include tests/power/power.mk
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/synth.v $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl \
 	flow/pins.tcl flow/pdn.tcl flow/stacks.tcl flow/scan.tcl
-GLOBAL_INPUTS := $(LAYOUT_DIR)/floorplan.sha flow/global.tcl flow/slices.tcl flow/macro_gates.tcl flow/regions.tcl flow/chains.tcl
-PLACE_INPUTS := $(LAYOUT_DIR)/global.sha flow/place.tcl flow/reports.tcl
+GLOBAL_INPUTS := $(LAYOUT_DIR)/floorplan.sha flow/global.tcl flow/slices.tcl flow/macro_gates.tcl flow/regions.tcl flow/spares.tcl flow/chains.tcl
+PLACE_INPUTS := $(LAYOUT_DIR)/global.sha flow/place.tcl flow/reports.tcl tools/repair.tcl
 
 define stage_hash
 	mkdir -p $(@D)
@@ -62,7 +62,7 @@ global: $(LAYOUT_DIR)/global.odb
 $(LAYOUT_DIR)/global.odb: $(LAYOUT_DIR)/global.sha
 	@echo "global placement"
 	$(call run_layout,flow/global.tcl,$(LAYOUT_DIR)/global.log)
-	grep -E '^(slices|macro_gates|chains|global):' $(LAYOUT_DIR)/global.log
+	grep -E '^(slices|macro_gates|spares|chains|global):' $(LAYOUT_DIR)/global.log
 
 # Placement: repair, legalization and the placed timing report
 place: $(LAYOUT_DIR)/place.odb

@@ -63,6 +63,22 @@ slow corner. The output ports read 7 to 39 ps less slack in the flow than in
 sign-off, so check a flow miss at an output port with sign-off's slack group
 before you repair it.
 
+The input paths of the streams are the tightest port paths, because the
+budget counts from the mean of the late arrivals while the capture clock of
+the path is the early one. In release 1.3 the worst path at sign-off ran from
+``hist_tvalid`` into the decoder's ``ready_q`` (+7.1 ps), whose capture clock
+arrives at 262.4 ps against the mean of 304.0 ps. The register's own late
+arrival is 303.4 ps, at the mean. The 42 ps are therefore the early derate and
+the difference between the early and late clock paths, which every register
+that captures from a port has, and not an early sink. A later leaf for
+``ready_q`` would take the same time from ``hist_tready``, whose path from the
+reset synchronizer already had only 13 ps to spare. The flow read that input
+path 4 to 5 ps more optimistically than sign-off, so the repairs of the clock
+tree, global routing and ECO stages time the inputs of the three streams
+against budgets 5 ps tighter than the specification's
+(``flow/port_margin.tcl``). The final stage and sign-off read the SDC as it
+is.
+
 Margins
 ~~~~~~~
 
@@ -236,10 +252,21 @@ macro stood 40 ps after the registers' mean and the skew was 62.6 ps. The
 stage stops if a gate would hang on a trunk net.
 
 The tree builder balances each tap's tree but not the taps against each other.
-The script therefore measures the latest register arrival behind every tap at
-the slow corner and puts ``BUFx2`` delay buffers in front of the early taps
-until each is within 8 ps of the latest. The trunk and these buffers are kept
-out of timing repair.
+The script therefore measures the mean arrival of the working registers
+behind every tap at the slow corner, takes the latest mean as the target, and
+puts a delay buffer in front of each tap that is more than 6 ps early. Each
+round measures what every size from ``BUFx2`` to ``BUFx6f`` adds in front of a
+tap buffer (from about 23 ps down to 12 ps) and gives each early tap the size
+that fits its gap best. The target stays the first latest mean. In release 1.3
+one size served every gap and the target was the latest register, and the
+delayed taps ended 4 to 8 ps past it. The taps that share a branch with them
+came out earlier, because a delay buffer loads the branch less than the tap
+buffer it stands in front of, so tap 4 ended 12 ps ahead of the latest tap
+(306.0 against 318.1 ps) and its histogram capture registers set the skew. A
+target raised to each round's latest mean chased the 12 ps step up by 40 ps,
+so the first target stays. The trunk and the delay buffers are kept out of
+timing repair. The idle spare flops are sinks of the trees, but neither the
+tap means nor the choice of each macro gate's reference register count them.
 
 After the tree, the SDC is read again with ``::clock_tree_built`` set, and
 once more when the taps are balanced and the wires estimated, so that the port
@@ -402,6 +429,48 @@ capacitance and fanout pass, it passes the routed layout on unchanged.
 Otherwise it runs up to three rounds of repair, each with margins on slack,
 slew and load, with the unchanged cells locked during legalization and every
 net on a changed cell rerouted.
+
+Metal-only changes
+------------------
+
+A functional change to a layout whose base layers are made is wired from the
+spare cells of the base (see the floorplan's *Spare cells*), with no cell
+added, removed, moved or resized and the fill left as it is. The change is
+made in this order:
+
+#. The RTL is changed, with the logic placed in a stage that has slack for
+   spare cells, and synthesized as usual. That netlist is the reference of
+   sign-off's equivalence check.
+#. The patch is taken from the cones that change: the new registers with the
+   logic that feeds them, and the logic that the change puts into existing
+   paths. It is written as a small module whose ports are existing nets of the
+   base netlist (register outputs, clock gate enables, reset) and the cut
+   points where the new logic takes over the loads of a base net. Every
+   register in the layout is a scan flop with only ``QN``, so the polarity of
+   each tapped net is read from the base netlist.
+#. A new register that the RTL puts behind a clock gate becomes a spare flop
+   on the free clock with a select in front of ``D``, since the spare flops
+   hang on the free tree. The equivalence check proves the gate as an enable.
+#. The patch is synthesized onto the spare types alone.
+#. The patch stage reads the base's final database, which the base commit's
+   own flow rebuilds and whose DEF hash the build checks. It gives each patch
+   cell the nearest free spare of its type to the pins it connects, takes the
+   spare's inputs off its tie net and connects it. Then it routes only what
+   changed: incremental global routing, the wires of every touched net
+   removed, and detailed routing to no violation. It runs no repair, swap or
+   fill.
+#. The stage times the patch at the slow and fast corners on extracted wires
+   and reports the changed layers and rerouted nets. If the patch misses, the
+   remedies in order are other spares, spare buffers on long nets, and
+   another place for the logic in the RTL.
+#. The stage fails if a cell was added, removed, moved or resized, or fill
+   changed, against the base. Sign-off's ``frozen`` check holds the base
+   layers, the ports and pins and the outline, with the supply strap layers
+   (M8 and M9 with their vias) unchanged, and the whole sign-off runs on the
+   changed layout.
+
+The spare flops are already on the chains and the timed scan enable tree, so
+a change keeps the chain lengths and needs no new scan wiring.
 
 Final layout and views
 ----------------------

@@ -472,3 +472,156 @@ four-state run, and no layout. The findings, with what was done:
      - The comment now says so. The skew over all sinks is measured on every
        final layout.
      - ``make check-clock``.
+
+Review of the spare plan and the metal-only method
+--------------------------------------------------
+
+The spare plan (floorplan, *Spare cells*) and the method of a metal-only
+change (back-end notes, *Metal-only changes*) were reviewed before the base
+layout was built, by a reviewer who had no part in them. The reviewer read
+the documents, ``flow/spares.tcl``, ``flow/cts.tcl`` and ``flow/chains.tcl``,
+and measured distances on a placed trial layout of the first plan (90 modules
+of 20 cells). No layout, timing or sign-off was run for the review. The
+findings, most severe first, with what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - severity
+     - finding
+     - what was done
+     - covered by
+   * - 1
+     - high
+     - The method had no timing step, and a change that reaches the lanes
+       from the decoder lands on paths with no slack left. A metal-only change
+       can't resize a cell.
+     - The patch stage times the patch at both corners on extracted wires,
+       and the whole sign-off runs on the changed layout. The level ceiling's
+       select was placed where the stage has slack, on the state macros'
+       write data (specification, *Pipeline*), and not after the updaters'
+       ``new_level_q``, which had 48 ps.
+     - The patch stage's report. Sign-off's slack check.
+   * - 2
+     - high
+     - The stock was sized by the distance to one cell of each type, not by
+       how many cells a change needs nearby. Most types had one cell a
+       module.
+     - The plan has 144 modules of 20 gates (2,880 gates, four ``AO22`` a
+       module) where the first had 90 modules of 15. The window channel,
+       which holds the decoder and the state macros' write data, holds 720
+       spare gates. No AOI or OAI cells with two pairs, NAND3 or NOR3 were
+       added, because the netlist has few of them.
+     - The patch stage's count of spares used and left.
+   * - 3
+     - high
+     - The ceiling's 10 bits would run from the decoder to six lanes across
+       the columns, with one weak buffer a module to drive them.
+     - The select on the state macros' write data keeps ``level_max`` in
+       the window channel, where the decoder and the write pins of S0 and S1
+       stand.
+     - The patch stage's distances.
+   * - 4
+     - high
+     - Nothing proves that the rebuilt base is the base that was signed off.
+     - The base's final DEF is rebuilt by the base commit's own flow, and its
+       SHA-256 is recorded and checked by the build before the patch stage
+       reads it. The release run rebuilds it from a fresh clone.
+     - The build. The release record.
+   * - 5
+     - high
+     - Only the strap layers were held, and the router moves the wires of
+       nets that the change does not touch.
+     - Kept as the method: sign-off's ``frozen`` check holds the base layers,
+       pins and outline and the strap layers (M8 and M9 with their vias). The
+       patch stage reports the layers whose wires changed and the nets that
+       were rerouted, and every net is timed again at sign-off. Holding other
+       nets by making them special wires was not adopted.
+     - Sign-off's ``frozen`` check. The patch stage's report.
+   * - 6
+     - medium-high
+     - "The ECO stage" in the method was the repair stage, which adds and
+       resizes cells and swaps thresholds.
+     - The metal-only change has a stage of its own, which starts from the
+       base's final database and runs no repair, swap or fill.
+     - The stage's own count of cells added, removed, moved and resized.
+   * - 7
+     - medium-high
+     - How an existing net is cut, what happens to gates left without loads,
+       and how the flops' polarity is proven were open.
+     - The patch names its cut points and taps as base nets, reads each
+       tap's polarity from the base netlist, and leaves no gate of the base
+       without loads. Sign-off's equivalence check against the new RTL's
+       netlist proves the result.
+     - Sign-off's ``equiv`` and ``rtl`` checks.
+   * - 8
+     - medium
+     - The document claimed modules over the columns, where the middle
+       channel has no rows, and a distance that the script does not check.
+     - The plan has no modules in the middle channel, and the document gives
+       the script's own figure (21.2 um), measured on sampled row sites. It
+       is a figure, not a check.
+     - None.
+   * - 9
+     - medium
+     - The spare flops steer the clock tree: they counted as the reference
+       registers of nine SRAM clock gates and in the tap means.
+     - Neither counts them now. The modules are placed fixed before global
+       placement, and the tree's skew is measured with the spare flops as
+       sinks (``make check-clock``).
+     - ``make check-clock``.
+   * - 10
+     - medium
+     - No hold plan for the new paths, with no delay cells to add.
+     - The patch stage times hold at the fast corner, and sign-off's slack
+       check holds both modes.
+     - Sign-off's slack check.
+   * - 11
+     - medium
+     - Flops with only ``QN`` cost inverters, and a register-named net may
+       carry either polarity.
+     - The patch reads each tap's polarity from the base netlist and may take
+       either polarity of a base net. The equivalence check proves the
+       polarity of the new registers.
+     - Sign-off's ``equiv`` check.
+   * - 12
+     - medium
+     - One tie cell drove 21 pins, there is no tie-high, and nothing said what
+       becomes of a tie whose loads are all taken.
+     - Three tie cells a module, at most 18 pins each. A constant 1 costs a
+       spare inverter. An emptied tie is left in place, driving nothing, and
+       sign-off's structure check reads the base and the changed layout.
+     - Sign-off's ``structure`` and ``electrical`` checks.
+   * - 13
+     - medium-low
+     - The spare flops were not kept from repair, and one was resized.
+     - The clock tree stage marks every spare flop as kept once the tree
+       stands.
+     - The patch stage's count of resized cells.
+   * - 14
+     - medium
+     - The method named router DRC and the frozen check alone.
+     - The changed layout runs the whole sign-off and every own check of
+       ``make signoff``, and the hand-off views are written from it.
+     - ``make signoff``.
+   * - 15
+     - low-medium
+     - The chain lengths in the floorplan were out of date, and the spares'
+       scan and structure checks had not been run.
+     - The floorplan gives the new lengths (873 or 874 flops). The base's
+       sign-off ran them. A spare flop captures 0, and the faults of the spare
+       gates can't be tested.
+     - ``make check-floorplan``, ``make scan-shift``.
+   * - 16
+     - low-medium
+     - The modules were dropped among the logic after global placement.
+     - They are placed legal and fixed before global placement (runs record,
+       *Base with spare cells*, run D).
+     - None.
+   * - 17
+     - low
+     - SLVT spare gates raise the SLVT share and leakage.
+     - Kept. The base's SLVT share is measured by ``make check-vt``.
+     - ``make check-vt``.

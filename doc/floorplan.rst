@@ -354,7 +354,13 @@ with the geometric mean of the two sheet resistances. The rails are the weak
 part of every cell's path: a clock trunk buffer draws about 60 uA and an SRAM
 clock buffer about 40 uA, which costs 2 mV a micron of rail between the cell
 and its stack. These buffers stand along the middle channel and beside the
-macros' clock pins, which is why those places get extra stacks.
+macros' clock pins, which is why those places get extra stacks. The strong
+buffers that the tree builder adds under the taps (``BUFx12f`` and
+``BUFx16f``) draw as much, and in release 1.3 both worst points of the drop
+analysis were such buffers (7.41 mV on VDD at a buffer two levels under a
+gated clock, 7.80 mV on VSS at a leaf). The clock tree stage therefore gives
+each of them a stack of each net on its own rails too, unless a stack of that
+net stands within 2 um on the rail.
 
 Layers
 ~~~~~~
@@ -458,10 +464,93 @@ Scan
 After the floorplan every ``DFFHQN`` flop becomes the ``SDFH`` flop of the same
 strength, with its ``SE`` pin on ``scan_en``. The synchronizer's first stage is a
 ``DFFASRHQN`` cell and stays as it is. After global placement the flops are
-sorted from west to east into 16 stripes of equal count, 846 or 847 flops
+sorted from west to east into 16 stripes of equal count, 873 or 874 flops
 each. Chain k takes stripe k, climbs its west half and comes down its east half,
 so it starts and ends at its ports on the south edge. A buffer in place of the
 RTL's tie cell drives ``scan_out[k]``, and no chain ends on the synchronizer.
+
+Spare cells
+-----------
+
+The base layout carries spare cells, so that a functional change after the
+base layers are made can be wired in metal alone. The plan was made from the
+netlist and the floorplan before any change was known, and no module stands
+where it does for a particular change.
+
+Each spare module holds 25 cells:
+
+============  ==============================  =====  =================================
+type          cell                            count  share of the netlist's cells
+============  ==============================  =====  =================================
+scan flop     ``SDFHx1`` (LVT)                2      flops, 17%
+inverter      ``INVx1``                       4      inverters, 19%
+NAND, NOR     ``NAND2x1``, ``NOR2x1``         2, 2   NAND and NOR, 5%
+AND, OR       ``AND2x2``, ``OR2x2``           2, 1   AND 12%, OR 4%
+AND-OR        ``AO21x1``, ``AO22x1``          1, 4   AO and AOI families, 20%
+OR-AND        ``OA21x2``                      1      OA and OAI families, 7%
+XOR, XNOR     ``XOR2x1``, ``XNOR2x1``         1, 1   XOR and XNOR, 3%
+buffer        ``BUFx4f``                      1      a driver for a long patch net
+tie           ``TIELOx1``                     3      hold the inputs low
+============  ==============================  =====  =================================
+
+The shares are those of the synthesized netlist of release 1.3 (81,517 cells).
+The full adders (13%) are left out, since a patch builds its few adder bits
+from XOR and AND-OR cells. ``AO22x1`` with an inverter is the select that a
+change needs most, so it has four cells a module. The module has fewer flops
+than the netlist's share, because every spare flop is a clock sink that
+switches at the full rate. The gates are SLVT, because a patch often lands on
+a path that repair has already sped up, and a spare can't change its threshold
+once the base layers are made.
+
+The modules stand on a grid over the channels. Each channel between two
+columns gets a column of modules for every 16 um of its width or part of it,
+and each half of the core gets six rows of modules at an even pitch of about
+14 um. No module stands in the middle channel, where the nets between the
+channels cross and global routing is fullest. That makes 144 modules: 36 in
+the window channel's three columns, 24 in each of lanes A to D, and 12 in the
+east channel.
+
+==================================  ==============================
+figure                              value
+==================================  ==============================
+modules                             144
+cells                               3,600
+flops                               288
+gates                               2,880
+tie cells                           432
+largest distance to every type      21.2 um (Manhattan)
+==================================  ==============================
+
+The distance is the flow's own figure: every row site, sampled every 2 um
+along every fourth row, lies within it of a module. The largest distances are
+in the middle channel, between the nearest rows of modules.
+
+The modules are placed legal and fixed before global placement, so that the
+placer puts the logic around them. Dropped among the logic after global
+placement and legalized with it, they pushed cells aside and cost 20 ps of
+setup at global routing (runs record, *Base with spare cells*). Each gate has
+every input tied low by one of the module's three tie cells (at most 18 pins
+each) and its output open, so it never switches, and it is kept from repair.
+A tie whose loads a change takes all away is left in place, driving nothing.
+
+The flops are clocked in the base. Their ``CLK`` pins hang on the free clock
+before the tree is built, so the tree builder balances them with the other
+sinks and the clock check counts them. A flop that a change takes is then
+already on a balanced leaf, and no clock net is rerouted. A flop that was tied
+off and wired to the clock in the change would add a load and a wire to one
+leaf after the tree was balanced, with its skew unknown until sign-off. The
+cost is the clock power of 288 flops that hold 0. The tap balance and the
+macro clock gates count only working registers, so the idle spares don't
+move the tree.
+
+The spare flops also take ``scan_en`` and are stitched into the chains like
+the others, so a flop that a change takes is already on a chain, with its
+``SE`` pin on the timed scan enable tree. The chains keep their lengths
+through a change. Only ``D`` is tied, so a spare flop captures 0 in a capture
+cycle, and the faults of the spare gates can't be tested.
+
+The script ``flow/spares.tcl`` places the modules. Module ``NNN`` has cells
+named ``spare_NNN_TYPE_INDEX`` and tie nets ``spare_NNN_low_INDEX``.
 
 Checks
 ------

@@ -14,10 +14,10 @@ ROUTED_PICTURE := $(BUILD)/$(DESIGN_TOP)_routed.png
 .PHONY: cts groute route eco final views picture-routed check-clock check-vt port-timing scan-enable-tree scan-shift signoff
 
 # Stage inputs, hashed as the Makefile's stages are
-CTS_INPUTS := $(LAYOUT_DIR)/place.sha flow/cts.tcl flow/stacks.tcl flow/corners.tcl tools/timing.tcl
-GROUTE_INPUTS := $(LAYOUT_DIR)/cts.sha flow/groute.tcl
+CTS_INPUTS := $(LAYOUT_DIR)/place.sha flow/cts.tcl flow/stacks.tcl flow/corners.tcl flow/port_margin.tcl tools/timing.tcl
+GROUTE_INPUTS := $(LAYOUT_DIR)/cts.sha flow/groute.tcl flow/port_margin.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/groute.sha flow/route.tcl
-ECO_INPUTS := $(LAYOUT_DIR)/route.sha flow/eco.tcl
+ECO_INPUTS := $(LAYOUT_DIR)/route.sha flow/eco.tcl flow/port_margin.tcl
 FINAL_INPUTS := $(LAYOUT_DIR)/eco.sha flow/final.tcl $(SHIFT_SDC)
 VIEWS_INPUTS := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef \
   $(LAYOUT_DIR)/final.log $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl flow/slices.tcl scripts/check_slices.tcl \

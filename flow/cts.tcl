@@ -42,7 +42,8 @@ foreach inst [$block getInsts] {
     foreach load [$gate_input getITerms] {
       set register [$load getInst]
       set master [$register getMaster]
-      if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] &&
+          ![string match spare_* [$register getName]]} {
         lappend registers $register
       }
     }
@@ -314,7 +315,7 @@ dict for {name entry} $gate_levels {
 }
 estimate_parasitics -placement
 
-# Collect the register sinks behind each tap, through the tree's buffers and the gates
+# Collect the working register sinks behind each tap, through the tree's buffers and the gates
 proc tap_sinks {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -324,7 +325,7 @@ proc tap_sinks {net} {
     if {[regexp {^(BUF|ICG)} $master]} {
       set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
       if {$output ne "NULL"} { lappend pins {*}[tap_sinks $output] }
-    } elseif {![[$inst getMaster] isBlock]} {
+    } elseif {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
       lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
@@ -340,35 +341,99 @@ proc mean_arrival {pins} {
   return [expr {$total / max(1, [llength $pins])}]
 }
 
-# Delay each tap whose mean is more than the tolerance before the latest mean by buffers ahead of it
-# A delayed tap can end a few picoseconds past the target, since a buffer adds more than the tolerance.
+# Delay each tap whose mean is more than the tolerance before the latest mean by a buffer ahead of it
 # The tree builder balances each tap's tree but not the taps against each other. Balanced on each tap's
-# latest register, the routed tree left the bulk of one tap 30 ps ahead of the others, and that tap's
-# earliest registers set the skew over all sinks.
+# latest register, the routed tree left the bulk of one tap 30 ps ahead of the others. One buffer size
+# for every gap then overshot: the delayed taps ended 4 to 8 ps past the target, and the taps that share a
+# branch with them came out earlier, since the small buffer loads the branch less than the tap buffer it
+# stands in front of. So each round measures what every buffer size adds, and gives each tap that is
+# still early the size that fits its gap best. The target stays the latest mean before any delay: raised
+# to each round's latest mean, the smallest step (11 ps) chased it up by 40 ps.
 set tap_pins {}
 foreach net $tap_nets {
   dict set tap_pins [$net getName] [tap_sinks $net]
 }
 unset_dont_touch $trunk_insts
-set delay_master BUFx2_ASAP7_75t_SL
-set tolerance 8.0
+set delay_masters {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set tolerance 6.0
 set delay_buffers 0
 set arrivals [dict map {net pins} $tap_pins { mean_arrival $pins }]
 set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-for {set round 0} {$round < 12} {incr round} {
-  set added 0
-  dict for {net arrival} $arrivals {
-    if {$target - $arrival <= $tolerance} continue
-    set input [[[[$block findNet $net] getFirstOutput] getInst] findITerm A]
-    set location [[$input getInst] getLocation]
-    set delayed [add_trunk_buffer clock_delay_${net}_${round}_buffer $delay_master [$input getNet] clock_delay_${net}_$round \
-      [lindex $location 0] [expr {[lindex $location 1] + ($round + 1) * $dbu * 27 / 100}]]
-    $input disconnect
-    $input connect $delayed
-    incr added
+dict for {net pins} $tap_pins {
+  set latest {}
+  set latest_arrival -inf
+  set earliest_arrival inf
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {$arrival > $latest_arrival} {
+      set latest_arrival $arrival
+      set latest $pin
+    }
+    set earliest_arrival [expr {min($earliest_arrival, $arrival)}]
   }
-  if {!$added} break
-  incr delay_buffers $added
+  puts [format "cts: %s before the balance, %.1f to %.1f ps, mean %.1f ps, latest %s" $net $earliest_arrival \
+    $latest_arrival [dict get $arrivals $net] $latest]
+}
+
+proc add_tap_delay {net master name} {
+  set block [ord::get_db_block]
+  set input [[[[$block findNet $net] getFirstOutput] getInst] findITerm A]
+  set location [[$input getInst] getLocation]
+  set delayed [add_trunk_buffer ${name}_buffer $master [$input getNet] $name \
+    [lindex $location 0] [expr {[lindex $location 1] + $::dbu * 27 / 100}]]
+  $input disconnect
+  $input connect $delayed
+  return $delayed
+}
+
+proc remove_tap_delay {net} {
+  set block [ord::get_db_block]
+  set input [[[[$block findNet $net] getFirstOutput] getInst] findITerm A]
+  set delayed [$input getNet]
+  set buffer [[$delayed getFirstOutput] getInst]
+  set upstream [[$buffer findITerm A] getNet]
+  $input disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $delayed
+  $input connect $upstream
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  set late {}
+  dict for {net arrival} $arrivals {
+    if {$target - $arrival > $tolerance} { lappend late $net }
+  }
+  if {![llength $late]} break
+
+  # Measure each size on the first tap to delay
+  set probe [lindex $late 0]
+  set added {}
+  foreach master $delay_masters {
+    add_tap_delay $probe $master clock_delay_probe
+    estimate_parasitics -placement
+    dict set added $master [expr {[mean_arrival [dict get $tap_pins $probe]] - [dict get $arrivals $probe]}]
+    remove_tap_delay $probe
+  }
+
+  # Give each tap the size nearest its gap
+  set count 0
+  foreach net $late {
+    set gap [expr {$target - [dict get $arrivals $net]}]
+    set best {}
+    set best_error $gap
+    dict for {master delay} $added {
+      if {abs($gap - $delay) < $best_error} {
+        set best $master
+        set best_error [expr {abs($gap - $delay)}]
+      }
+    }
+    if {$best eq {}} continue
+    add_tap_delay $net $best clock_delay_${net}_$round
+    puts [format "cts: %s %.1f ps early, %s adds %.1f ps" $net $gap $best [dict get $added $best]]
+    incr count
+  }
+  if {!$count} break
+  incr delay_buffers $count
   global_connect
   estimate_parasitics -placement
   set arrivals [dict map {net pins} $tap_pins { mean_arrival $pins }]
@@ -380,10 +445,18 @@ puts [format "cts: %d delay buffers ahead of the taps, aiming at %.1f ps" $delay
 detailed_placement
 set_dont_touch [get_cells {clock_root clock_spine_driver clock_branch_*_driver clock_tap_* clock_delay_*}]
 
+# Keep the spare flops as they are from now on
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # Read the constraints again on the estimated wires of the balanced tree, so that the port budgets
 # count from the register nearest its mean clock arrival
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
+
+# Tighten the input budgets by the flow's optimism on port paths
+source flow/port_margin.tcl
 
 # Repair the enables that now reach several gate copies, setup at the slow corner and hold at both, then legalize
 repair_design
@@ -419,6 +492,19 @@ foreach inst [$block getInsts] {
     lappend stacked_buffers [list $inst 1]
   }
 }
+
+# Give the strong buffers of the trees under the taps stacks too
+# Both worst points of release 1.3's drop analysis were such buffers (a BUFx12f two levels under a tap on
+# VDD, a leaf on VSS). A tree buffer keeps a stack of its own net within 2 um of it, and one with no
+# room for a stack keeps the grid's own.
+set tree_buffers_stacked {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [regexp {^BUFx1[26]f_} [[$inst getMaster] getName]]} {
+    lappend stacked_buffers [list $inst 1]
+    lappend tree_buffers_stacked $inst
+  }
+}
+set crowded 0
 foreach net_name {VDD VSS} other {VSS VDD} offset {0 16} {
   set net [$block findNet $net_name]
   set template [stack_template $net [dict get $net_stacks $net_name]]
@@ -434,8 +520,9 @@ foreach net_name {VDD VSS} other {VSS VDD} offset {0 16} {
     set middle [expr {([$box xMin] + [$box xMax]) / 2}]
     set x [expr {$m3_origin + (round(double($middle - $m3_origin) / $m3_pitch) + $offset * $outward) * $m3_pitch}]
     set own [expr {[dict exists $net_stacks $net_name $rail] ? [dict get $net_stacks $net_name $rail] : {}}]
+    set cover [expr {$buffer in $tree_buffers_stacked ? 2 * $stack_cover : $stack_cover}]
     set covered 0
-    foreach stack $own { if {abs($stack - $x) <= $stack_cover} { set covered 1 } }
+    foreach stack $own { if {abs($stack - $x) <= $cover} { set covered 1 } }
     if {$covered} continue
     set neighbours {}
     foreach y [list [expr {$rail - $rail_pitch}] [expr {$rail + $rail_pitch}]] {
@@ -449,15 +536,21 @@ foreach net_name {VDD VSS} other {VSS VDD} offset {0 16} {
       incr x [expr {$outward * $m3_pitch}]
     }
     if {$covered} continue
+    if {!$clear && $buffer in $tree_buffers_stacked} {
+      incr crowded
+      continue
+    }
     if {!$clear} { error "cts: no place for a $net_name stack beside [$buffer getName]" }
     copy_stack $swire $template $x $rail
     dict set net_stacks $net_name $rail [linsert $own end $x]
     incr added_stacks
-    puts [format "cts: %s stack for %s at (%.3f, %.3f)" $net_name [$buffer getName] \
-      [expr {double($x) / $dbu}] [expr {double($rail) / $dbu}]]
+    if {$buffer ni $tree_buffers_stacked} {
+      puts [format "cts: %s stack for %s at (%.3f, %.3f)" $net_name [$buffer getName] \
+        [expr {double($x) / $dbu}] [expr {double($rail) / $dbu}]]
+    }
   }
 }
-puts "cts: $added_stacks supply stacks beside [llength $stacked_buffers] macro clock gates and trunk buffers"
+puts "cts: $added_stacks supply stacks beside [llength $stacked_buffers] macro clock gates, trunk and tree buffers, $crowded left to the grid for want of room"
 
 # Report the tree and the slack at each corner
 foreach corner $corners {

@@ -15,6 +15,7 @@ foreach corner $corners {
 # that is nearest the mean clock arrival on the extracted wires, as in sign-off
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+source flow/port_margin.tcl
 
 # Hold slews 10% under the library's limit, because sign-off's extraction reads up to about 5% more
 # slew than the flow's on the long scan enable branches

@@ -9,6 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 source flow/slices.tcl
 source flow/macro_gates.tcl
 source flow/regions.tcl
+source flow/spares.tcl
 
 # Keep the logic out of the corners of S2 and S3 at the middle channel while the cells are spread
 # The nets along the channel turn there into the window channel, down to the state macros' pins, and with

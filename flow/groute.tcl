@@ -61,6 +61,7 @@ estimate_parasitics -global_routing
 # Read the constraints again on the estimated wires, so that the port budgets count from the register
 # nearest the mean clock arrival of the routed tree
 read_sdc $::env(SDC_FILE)
+source flow/port_margin.tcl
 report_slack "global route"
 
 # Repair on the global routes, keeping a margin on slew and load for the detailed wires

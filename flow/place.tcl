@@ -14,6 +14,7 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then setup at the slow corner with ideal clocks
+source tools/repair.tcl
 repair_design
 repair_timing -setup -repair_tns 100
 

@@ -1,0 +1,55 @@
+Base with spare cells
+=====================
+
+The base of release 1.4 is release 1.3's function and bench laid out at
+625.0 ps with the spare modules of the floorplan (*Spare cells*), and with the
+findings of the review of release 1.3 fixed: supply stacks for the tree
+builder's strong buffers, the tap balance's overshoot, and the flow's target
+on the input ports (back-end notes, *Clock structure* and *Port budgets*). It
+took five layouts. Each ran the whole flow at four threads from release 1.3's
+synthesized netlist (81,517 cells).
+
+================================  =========  =========  =========  =========  =========
+figure, slow corner               run A      run B      run C      run D      run E
+================================  =========  =========  =========  =========  =========
+modules, cells                    96, 1,920  90, 1,800  144, 3,600 144, 3,600 144, 3,600
+modules placed                    after      after      after      before     before
+                                  global     global     global     global     global
+repair price of period            default    default    default    default    10%
+placement, setup WNS              -20.1 ps   -48.6 ps   -22.5 ps   -6.0 ps    0.0 ps
+tap means before the balance      not        up to      289.0 to   284.0 to   not
+                                  recorded   330.4 ps   331.2 ps   319.1 ps   recorded
+clock tree, setup WNS             -53.9 ps   -50.0 ps   -48.9 ps   -32.5 ps   -12.6 ps
+global route, after repair        overflow   -25.6 ps   not        -23.3 ps   +4.1 ps
+                                                        recorded
+routed                                       -19.1 ps              -17.7 ps   +11.3 ps
+ECO stage (port budgets 5 ps                 -22.7 ps              +7.7 ps    +11.2 ps
+tighter)
+final, setup / hold                          -17.7 /               +7.6 /     +11.3 /
+                                             +7.8 ps               +15.5 ps   +15.3 ps
+================================  =========  =========  =========  =========  =========
+
+Run A placed the modules after global placement on ten even rows, so two rows
+stood at the edges of the middle channel and six modules over the columns,
+where the middle channel has no rows. Global routing left one track over at
+(76.4, 99.8) um, at the mouth of the middle channel in lanes B. Run B kept the
+rows out of the middle channel. It routed, but missed setup by 17.7 ps, on the
+updaters' filter multiplier and the ``field_tready`` port, and its taps were
+balanced to 330.4 ps, 20 ps later than in release 1.3.
+
+Run C had the denser plan of the floorplan (two columns of modules in lanes B
+and D, three in the window channel). Tap 4 spread from 319.1 to 373.4 ps before
+the balance, against 304.6 to 340.0 ps in a control layout without spares. Its
+lane gated trees had four levels where the control had three, and the tree
+builder balanced the tap's free registers to them. The spare flops were not
+the cause: with their clock pins held off the tree until it stood, tap 4 still
+spread from 319.6 to 363.3 ps. The spares' place was. Legalized among the
+logic after global placement, they spread the lanes' registers.
+
+Run D placed the modules legal and fixed before global placement, so that the
+placer puts the logic around them. Placement met setup within 6 ps, tap 4
+stayed within 9 ps of the others, and the ECO stage reached +7.7 ps, as much
+as release 1.3's flow had. Run E added the repair settings of the layout tool
+(``tools/repair.tcl``): repair may spend 10% of area for 1% of period. Every
+stage after placement then met setup, global routing after repair for the
+first time at 625 ps.
