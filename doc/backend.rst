@@ -95,12 +95,16 @@ stage        setup slack, slow corner    hold slack, fast corner
 ===========  ==========================  ==========================
 clock tree   5 ps                        3 ps
 route        10 ps                       12 ps
-ECO          10 ps                       12 ps
+ECO          10 ps                       15 ps
 ===========  ==========================  ==========================
 
 The ECO stage's 10 ps of setup leaves about 6 ps at sign-off, which a later
-ECO can spend, and its 12 ps of hold covers the largest offset at the SRAM
-pins. The route stage repairs the global routes to the same figures, which
+ECO can spend, and its 15 ps of hold covers the largest offset at the SRAM
+pins with release 1.3's margin. Where hold repair leaves an SRAM data pin under
+that target with over 100 ps of setup to spare, the stage puts a ``BUFx2`` in
+front of the pin. On the base of release 1.4 repair left the histogram write
+data of one macro at 12.2 ps, where the ingest's register drives three macros
+through one inverter, and the pad took it above the target. The route stage repairs the global routes to the same figures, which
 meets setup after extraction with room to spare. Its hold estimates are less
 reliable, since 12.0 ps of hold on the global routes of one run became 3.9 ps
 once extracted, so the ECO stage still repairs most of the hold. The clock

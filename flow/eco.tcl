@@ -84,14 +84,32 @@ proc swap_short_paths {target} {
   puts "eco: $swapped cells swapped for their SLVT twins"
 }
 
+# Put a delay buffer in front of each SRAM data pin that hold repair leaves under the target
+# Repair left the histogram write data of two macros at 12.4 and 14.3 ps, where the ingest's register
+# drives three macros through one inverter, and those pins had over 280 ps of setup to spare.
+proc pad_macro_holds {} {
+  set padded 0
+  foreach path [find_timing_paths -path_delay min -scene fast -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max [expr {$::hold_target + 1}]] {
+    set pin [get_property $path endpoint]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isBlock]} continue
+    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -scene slow] 0] slack]
+    if {$setup < 100.0} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name hold_pad -net_name hold_pad
+    incr padded
+  }
+  puts "eco: $padded SRAM data pins padded for hold"
+}
+
 # Repair in up to three rounds, each on the wires extracted after the last
 # A round repairs with margins on slack, slew and load, so that its own new wires do not undo it, and
 # repairs setup after every other repair, which can cost it.
-# Aim setup 10 ps and hold 12 ps above zero. The flow's extraction has read up to 4 ps more setup slack
+# Aim setup 10 ps and hold 15 ps above zero. The flow's extraction has read up to 4 ps more setup slack
 # than sign-off's at the slow corner and up to 12 ps more hold slack at the SRAM data pins at the fast
-# corner, and setup keeps about 6 ps at sign-off for a later ECO.
+# corner, and setup keeps about 6 ps at sign-off for a later ECO. Hold keeps release 1.3's 15 ps.
 set setup_target 10
-set hold_target 12
+set hold_target 15
 set rounds 0
 set results {}
 while {$rounds < 3} {
@@ -126,9 +144,12 @@ while {$rounds < 3} {
   } elseif {$setup < $setup_target} {
     swap_short_paths $setup_target
   }
-  if {$hold < $hold_target && ($rounds == 1 || $hold < 0)} {
+  if {$hold < $hold_target} {
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin [expr {$hold_target + 2}]
+    if {$rounds == 1 || $hold < 0} {
+      repair_timing -hold -hold_margin [expr {$hold_target + 2}]
+    }
+    pad_macro_holds
     set_case_analysis 0 [get_ports scan_en]
   }
 

@@ -6,28 +6,31 @@ The base of release 1.4 is release 1.3's function and bench laid out at
 findings of the review of release 1.3 fixed: supply stacks for the tree
 builder's strong buffers, the tap balance's overshoot, and the flow's target
 on the input ports (back-end notes, *Clock structure* and *Port budgets*). It
-took five layouts. Each ran the whole flow at four threads from release 1.3's
+took six layouts. Each ran the whole flow at four threads from release 1.3's
 synthesized netlist (81,517 cells).
 
-================================  =========  =========  =========  =========  =========
-figure, slow corner               run A      run B      run C      run D      run E
-================================  =========  =========  =========  =========  =========
-modules, cells                    96, 1,920  90, 1,800  144, 3,600 144, 3,600 144, 3,600
-modules placed                    after      after      after      before     before
-                                  global     global     global     global     global
-repair price of period            default    default    default    default    10%
-placement, setup WNS              -20.1 ps   -48.6 ps   -22.5 ps   -6.0 ps    0.0 ps
-tap means before the balance      not        up to      289.0 to   284.0 to   not
-                                  recorded   330.4 ps   331.2 ps   319.1 ps   recorded
-clock tree, setup WNS             -53.9 ps   -50.0 ps   -48.9 ps   -32.5 ps   -12.6 ps
-global route, after repair        overflow   -25.6 ps   not        -23.3 ps   +4.1 ps
+================================  =========  =========  =========  =========  =========  =========
+figure, slow corner               run A      run B      run C      run D      run E      run F
+================================  =========  =========  =========  =========  =========  =========
+modules, cells                    96, 1,920  90, 1,800  144, 3,600 144, 3,600 144, 3,600 144, 3,600
+modules placed                    after      after      after      before     before     before
+                                  global     global     global     global     global     global
+repair price of period            default    default    default    default    10%        10%,
+                                                                                         threshold
+                                                                                         kept
+placement, setup WNS              -20.1 ps   -48.6 ps   -22.5 ps   -6.0 ps    0.0 ps     -6.1 ps
+tap means before the balance      not        up to      289.0 to   284.0 to   not        not
+                                  recorded   330.4 ps   331.2 ps   319.1 ps   recorded   recorded
+clock tree, setup WNS             -53.9 ps   -50.0 ps   -48.9 ps   -32.5 ps   -12.6 ps   -24.3 ps
+global route, after repair        overflow   -25.6 ps   not        -23.3 ps   +4.1 ps    +2.4 ps
                                                         recorded
-routed                                       -19.1 ps              -17.7 ps   +11.3 ps
-ECO stage (port budgets 5 ps                 -22.7 ps              +7.7 ps    +11.2 ps
+routed                                       -19.1 ps              -17.7 ps   +11.3 ps   +5.7 ps
+ECO stage (port budgets 5 ps                 -22.7 ps              +7.7 ps    +11.2 ps   +11.9 ps
 tighter)
-final, setup / hold                          -17.7 /               +7.6 /     +11.3 /
-                                             +7.8 ps               +15.5 ps   +15.3 ps
-================================  =========  =========  =========  =========  =========
+final, setup / hold (fast)                   -17.7 /               +7.6 /     +11.3 /    +11.9 /
+                                             +7.8 ps               +15.5 ps   +15.3 ps   +12.4 ps
+SLVT share of the final netlist                                    21.5%      39.2%      11.8%
+================================  =========  =========  =========  =========  =========  =========
 
 Run A placed the modules after global placement on ten even rows, so two rows
 stood at the edges of the middle channel and six modules over the columns,
@@ -52,4 +55,19 @@ stayed within 9 ps of the others, and the ECO stage reached +7.7 ps, as much
 as release 1.3's flow had. Run E added the repair settings of the layout tool
 (``tools/repair.tcl``): repair may spend 10% of area for 1% of period. Every
 stage after placement then met setup, global routing after repair for the
-first time at 625 ps.
+first time at 625 ps. But repair bought most of that speed with threshold
+swaps, and ``make check-vt`` read 39.2% SLVT against the specification's 28%.
+Run F keeps each cell's threshold in sizing, so that repair sizes and buffers
+within a threshold and only the ECO stage swaps LVT cells for their SLVT twins.
+It met setup at every stage after global routing and ended at 11.8% SLVT, half
+of release 1.3's share.
+
+Hold at the fast corner ended at the ECO stage's target of 12 ps on run F
+(12.4 ps, 11.9 ps at sign-off). The worst path ran from the ingest's
+``write_data_q`` through one inverter to the write data of three histogram
+macros, with 283 ps of setup to spare, and hold repair left it alone. An ECO
+stage aimed at 15 ps also ended at 12.2 ps. The ECO stage now aims at 15 ps,
+release 1.3's margin, and puts a ``BUFx2`` in front of each SRAM data pin that
+repair leaves under the target with over 100 ps of setup. On run F's routed
+layout it padded one pin in its second round, and the final report read
++11.7 ps of setup and +15.1 ps of hold. That layout is the base.
