@@ -71,3 +71,34 @@ release 1.3's margin, and puts a ``BUFx2`` in front of each SRAM data pin that
 repair leaves under the target with over 100 ps of setup. On run F's routed
 layout it padded one pin in its second round, and the final report read
 +11.7 ps of setup and +15.1 ps of hold. That layout is the base.
+
+Sign-off
+--------
+
+Sign-off's whole run with ``--record`` on that layout (commit ``af9fb2d``,
+final DEF SHA-256 ``4f64e518...``) ended ``SIGNOFF PASS`` with 28 checks, and
+renewed ``runs/signoff.csv``. Every own check of ``make signoff`` passed on it.
+
+====================================  ======================  ======================
+figure                                release 1.3             base
+====================================  ======================  ======================
+setup, slow corner                    +7.1 ps                 +15.4 ps
+hold, fast corner                     +15.0 ps                +14.9 ps
+clock skew, slow (``check-clock``)    52.9 ps                 40.8 ps
+clock insertion, slow                 340.2 ps                332.2 ps
+static IR drop, VDD / VSS             1.06% / 1.11%           0.91% / 0.98%
+power at the workload                 101.76 mW               103.86 mW
+SLVT share                            21.48%                  11.46%
+placed cells                          100,411                 106,374
+scan chains                           855 to 856 flops        873 to 874 flops
+scan enable tree, ``SE`` pins         13,727                  14,015
+====================================  ======================  ======================
+
+The worst setup path runs from the ``field_tready`` port to the field
+streamer's ``out_data_q[16]``, and the worst hold path from the same port to
+its ``count_q[1]``, at the port's minimum input delay of 0. The worst drop
+points are a zone updater cell on VDD (6.34 mV) and a ``BUFx12f`` two levels
+under a gated clock on VSS (6.88 mV), which now has a stack of its own. Hold
+stands 0.1 ps under release 1.3's. The power is 2.1 mW higher: the 288 spare
+flops are clock sinks, and repair spent more area at its higher price, while
+the smaller SLVT share saved leakage.
