@@ -143,7 +143,15 @@ address        register               bits    reset value        meaning
 0x5D           ``iterations``         4       12                 iterations a frame, 1 to 12. The
                                                                  low 4 data bits are taken, then 0
                                                                  stores 1 and 13 to 15 store 12
+0x5E           ``level_max``          10      1023               ceiling of the levels that an
+                                                                 update pass stores
 =============  =====================  ======  =================  ===================================
+
+The ceiling limits only the levels that an update pass stores. The levels
+written by the initialization after reset are ``level_init`` as given, even
+above ``level_max``, and a ceiling lowered between frames leaves the stored
+levels as they are until each zone's next update. At its reset value the
+ceiling limits nothing.
 
 Output streams
 --------------
