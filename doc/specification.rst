@@ -92,11 +92,24 @@ Step and clamp
 Filter
    ``y = sat10((b0 * x + b1 * x_prev - a1 * l + 512) >> 10)``, with ``b0``,
    ``b1`` and ``a1`` signed 12-bit values with 10 fraction bits. The ``+ 512``
-   rounds half up. The zone then stores ``l = y`` and ``x_prev = x``.
+   rounds half up.
+
+Ceiling
+   The zone stores ``l = min(y, level_max)`` and ``x_prev = x``. The filter
+   history is not limited. The gain passes, the closing field pass and the
+   level stream all use the stored levels.
 
 The closing field pass computes ``BL`` and ``g`` exactly as the gain pass
 does, from the final levels. Its results, not those of the gain passes, are
 streamed.
+
+The ceiling applies only where an update pass stores a level. The
+initialization writes ``level_init`` as it is, so with ``level_init`` above
+``level_max`` the first gain pass and each zone's first update read
+``level_init``. A ceiling that is lowered between frames takes effect at the
+next frame start, like every register, and the levels stored before it stay
+above it until each zone's own update, which reads its old level unlimited.
+With ``level_max`` at its reset value of 1,023 the ceiling changes nothing.
 
 Memories
 --------
@@ -274,6 +287,23 @@ Zone updater
    routing (see the back-end notes, Speed grade of 625 ps). The active registers change only at frame start, outside every
    update pass, so the copy is never read stale, and neither the latency nor
    the rate changes.
+
+Level ceiling
+   The minimum with ``level_max`` is taken in the result assembler, on the
+   write data of S0 and S1, where the level word leaves ``slot_q`` for the
+   macros in the cycle after its merge. The history write in the next cycle
+   and the initialization take their own branches of the write data
+   multiplexer and are not limited. The paths into and out of the updater's
+   ``new_level_q`` had 15 to 48 ps of slack on the release 1.3 layout at the
+   slow corner, too little for a compare and a select. The paths from
+   ``slot_q`` to the level bits of S0 and S1 had at least 91 ps (237 ps at
+   the median), and the worst of them ran through 264 ps of hold buffers that
+   the macros' 50 ps hold time had called for. The word in ``slot_q`` also holds the old levels of the zones that
+   the pass has not yet updated, and those are written limited too. This
+   changes no result, because in an update pass each level word is read from
+   S0 or S1 only once, before the first write to it, and the steps after that
+   take the old levels from the result assembler's registers. Every zone's
+   last write in the pass then carries its own new level.
 
 Histogram path
    The histogram words that a step needs (at most 6 at 10 lanes) are read one a
