@@ -70,7 +70,12 @@ def register_slots(config, names=None, rng=None):
     """
     values = config.values()
     slots = []
-    for name in names or values:
+
+    # Leave level_max out unless it is named, which keeps the stimulus of the
+    # cases that were written before the register existed
+    if not names:
+        names = [name for name in values if name != "level_max"]
+    for name in names:
         if name.startswith("weight["):
             address, width = int(name[7:-1]), 8
         elif name.startswith("bin_code["):
@@ -480,7 +485,7 @@ def check_malformed(optimizer, beats):
 
 def build_iterations(rng):
     config = scene_config()
-    names = [name for name in config.values() if name != "iterations"]
+    names = [name for name in config.values() if name not in ("iterations", "level_max")]
     beats = config_packet(register_slots(config, names, rng=rng) + [slot(0x5D, 0)])
     beats += histogram_frame(scene(rng))
     beats += config_packet([slot(0x5D, 15)])
