@@ -353,7 +353,7 @@ def updater_vectors(rng):
     configs = []
     records = []
     cases = dict.fromkeys(("negative gather", "x at 0", "x at 1023", "y at 0", "y at 1023",
-                           "negative filter sum"), 0)
+                           "negative filter sum", "y above level_max"), 0)
 
     def add_config(**values):
         configs.append(model.Config(**values))
@@ -368,6 +368,12 @@ def updater_vectors(rng):
             a1=rng.choice([rng.randrange(-2048, 2048), 0, 2047, -2048]),
         )
 
+    def ceiling_config():
+        """A random configuration with a level ceiling, which the updater must pass by."""
+        index = random_config()
+        configs[index].level_max = rng.choice([rng.randrange(1024), 0, 1, 512])
+        return index
+
     def add(config_index, gather, level, history, gap=0, reset=False):
         config = configs[config_index]
         x = model.step(level, config.mu, gather, config.step_shift)
@@ -380,6 +386,7 @@ def updater_vectors(rng):
         cases["y at 0"] += y == 0
         cases["y at 1023"] += y == 1023
         cases["negative filter sum"] += config.b0 * x + config.b1 * history - config.a1 * level < 0
+        cases["y above level_max"] += y > config.level_max
         return x, y
 
     def random_gather():
@@ -459,6 +466,14 @@ def updater_vectors(rng):
     config_index = add_config(mu=255, step_shift=0, b0=2047, b1=-2048, a1=2047)
     for index, gather in enumerate((-(1 << 30), (1 << 30) - 1, -1, 0, 1, -(1 << 29), (1 << 29) - 1)):
         add(config_index, gather, rng.randrange(1024), rng.randrange(1024), gap=UPDATER_DRAIN_GAP if index == 0 else 0)
+
+    # Ceilings below the filter results. The updater hands on y and x unlimited,
+    # and the result assembler limits the level on its write to S0 and S1.
+    for _ in range(12):
+        config_index = ceiling_config()
+        for index in range(rng.randrange(4, 12)):
+            add(config_index, random_gather(), rng.randrange(1024), rng.randrange(1024),
+                gap=UPDATER_DRAIN_GAP if index == 0 else rng.choice([0, 0, 3]))
 
     # Resets between and in the middle of updates
     for _ in range(6):
