@@ -186,13 +186,14 @@ too.
    * - ``+test=config_change +seed=4``
      - config_change
      - random
-     - A configuration before each of three frames.
+     - A configuration before each of the first three frames, then
+       ``level_max`` at 300 for the fourth frame and 180 for the fifth.
      -
    * - ``+test=config_first +seed=5``
      - config_first
      - random
      - A configuration with ``level_init`` 300 between reset and the first
-       frame.
+       frame, and ``level_max`` 280 below it.
      - 7
    * - ``+test=malformed +seed=6``
      - malformed
@@ -208,7 +209,8 @@ too.
    * - ``+test=extremes +seed=8``
      - extremes
      - random
-     - Zero backlight, the gain cap, clip energy and levels at their limits.
+     - Zero backlight, the gain cap, clip energy and levels at their limits,
+       then a frame with ``level_max`` at 0.
      - 12
    * - ``+test=reset_hist +seed=9``
      - short
@@ -233,6 +235,71 @@ too.
      - Every bit of every weight in the backlight, and negative error sums
        under every tap of every lane in the update pass.
      -
+Level ceiling
+~~~~~~~~~~~~~
+
+The ceiling (``level_max``, interface document, Registers) was added to the
+cases of three runs, whose stimulus up to the new packets is unchanged. Their
+expected output changed only in the frames whose configuration carries a
+ceiling below 1,023. Every other run, and every frame before the first
+``level_max`` write, streams exactly what it streamed before the register
+existed.
+
+==================  ==================================================================
+run                 what changed in the expected output, and why
+==================  ==================================================================
+``config_change``   Two frames were added. A packet after the third frame sets
+                    ``level_max`` to 300, below the levels that the scene reaches,
+                    and one after the fourth frame lowers it to 180. The second
+                    packet arrives while the fourth frame runs, so it must wait
+                    for the fifth frame's start, and the fifth frame starts with
+                    stored levels above its ceiling. The first three frames are
+                    unchanged.
+``config_first``    A second packet before the frame sets ``level_max`` to 280,
+                    below ``level_init`` (300). The frame's output changed,
+                    because its update stores levels no higher than 280, while the
+                    initialization still writes 300.
+``extremes``        A fifth frame was added, whose packet writes ``level_max`` as
+                    0xFC00. That stores 0, so every level streams as 0, every
+                    backlight as 0 and every gain as 4,095. The first four frames
+                    are unchanged.
+==================  ==================================================================
+
+Each ``level_max`` write carries data bits above bit 9. The case generator
+checks that each ceiling changes the streams, that the fourth frame of
+``config_change`` would stream differently with the fifth frame's ceiling,
+and that a block that limited the stored levels when the first gain pass or
+an update read them, or that limited the initialization, would stream
+differently (tests/cases README, Cases).
+
+The ``malformed`` case also wrote 0xFFFF to 0x5E as an unmapped address. That
+probe now writes 0x5F, the first address above the register map, and the
+generator fails if any of its probe addresses is in the map or if none lies
+just above the last register. The stimulus differs from the earlier one in
+that address byte alone, and the expected output is unchanged.
+
+To see that the runs catch a faulty ceiling, the bench was built on copies of
+the RTL with one fault each, and every fault failed at least one run:
+
+========================================================  ==============================================
+fault                                                     runs that failed
+========================================================  ==============================================
+no minimum (condition held at 0)                          config_change, config_first, extremes
+minimum always taken (condition held at 1), or inverted   all 12
+minimum also on the ``level_init`` write                  config_first
+minimum on the levels that the window reads               config_change, config_first
+minimum on the old level handed to the updater            config_change, config_first
+ceiling taken from the shadow register                    config_change, extremes
+address decoded as 0x5F, or 0x5E not decoded              config_change, config_first, extremes
+data bits 10:1 taken                                      config_change, config_first, extremes
+reset value 511                                           7 runs, among them workload
+bit 3 of the selected ceiling held at 0                   config_change, config_first
+comparison against ``level_max`` with bit 4 set           config_change
+========================================================  ==============================================
+
+The same runs passed with the minimum taken in the updater instead, on
+``new_level``, which is where the arithmetic places it (specification,
+Pipeline, Level ceiling).
 
 Throughput figures
 ~~~~~~~~~~~~~~~~~~
@@ -291,6 +358,10 @@ Sign-off's bench check passed all 12 runs on the RTL at 6 lanes, in 4.7 s and
 4.8 s of processor time together in two sign-off runs. The table gives, for
 the first of them, the cycle at which the last expected beat passed, the
 cycles of the whole run with its drain, and the processor time of each run.
+With the level ceiling the bench check passed again (47 s for the check,
+build included). The rows of ``config_change``, ``config_first`` and
+``extremes`` were measured then. On that machine the workload run took
+0.67 s, so compare the processor times within one measurement only.
 
 ====================  ==============  ==============  ================  ==============
 run                   last beat at    cycles in all   frames            processor time
@@ -298,11 +369,11 @@ run                   last beat at    cycles in all   frames            processo
 workload              80,268          92,351          2                 0.47 s
 level_stall           120,394         229,808         2                 0.97 s
 field_stall           137,725         259,000         2                 0.77 s
-config_change         41,806          69,812          3                 0.37 s
-config_first          11,467          24,524          1                 0.11 s
+config_change         72,137          106,058         5                 0.64 s
+config_first          11,440          24,465          1                 0.11 s
 malformed             28,228          50,418          2                 0.21 s
 iterations            80,917          168,805         2                 0.63 s
-extremes              46,105          73,930          4                 0.32 s
+extremes              55,978          77,993          5                 0.39 s
 reset_hist            12,121          25,146          1, cut once       0.13 s
 reset_streams         32,226          45,328          1, cut twice      0.23 s
 random                21,203          43,398          2                 0.33 s
@@ -327,11 +398,14 @@ Coverage
 ~~~~~~~~
 
 Sign-off's coverage check over the 12 runs reached 99.6% of the RTL's lines
-(1,068 of 1,072) and 99.5% of its branches (378 of 380), with no exclusion.
-The two branches not reached are the ``default`` state code of
-``config_decoder``, which no input leads to, and the clamp at 1,023 in
-``zone_updater`` of a step that fits in 11 bits (``stepped > 1023``), which
-no case reaches.
+(1,103 of 1,107) and 99.2% of its branches (388 of 391), with no exclusion.
+Every line and branch of the level ceiling is reached. The three branches
+not reached are the ``default`` state code of ``config_decoder``, which no
+input leads to, the clamp at 1,023 in ``zone_updater`` of a step that fits in
+11 bits (``stepped > 1023``), which no case reaches, and the case of the
+level streamer's skid buffer with three entries in ``head_entry``. The RTL
+of release 1.3 gives 1,095 of 1,099 lines and 385 of 388 branches with the
+same three misses, in the same sign-off version.
 
 Mutants
 ~~~~~~~
@@ -410,6 +484,20 @@ aside. The
 zone_optimizer_tb.dut.u_field_ram1.u_macro: write at address 255 is the first
 since reset or a read, but every closing pass starts at address 0``, and the
 ``u_hist_ram4`` mutant by the random run, with the line in the table.
+
+With the level ceiling, the check ran again with the design, bench and
+coverage checks::
+
+    signoff run signoff/zone_optimizer.toml --only design,bench,mutants,coverage -j 4 --out OUT
+
+    PASS  mutants      2 of 2 items passed, 276 s
+    all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+    control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The mutant set aside is the enable of ``u_field_ram0``'s clock gate stuck at
+1, and the run notes 11 mutants set aside by rule and drawn again. The
+survivors are the two below. No mutant was drawn in the ceiling's logic, so
+the faults in the table under Level ceiling stand in for them.
 
 Two mutants survive, and neither has a test. Neither changes an output or a
 macro pin. With each of them switched on in sign-off's mutant bench, every
