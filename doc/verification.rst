@@ -301,6 +301,13 @@ The same runs passed with the minimum taken in the updater instead, on
 ``new_level``, which is where the arithmetic places it (specification,
 Pipeline, Level ceiling).
 
+That the block at the ceiling's reset value behaves exactly as release 1.3
+was also proved. With the decode of 0x5E removed from a copy of the RTL, so
+that ``level_max`` can only hold its reset value, ``make equiv`` proved the
+synthesized netlist of release 1.3 equal to that copy in 44 s (``make equiv
+NETLIST=FILE RTL_FILES=FILES``). With the copy's reset value set to 1,022 the
+same proof found no relation between the registers and failed.
+
 Throughput figures
 ~~~~~~~~~~~~~~~~~~
 
