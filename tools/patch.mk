@@ -1,0 +1,9 @@
+# Synthesis of an ECO patch onto the spare types
+
+# Patch synthesis, one command: $(call patch_synthesis,FOLDER)
+# The folder must hold the Liberty subset in lib/, which limits the cells to the spare types, and the
+# patch's parameters come from PATCH_PARAMETERS in the environment. The log is synth.log in the folder,
+# and its note FLOW-040 gives cells and slack.
+patch_synthesis = PATCH_TOP=$(PATCH_TOP) PATCH_RTL=$(PATCH_RTL) PATCH_SDC=$(PATCH_SDC) PATCH_DIR=$(1) \
+  PATCH_LIB_DIR=$(1)/lib SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH) tools/patch.tcl > $(1)/synth.log 2>&1 \
+  && grep -h 'FLOW-040' $(1)/synth.log
