@@ -14,3 +14,7 @@ set_input_delay 200 -clock clk [get_ports {shadow_enable active_enable}]
 # through the selects keep. This budget only guides the build towards few cells, and the paths are
 # timed on the routed layout.
 set_output_delay 100 -clock clk [get_ports {level[*]}]
+
+# Fan-out
+# The patch's cells are spares far apart, so a select or ceiling bit that reaches every slot gets buffers.
+set_max_fanout 6 [current_design]

@@ -68,7 +68,7 @@ module level_max_patch #(
   // place at that pin. The compare reads slot_q_n, ahead of any hold buffers
   // in front of the multiplexer, which the selects keep. SELECT_FORMS gives
   // the form of each bit's select: 0 leaves it to synthesis, 1 is an AO22,
-  // 2 an XOR2, NAND2 and XNOR2, and 3 three NOR2. The fixed forms spread the
+  // 2 an XNOR2, AND2 and XOR2, and 3 three NOR2. The fixed forms spread the
   // selects over the spare types where the spare modules hold few AO22.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     for (genvar slot = 0; slot < 8; slot++) begin : g_slot
@@ -84,20 +84,22 @@ module level_max_patch #(
       for (genvar bit_index = 0; bit_index < 10; bit_index++) begin : g_bit
         localparam int BIT = BASE + bit_index;
         logic limit;
+        logic limit_n;
         logic part;
         logic differ;
 
         // Pick the ceiling bit in the pin's own polarity
         assign limit = LEVEL_INVERT[BIT] ? ceiling_n[bit_index] : ceiling[bit_index];
+        assign limit_n = ~limit;
 
         if (SELECT_FORMS[bit_index] == 2'd0) begin : g_choice
           assign level[BIT] = above ? limit : level_in[BIT];
         end else if (SELECT_FORMS[bit_index] == 2'd1) begin : g_ao22
           AO22x1_ASAP7_75t_SL u_select (.A1(above), .A2(limit), .B1(above_n), .B2(level_in[BIT]), .Y(level[BIT]));
         end else if (SELECT_FORMS[bit_index] == 2'd2) begin : g_xor
-          XOR2x1_ASAP7_75t_SL u_differ (.A(level_in[BIT]), .B(limit), .Y(differ));
-          NAND2x1_ASAP7_75t_SL u_limit (.A(above), .B(differ), .Y(part));
-          XNOR2x1_ASAP7_75t_SL u_select (.A(level_in[BIT]), .B(part), .Y(level[BIT]));
+          XNOR2x1_ASAP7_75t_SL u_differ (.A(level_in[BIT]), .B(limit_n), .Y(differ));
+          AND2x2_ASAP7_75t_SL u_limit (.A(above), .B(differ), .Y(part));
+          XOR2x1_ASAP7_75t_SL u_select (.A(level_in[BIT]), .B(part), .Y(level[BIT]));
         end else begin : g_nor
           NOR2x1_ASAP7_75t_SL u_differ (.A(level_in[BIT]), .B(above), .Y(differ));
           NOR2x1_ASAP7_75t_SL u_limit (.A(limit), .B(above_n), .Y(part));
