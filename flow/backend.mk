@@ -183,3 +183,4 @@ signoff: $(LAYOUT_DIR)/final.gds
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off command and every own check passed"
+include flow/patch.mk

@@ -1,0 +1,62 @@
+# ECO patch on a routed base: level ceiling of release 1.4
+
+include tools/patch.mk
+
+.PHONY: patch-taps patch-synth patch patch-final
+
+# Start database, and the folder of the patched layout, which the final stage reads as its own
+PATCH_START ?= $(LAYOUT_DIR)/final.odb
+PATCH_LAYOUT_DIR ?= $(BUILD)/$(DESIGN_TOP)_patched
+PATCH_DIR = $(PATCH_LAYOUT_DIR)/patch
+PATCH_RTL := eco/level_max_patch.sv
+PATCH_TOP := level_max_patch
+PATCH_SDC := constraints/level_max_patch.sdc
+
+# Spare types, with a factor on the area that synthesis counts for some of them
+# The factors and the select forms steer synthesis towards the types that the spare plan holds most of.
+# These suit the trial plan of 90 modules with two AO22 each, where the patch takes all 90 OR2.
+PATCH_CELLS := INVx1 NAND2x1 NOR2x1 AND2x2 OR2x2 AO21x1 AO22x1 OA21x2 XOR2x1 XNOR2x1 BUFx4f
+PATCH_AREA_FACTORS ?= OR2x2=1.249 AO22x1=0.915
+PATCH_SELECT_FORMS ?= 20'b11100110011001100110
+
+PATCH_SETTINGS = LAYOUT_DIR=$(PATCH_LAYOUT_DIR) PATCH_DIR=$(PATCH_DIR) PATCH_START=$(PATCH_START)
+
+# Level taps and free spares of the start
+patch-taps: $(PATCH_DIR)/taps.tsv
+$(PATCH_DIR)/taps.tsv: $(PATCH_START) flow/patch_taps.tcl
+	@echo "patch: level taps of $(PATCH_START)"
+	mkdir -p $(PATCH_DIR)
+	ln -sfn $(abspath $(PATCH_START)) $(PATCH_LAYOUT_DIR)/base.odb
+	$(call run_layout_with,flow/patch_taps.tcl,$(PATCH_DIR)/taps.log,$(PATCH_SETTINGS))
+	grep '^patch_taps:' $(PATCH_DIR)/taps.log
+
+# Synthesis of the patch onto the spare types, with each select in the polarity of its pin
+# Each round prices the type that the patch takes the largest share of higher, and the round with the
+# smallest such share stands, since that share sets how far from its logic the patch has to reach.
+PATCH_LIBRARIES = $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_SLVT_SS_nldm_*.lib.gz)) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+PATCH_ROUNDS ?= 8
+patch-synth: $(PATCH_DIR)/patch.v
+$(PATCH_DIR)/patch.v: $(PATCH_DIR)/taps.tsv $(PATCH_RTL) $(PATCH_SDC) tools/patch.tcl tools/patch.mk \
+  scripts/liberty_subset.py scripts/patch_fit.py
+	@echo "patch: synthesis of $(PATCH_TOP) onto the spare types"
+	python3 scripts/patch_fit.py --dir $(PATCH_DIR) --factors "$(PATCH_AREA_FACTORS)" --rounds $(PATCH_ROUNDS) \
+	  $(foreach cell,$(PATCH_CELLS),--cell $(cell)_ASAP7_75t_SL) --cell DFFHQNx1_ASAP7_75t_L \
+	  --parameters "LEVEL_INVERT=$$(cat $(PATCH_DIR)/level_invert.txt) SELECT_FORMS=$(PATCH_SELECT_FORMS)" \
+	  --synthesis '$(call patch_synthesis,$(PATCH_DIR))' \
+	  $(PATCH_LIBRARIES) || { rm -f $@; exit 1; }
+
+# Patch stage: spares, wiring, routing, comparison with the start and timing
+patch: $(PATCH_LAYOUT_DIR)/eco.odb
+$(PATCH_LAYOUT_DIR)/eco.odb: $(PATCH_DIR)/patch.v flow/patch.tcl flow/patch_report.tcl scripts/patch_netlist.py \
+  scripts/patch_place.py scripts/compare_layouts.py
+	@echo "patch: stage on $(PATCH_START)"
+	$(call run_layout_with,flow/patch.tcl,$(PATCH_LAYOUT_DIR)/patch.log,$(PATCH_SETTINGS))
+	grep -E '^(patch|compare):' $(PATCH_LAYOUT_DIR)/patch.log
+
+# Final layout, netlist, parasitics and timing of the patched layout
+patch-final: $(PATCH_LAYOUT_DIR)/final.odb
+$(PATCH_LAYOUT_DIR)/final.odb: $(PATCH_LAYOUT_DIR)/eco.odb flow/final.tcl $(SHIFT_SDC)
+	@echo "final layout of the patched layout"
+	$(call run_layout_with,flow/final.tcl,$(PATCH_LAYOUT_DIR)/final.log,LAYOUT_DIR=$(PATCH_LAYOUT_DIR) SHIFT_SDC=$(SHIFT_SDC))
+	grep -E '^final:' $(PATCH_LAYOUT_DIR)/final.log
