@@ -120,3 +120,40 @@ equiv-final: equiv
 	else \
 	  echo "equiv: FAIL, eqcheck exit $$status ($$elapsed s), see $(EQUIV_FINAL_DIR)/eqcheck.out"; exit 1; \
 	fi
+
+# Patched layout against the synthesized netlist of the changed RTL
+# PATCH_GOLDEN is the netlist that synthesis writes from the RTL with the change, and PATCH_NETLIST the
+# patched layout's netlist, both with scan_out taken off. The spare flops that hold the patch's registers
+# take the names of the RTL's registers (PATCH_REGISTER_NAMES) in the copy, because with the spare names
+# eqcheck found no relation between the registers (exit 2).
+PATCH_GOLDEN ?=
+PATCH_NETLIST ?= $(PATCH_LAYOUT_DIR)/final.v
+EQUIV_PATCH_DIR = $(EQUIV_DIR)/patch
+EQUIV_PATCH_WALL_S ?= 1200
+
+.PHONY: equiv-patch
+equiv-patch:
+	@[ -n "$(PATCH_GOLDEN)" ] && [ -f "$(PATCH_GOLDEN)" ] || { echo "equiv: FAIL, no netlist of the changed RTL (PATCH_GOLDEN)"; exit 1; }
+	@[ -f "$(PATCH_NETLIST)" ] || { echo "equiv: FAIL, no netlist $(PATCH_NETLIST)"; exit 1; }
+	@rm -rf $(EQUIV_PATCH_DIR)
+	@mkdir -p $(EQUIV_PATCH_DIR)/in
+	@echo "equiv: patched netlist $(PATCH_NETLIST) against $(PATCH_GOLDEN)"
+	@python3 tools/equiv_netlist.py --top $(DESIGN_TOP) $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) \
+	  $(PATCH_GOLDEN) $(EQUIV_PATCH_DIR)/in/golden.v || { echo "equiv: FAIL, netlist copy"; exit 1; }
+	@python3 scripts/patch_register_names.py --registers $(PATCH_DIR)/registers.tsv --names "$(PATCH_REGISTER_NAMES)" \
+	  --netlist $(PATCH_GOLDEN) --out $(EQUIV_PATCH_DIR)/register_names.tsv || { echo "equiv: FAIL, register names"; exit 1; }
+	@python3 tools/equiv_netlist.py --top $(DESIGN_TOP) $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) \
+	  --rename $(EQUIV_PATCH_DIR)/register_names.tsv $(PATCH_NETLIST) $(EQUIV_PATCH_DIR)/in/patched.v \
+	  || { echo "equiv: FAIL, netlist copy"; exit 1; }
+	@sed -e "s|@TOP@|$(DESIGN_TOP)|" -e "s|@LIBERTY@|$(call equiv_list,$(EQUIV_LIBS))|" \
+	  -e "s|@CLOCKS@|$(call equiv_list,$(EQUIV_CLOCKS))|" -e "s|@SCAN_ENABLE@|$(EQUIV_SCAN_ENABLE)|" \
+	  -e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@WALL@|$(EQUIV_PATCH_WALL_S)|" tools/equiv_patch_job.yaml.in > $(EQUIV_PATCH_DIR)/job.yaml
+	@echo "equiv: proof of the patched netlist against the changed RTL's netlist, at most $(EQUIV_PATCH_WALL_S) s"
+	@cd $$(realpath $(EQUIV_PATCH_DIR)) && { $(EQUIV) --config job.yaml; echo $$? > status; } 2>&1 \
+	  | tee eqcheck.out | grep --line-buffered -E 'at work|Verdict' | sed -u 's/^.*\] //; s/^/equiv: /'
+	@status=$$(cat $(EQUIV_PATCH_DIR)/status); \
+	if [ "$$status" = 0 ]; then \
+	  echo "equiv: PASS, the patched netlist equals the changed RTL's netlist"; \
+	else \
+	  echo "equiv: FAIL, eqcheck exit $$status, see $(EQUIV_PATCH_DIR)/eqcheck.out"; exit 1; \
+	fi

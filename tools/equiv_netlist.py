@@ -10,6 +10,7 @@ parser.add_argument("netlist")
 parser.add_argument("output")
 parser.add_argument("--top", required=True)
 parser.add_argument("--remove-port", action="append", default=[])
+parser.add_argument("--rename", help="TSV of instance and new name, for registers that another netlist names otherwise")
 args = parser.parse_args()
 
 with open(args.netlist) as source:
@@ -45,6 +46,16 @@ physical = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\s*\n",
 body, dropped = physical.subn("", body)
 if dropped:
     print(f"equiv: {dropped} tap, filler and decap cells without pins dropped")
+
+# Give the listed instances their new names
+if args.rename:
+    for line in open(args.rename):
+        old, new = line.rstrip("\n").split("\t")
+        pattern = re.compile(r"^(\s*\w+\s+)" + re.escape(old) + r"(\s*\()", re.M)
+        body, count = pattern.subn(lambda match: match.group(1) + "\\" + new + " " + match.group(2), body)
+        if count != 1:
+            sys.exit(f"equiv: {count} instances named {old}")
+    print(f"equiv: instances renamed as {args.rename} lists")
 
 port_list = ",\n    ".join(ports)
 text = text[:header.start(1)] + port_list + text[header.end(1):body_start] + body + text[body_end:]
