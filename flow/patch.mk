@@ -12,6 +12,9 @@ PATCH_RTL := eco/level_max_patch.sv
 PATCH_TOP := level_max_patch
 PATCH_SDC := constraints/level_max_patch.sdc
 
+# Registers of the changed RTL that the patch's registers stand for, by their first bit
+PATCH_REGISTER_NAMES := shadow_level_max_q=u_config.shadow_q@580 active_level_max_q=u_config.active_q@580
+
 # Spare types, with a factor on the area that synthesis counts for some of them
 # The factors and the select forms steer synthesis towards the types that the spare plan holds most of.
 # These suit the trial plan of 90 modules with two AO22 each, where the patch takes all 90 OR2.

@@ -142,12 +142,13 @@ foreach cell $patch_cells {
       dict set anchors $net [list [net_driver_place [dict get $port_nets $net]]]
     }
   }
-  lappend cells [dict create name $name kind [spare_type $master] nets $nets]
+  set output [expr {[dict exists $pins Y] ? [dict get $pins Y] : [dict get $pins QN]}]
+  lappend cells [dict create name $name kind [spare_type $master] nets $nets output $output]
 }
 set problem [open $patch_dir/place.json w]
 puts $problem [format {{"cells": [%s], "anchors": {%s}, "weights": {%s}, "spares": {%s}}} \
-  [join [lmap cell $cells { format {{"name": "%s", "kind": "%s", "nets": [%s]}} [dict get $cell name] [dict get $cell kind] \
-    [join [lmap net [dict get $cell nets] { format {"%s"} $net }] ", "] }] ", "] \
+  [join [lmap cell $cells { format {{"name": "%s", "kind": "%s", "output": "%s", "nets": [%s]}} [dict get $cell name] \
+    [dict get $cell kind] [dict get $cell output] [join [lmap net [dict get $cell nets] { format {"%s"} $net }] ", "] }] ", "] \
   [join [lmap {net points} $anchors { format {"%s": [%s]} $net [join [lmap point $points { format {[%.3f, %.3f]} {*}$point }] ", "] }] ", "] \
   [join [lmap {net weight} $weights { format {"%s": %d} $net $weight }] ", "] \
   [join [lmap {type insts} $free_spares { format {"%s": [%s]} $type [join [lmap inst $insts { format {["%s", %.3f, %.3f]} [$inst getName] {*}[inst_place $inst] }] ", "] }] ", "]]
@@ -163,6 +164,14 @@ while {[gets $assigned_file line] >= 0} {
   dict set assignment $name [list $spare $distance]
 }
 close $assigned_file
+
+# List the spare flops with the patch registers that they hold, for the equivalence check
+set registers [open $patch_dir/registers.tsv w]
+foreach cell $patch_cells {
+  lassign $cell name master pins
+  if {[spare_type $master] eq "flop"} { puts $registers "[lindex [dict get $assignment $name] 0]\t$name" }
+}
+close $registers
 
 # Open an incremental session of the global router before any edit, with the routing stage's layer
 # adjustments

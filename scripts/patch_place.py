@@ -27,6 +27,42 @@ def main():
     spares = {kind: [(name, (x, y)) for name, x, y in places] for kind, places in problem["spares"].items()}
     weights = problem.get("weights", {})
 
+    # Weigh each net by the longest chain of patch cells through it, so that a long compare is kept close
+    # A flop ends the chain at its input and starts one at its output.
+    drivers = {cell["output"]: index for index, cell in enumerate(cells)}
+    readers = {}
+    for index, cell in enumerate(cells):
+        for net in cell["nets"]:
+            if net != cell["output"]:
+                readers.setdefault(net, []).append(index)
+    before_depth = {}
+    after_depth = {}
+
+    def depth_before(net):
+        if net not in before_depth:
+            before_depth[net] = 0
+            index = drivers.get(net)
+            if index is not None and cells[index]["kind"] != "flop":
+                before_depth[net] = 1 + max((depth_before(other) for other in cells[index]["nets"]
+                                             if other != net), default=0)
+        return before_depth[net]
+
+    def depth_after(net):
+        if net not in after_depth:
+            after_depth[net] = 0
+            for index in readers.get(net, []):
+                if cells[index]["kind"] != "flop":
+                    after_depth[net] = max(after_depth[net], 1 + depth_after(cells[index]["output"]))
+        return after_depth[net]
+
+    sys.setrecursionlimit(10000)
+    through = {net: depth_before(net) + depth_after(net) for cell in cells for net in cell["nets"]}
+    deepest = max(through.values(), default=1) or 1
+    weights = {net: weight * (1 + 4 * (through.get(net, 0) / deepest) ** 4) for net, weight in weights.items()}
+    for net, depth in through.items():
+        weights.setdefault(net, 1 + 4 * (depth / deepest) ** 4)
+    print(f"patch_place: deepest chain {deepest} cells", file=sys.stderr)
+
     # Leave out nets that join only one pin
     nets = {}
     for index, cell in enumerate(cells):
@@ -52,13 +88,18 @@ def main():
     for _ in range(60):
         moved = []
         for index in range(len(cells)):
-            points = []
+            total = 0.0
+            x_sum = 0.0
+            y_sum = 0.0
             for net in cell_nets[index]:
                 others = [places[member] for member in nets[net] if member != index] + anchors.get(net, [])
                 if others:
                     weight = weights.get(net, 1)
-                    points.extend([centroid(others)] * weight)
-            moved.append(centroid(points) if points else places[index])
+                    x, y = centroid(others)
+                    x_sum += weight * x
+                    y_sum += weight * y
+                    total += weight
+            moved.append((x_sum / total, y_sum / total) if total else places[index])
         places = moved
 
     # Give each cell the nearest free spare of its type, cells with fixed pins first
