@@ -262,27 +262,35 @@ global_route -end_incremental
 # Route in detail, curing antennas with metal alone, and allow no violation
 # Antenna repeaters would add cells, which a metal-only change must not. The router can stop on a pin
 # that it finds no way into (DRT-1231) on a net that the patch did not touch. Such nets lose their wires
-# too, and the route runs again, up to three times.
-set patch_first [lmap {name net} $touched { set name }]
-set attempts 0
-while {[catch {detailed_route -output_drc $patch_dir/patch_drc.rpt -bridge_antennas -first_nets $patch_first -verbose 1} message]} {
-  if {![string match *DRT-1231* $message] || [incr attempts] > 3} { error $message }
-  set blocked 0
-  foreach word [regexp -all -inline {[^\s,;:()'"]+} $message] {
-    set net [$block findNet $word]
-    if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
-      odb::dbWire_destroy [$net getWire]
-      incr blocked
+# too, and the route runs again. A route that ends with violations also runs again on its own result: on
+# the base with 144 spare modules the first call left 85 over the S1 column, and a second cleared them.
+proc route_patch {first_nets drc_report} {
+  set attempts 0
+  while {[catch {detailed_route -output_drc $drc_report -bridge_antennas -first_nets $first_nets -verbose 1} message]} {
+    if {![string match *DRT-1231* $message] || [incr attempts] > 3} { error $message }
+    set blocked 0
+    foreach word [regexp -all -inline {[^\s,;:()'"]+} $message] {
+      set net [[ord::get_db_block] findNet $word]
+      if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+        odb::dbWire_destroy [$net getWire]
+        incr blocked
+      }
     }
+    if {!$blocked} { error $message }
+    puts "patch: DRT-1231, $blocked more nets unrouted, routing again"
   }
-  if {!$blocked} { error $message }
-  puts "patch: DRT-1231, $blocked more nets unrouted, routing again"
+  if {![file exists $drc_report]} { error "patch: the router wrote no violation report" }
+  set report [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  return $violations
 }
-if {![file exists $patch_dir/patch_drc.rpt]} { error "patch: the router wrote no violation report" }
-set report [open $patch_dir/patch_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-puts "patch: $violations violations after detailed routing"
+set patch_first [lmap {name net} $touched { set name }]
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [route_patch $patch_first $patch_dir/patch_drc.rpt]
+  puts "patch: $violations violations after detailed routing call $round"
+  if {!$violations} break
+}
 set antennas [check_antennas]
 puts "patch: $antennas antenna violations"
 if {$violations > 0} {
