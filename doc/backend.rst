@@ -476,6 +476,68 @@ made in this order:
 The spare flops are already on the chains and the timed scan enable tree, so
 a change keeps the chain lengths and needs no new scan wiring.
 
+Patch stage
+~~~~~~~~~~~
+
+The patch stage takes its start from ``PATCH_START``
+(``build/zone_optimizer/final.odb`` by default) and writes into
+``PATCH_LAYOUT_DIR`` (``build/zone_optimizer_patched``). The level ceiling's
+patch is ``eco/level_max_patch.sv``.
+
+==========================  ================================================  ================================
+command                     what it does                                      writes
+==========================  ================================================  ================================
+``make patch-taps``         finds the pin where each level bit enters the     ``patch/taps.tsv``,
+                            S0 and S1 write multiplexers, its net and          ``level_invert.txt``,
+                            polarity, and counts the free spares by type       ``spares.tsv``
+``make patch-synth``        synthesis of the patch onto the spare types, in   ``patch/patch.v``
+                            rounds, until every type fits the free spares
+``make patch``              spare assignment, rewiring, routing, comparison   ``eco.odb``, ``.def``, ``.spef``,
+                            with the start, timing before and after            ``patch_report.txt``
+``make patch-final``        the final stage on the patched layout             ``final.odb``, ``.def``, ``.v``
+``make equiv-patch``        proof of the patched netlist against the changed   ``build/equiv/patch``
+                            RTL's netlist (``PATCH_GOLDEN``)
+==========================  ================================================  ================================
+
+A spare is free while every input but ``CLK``, ``SE`` and ``SI`` sits on its
+module's tie nets. A spare flop keeps its clock, scan enable and place in the
+chain, so a patch register's output is the spare's own ``QN`` net. Synthesis
+gives the patch's flops as ``DFFHQNx1``, which has the spare flop's pins
+apart from scan.
+
+Synthesis reads only a Liberty subset of the spare types, whose areas carry
+factors (``PATCH_AREA_FACTORS``). Each round raises the factor of the type
+that the patch takes the largest share of, and the round with the smallest
+such share stands, because that share sets how far from its logic the patch
+must reach. ``PATCH_SELECT_FORMS`` fixes the form of the level selects bit by
+bit. Its default spreads them over AO22, the XOR pair and NOR2, for a plan
+with two AO22 in a module, and 0 leaves them to synthesis.
+
+Each patch cell is first placed at the weighted mean of the base pins and
+neighbouring cells that it joins. A net weighs more the longer the chain of
+patch cells through it, so that a compare, a chain of about ten cells, stays
+together. The cell then takes the nearest free spare of its type, and moves
+to another free spare or swaps with a cell of its type while the weighted
+half-perimeter wire length falls. The router cures antennas with metal
+bridges only, since its repeaters would add cells. It may stop on a pin that
+it cannot reach (DRT-1231). Those nets then lose their wires too and the
+route runs again, and a route that ends with violations runs again on its own
+result, up to three calls in all.
+
+The stage writes the start's DEF before it edits and compares it with the
+result. It fails if a cell was added, removed, moved or resized, if a fill or
+tap cell changed, or if a supply net changed, and it prints those counts, the
+nets whose wiring changed and the layers they changed on. Only then does it
+copy the result to ``eco.odb``, ``eco.def`` and ``eco.spef``, which the final
+stage reads as it reads the ECO stage's. ``patch_report.txt`` lists the
+patch's cells by type, the spares used and left by type and by channel, the
+distance of each used spare from the mean of the pins it joins, the rerouted
+nets and layers, and the worst setup paths into the state write data, through
+the decoder and through the zone updaters before and after, with the slack of
+the paths through the patch at both corners. ``registers.tsv`` lists the
+spare flops that hold the patch's registers, which ``make equiv-patch`` names
+after the changed RTL's registers (``PATCH_REGISTER_NAMES``).
+
 Final layout and views
 ----------------------
 
@@ -714,73 +776,6 @@ that the sign-off configuration takes (``sources.VDD = [["M9", x, y], ...]``):
 
 The whole strap is never a source, because a grid fed along all its straps
 shows almost no drop.
-
-Metal-only patch
-----------------
-
-A change that is asked for as a metal-only ECO is wired onto the spare cells of
-a routed database. No cell is added, removed, moved or resized, and fill and
-supply wiring stay as they are. The stage reads its start from
-``PATCH_START`` (``build/zone_optimizer/final.odb`` by default) and writes into
-``PATCH_LAYOUT_DIR`` (``build/zone_optimizer_patched``). The patch itself is
-RTL in ``eco/`` whose ports carry signals of the base layout, so the stage can
-bind them by name.
-
-==========================  ================================================  ================================
-command                     what it does                                      writes
-==========================  ================================================  ================================
-``make patch-taps``         finds the pin where each level bit enters the     ``patch/taps.tsv``,
-                            S0 and S1 write multiplexers, its net and          ``level_invert.txt``,
-                            polarity, and counts the free spares by type       ``spares.tsv``
-``make patch-synth``        synthesis of the patch onto the spare types, in   ``patch/patch.v``
-                            rounds, until every type fits the free spares
-``make patch``              spare assignment, rewiring, routing, comparison   ``eco.odb``, ``.def``, ``.spef``,
-                            with the start, timing before and after            ``patch_report.txt``
-``make patch-final``        the final stage on the patched layout             ``final.odb``, ``.def``, ``.v``
-==========================  ================================================  ================================
-
-A spare is free while every input but ``CLK``, ``SE`` and ``SI`` sits on its
-module's tie nets (``spare_NNN_low_*``). A spare flop keeps its clock, its scan
-enable and its place in the scan chain, so the patch's register outputs are
-the spare's own ``QN`` nets. The patch's flops are synthesized as
-``DFFHQNx1``, which has the same pins as the spare ``SDFH`` flop apart from
-scan.
-
-Synthesis reads only a Liberty subset of the spare types. The subset's areas
-carry factors (``PATCH_AREA_FACTORS``), and each round raises the factor of the
-type that the patch takes the largest share of. The round with the smallest
-such share stands, because that share sets how far from its logic the patch
-must reach. ``PATCH_SELECT_FORMS`` fixes the form of the level selects by bit:
-0 leaves each to synthesis, and the default spreads them over AO22, the XOR
-pair and NOR2, which suits a plan with two AO22 in a module.
-
-The stage places each patch cell first at the mean of the base pins and
-neighbouring cells that it joins, gives it the nearest free spare of its type,
-and then moves it to another free spare or swaps it with a cell of its type
-while the half-perimeter wire length falls (``scripts/patch_place.py``). Each
-net counts by the longest chain of patch cells through it, so that a compare,
-a chain of about ten cells, is kept together. The stage rewires in the
-database inside an incremental global route, takes the wires of every net
-whose pins changed, and routes in detail with the patch's nets first. The
-router cures antennas with metal bridges only, since its repeaters
-would add cells. Should it stop on a pin that it cannot reach (DRT-1231), the
-nets that it names lose their wires too and the route runs again. The stage
-fails on any router violation or antenna violation.
-
-The stage writes the start's DEF before it edits and compares it with the
-result (``scripts/compare_layouts.py``). It fails if a cell was added,
-removed, moved or resized, if a fill or tap cell changed, or if a supply net
-changed, and it prints those counts, the nets whose wiring changed and the
-layers they changed on. Only then does it copy the result to ``eco.odb``,
-``eco.def`` and ``eco.spef``, which ``flow/final.tcl`` reads as it reads the
-ECO stage's. ``patch_report.txt`` lists the patch's cells by type, the spares
-used and left by type and by channel, the distance of each used spare from
-the mean of the pins that it joins, the rerouted nets and layers, and the
-worst setup paths into the state write data, through the decoder and through
-the zone updaters before and after, with the slack of the paths through the
-patch at both corners. ``registers.tsv`` lists the spare flops that hold the
-patch's registers, and ``make equiv-patch`` (Tools, Equivalence) proves
-the patched netlist equal to the changed RTL's synthesized netlist with them.
 
 Checks
 ------
