@@ -509,9 +509,9 @@ Synthesis reads only a Liberty subset of the spare types, whose areas carry
 factors (``PATCH_AREA_FACTORS``). Each round raises the factor of the type
 that the patch takes the largest share of, and the round with the smallest
 such share stands, because that share sets how far from its logic the patch
-must reach. ``PATCH_SELECT_FORMS`` fixes the form of the level selects bit by
-bit. Its default spreads them over AO22, the XOR pair and NOR2, for a plan
-with two AO22 in a module, and 0 leaves them to synthesis.
+must reach. ``PATCH_SELECT_FORMS`` can fix the form of the level selects bit
+by bit, over AO22, the XOR pair and NOR2, which a plan with two AO22 in a
+module needs. Its default of 0 leaves them to synthesis.
 
 Each patch cell is first placed at the weighted mean of the base pins and
 neighbouring cells that it joins. A net weighs more the longer the chain of

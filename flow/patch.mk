@@ -15,12 +15,13 @@ PATCH_SDC := constraints/level_max_patch.sdc
 # Registers of the changed RTL that the patch's registers stand for, by their first bit
 PATCH_REGISTER_NAMES := shadow_level_max_q=u_config.shadow_q@580 active_level_max_q=u_config.active_q@580
 
-# Spare types, with a factor on the area that synthesis counts for some of them
-# The factors and the select forms steer synthesis towards the types that the spare plan holds most of.
-# These suit the trial plan of 90 modules with two AO22 each, where the patch takes all 90 OR2.
+# Spare types, and the synthesis settings that steer the patch towards the types the spare plan holds most of
+# The plan of 144 modules holds four AO22 in each, so synthesis picks the level selects itself. A plan with
+# two AO22 a module needs the fixed forms (PATCH_SELECT_FORMS = 20'b11100110011001100110) and a start of
+# PATCH_AREA_FACTORS = OR2x2=1.249 AO22x1=0.915, with which the trial base of 90 modules took all its OR2.
 PATCH_CELLS := INVx1 NAND2x1 NOR2x1 AND2x2 OR2x2 AO21x1 AO22x1 OA21x2 XOR2x1 XNOR2x1 BUFx4f
-PATCH_AREA_FACTORS ?= OR2x2=1.249 AO22x1=0.915
-PATCH_SELECT_FORMS ?= 20'b11100110011001100110
+PATCH_AREA_FACTORS ?=
+PATCH_SELECT_FORMS ?= 0
 
 PATCH_SETTINGS = LAYOUT_DIR=$(PATCH_LAYOUT_DIR) PATCH_DIR=$(PATCH_DIR) PATCH_START=$(PATCH_START)
 
@@ -38,7 +39,7 @@ $(PATCH_DIR)/taps.tsv: $(PATCH_START) flow/patch_taps.tcl
 # smallest such share stands, since that share sets how far from its logic the patch has to reach.
 PATCH_LIBRARIES = $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_SLVT_SS_nldm_*.lib.gz)) \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-PATCH_ROUNDS ?= 8
+PATCH_ROUNDS ?= 12
 patch-synth: $(PATCH_DIR)/patch.v
 $(PATCH_DIR)/patch.v: $(PATCH_DIR)/taps.tsv $(PATCH_RTL) $(PATCH_SDC) tools/patch.tcl tools/patch.mk \
   scripts/liberty_subset.py scripts/patch_fit.py
