@@ -25,9 +25,30 @@ PATCH_SELECT_FORMS ?= 0
 
 PATCH_SETTINGS = LAYOUT_DIR=$(PATCH_LAYOUT_DIR) PATCH_DIR=$(PATCH_DIR) PATCH_START=$(PATCH_START)
 
+# Stage inputs, hashed as the Makefile's stages are, with the synthesis settings in the patch's hash
+PATCH_LIBRARIES = $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_SLVT_SS_nldm_*.lib.gz)) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+PATCH_TAPS_INPUTS = $(PATCH_START) flow/setup.tcl flow/patch_taps.tcl
+PATCH_SYNTH_INPUTS = $(PATCH_DIR)/taps.sha $(PATCH_RTL) $(PATCH_SDC) tools/patch.tcl tools/patch.mk \
+  scripts/liberty_subset.py scripts/patch_fit.py
+PATCH_STAGE_INPUTS = $(PATCH_DIR)/synth.sha flow/patch.tcl flow/patch_report.tcl flow/corners.tcl tools/timing.tcl \
+  scripts/patch_netlist.py scripts/patch_place.py scripts/compare_layouts.py $(FUNC_SDC)
+PATCH_FINAL_INPUTS = $(PATCH_DIR)/stage.sha flow/final.tcl $(SHIFT_SDC)
+
+$(PATCH_DIR)/taps.sha: FORCE
+	@$(call stage_hash,$(PATCH_TAPS_INPUTS))
+$(PATCH_DIR)/synth.sha: FORCE | $(PATCH_DIR)/taps.tsv
+	@{ echo "$(PATCH_CELLS) $(PATCH_AREA_FACTORS) $(PATCH_SELECT_FORMS) $(PATCH_ROUNDS)"; sha256sum $(PATCH_SYNTH_INPUTS); } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(PATCH_DIR)/stage.sha: FORCE | $(PATCH_DIR)/patch.v
+	@$(call stage_hash,$(PATCH_STAGE_INPUTS))
+$(PATCH_DIR)/final.sha: FORCE | $(PATCH_LAYOUT_DIR)/eco.odb
+	@$(call stage_hash,$(PATCH_FINAL_INPUTS))
+
 # Level taps and free spares of the start
 patch-taps: $(PATCH_DIR)/taps.tsv
-$(PATCH_DIR)/taps.tsv: $(PATCH_START) flow/patch_taps.tcl
+$(PATCH_DIR)/taps.tsv: $(PATCH_DIR)/taps.sha
 	@echo "patch: level taps of $(PATCH_START)"
 	mkdir -p $(PATCH_DIR)
 	ln -sfn $(abspath $(PATCH_START)) $(PATCH_LAYOUT_DIR)/base.odb
@@ -37,12 +58,9 @@ $(PATCH_DIR)/taps.tsv: $(PATCH_START) flow/patch_taps.tcl
 # Synthesis of the patch onto the spare types, with each select in the polarity of its pin
 # Each round prices the type that the patch takes the largest share of higher, and the round with the
 # smallest such share stands, since that share sets how far from its logic the patch has to reach.
-PATCH_LIBRARIES = $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_SLVT_SS_nldm_*.lib.gz)) \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 PATCH_ROUNDS ?= 12
 patch-synth: $(PATCH_DIR)/patch.v
-$(PATCH_DIR)/patch.v: $(PATCH_DIR)/taps.tsv $(PATCH_RTL) $(PATCH_SDC) tools/patch.tcl tools/patch.mk \
-  scripts/liberty_subset.py scripts/patch_fit.py
+$(PATCH_DIR)/patch.v: $(PATCH_DIR)/synth.sha
 	@echo "patch: synthesis of $(PATCH_TOP) onto the spare types"
 	python3 scripts/patch_fit.py --dir $(PATCH_DIR) --factors "$(PATCH_AREA_FACTORS)" --rounds $(PATCH_ROUNDS) \
 	  $(foreach cell,$(PATCH_CELLS),--cell $(cell)_ASAP7_75t_SL) --cell DFFHQNx1_ASAP7_75t_L \
@@ -52,15 +70,14 @@ $(PATCH_DIR)/patch.v: $(PATCH_DIR)/taps.tsv $(PATCH_RTL) $(PATCH_SDC) tools/patc
 
 # Patch stage: spares, wiring, routing, comparison with the start and timing
 patch: $(PATCH_LAYOUT_DIR)/eco.odb
-$(PATCH_LAYOUT_DIR)/eco.odb: $(PATCH_DIR)/patch.v flow/patch.tcl flow/patch_report.tcl scripts/patch_netlist.py \
-  scripts/patch_place.py scripts/compare_layouts.py
+$(PATCH_LAYOUT_DIR)/eco.odb: $(PATCH_DIR)/stage.sha
 	@echo "patch: stage on $(PATCH_START)"
 	$(call run_layout_with,flow/patch.tcl,$(PATCH_LAYOUT_DIR)/patch.log,$(PATCH_SETTINGS))
 	grep -E '^(patch|compare):' $(PATCH_LAYOUT_DIR)/patch.log
 
 # Final layout, netlist, parasitics and timing of the patched layout
 patch-final: $(PATCH_LAYOUT_DIR)/final.odb
-$(PATCH_LAYOUT_DIR)/final.odb: $(PATCH_LAYOUT_DIR)/eco.odb flow/final.tcl $(SHIFT_SDC)
+$(PATCH_LAYOUT_DIR)/final.odb: $(PATCH_DIR)/final.sha
 	@echo "final layout of the patched layout"
 	$(call run_layout_with,flow/final.tcl,$(PATCH_LAYOUT_DIR)/final.log,LAYOUT_DIR=$(PATCH_LAYOUT_DIR) SHIFT_SDC=$(SHIFT_SDC))
 	grep -E '^final:' $(PATCH_LAYOUT_DIR)/final.log
