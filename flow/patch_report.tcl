@@ -98,6 +98,17 @@ foreach {kind scene} {max slow min fast max fast min slow} {
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
+# Split the patch's setup paths by their start: the level registers, whose compare is new on a path of the
+# base, and the patch's own registers, whose ceiling loads only at frame start
+set patch_flops [get_cells [lmap {name entry} $assignment { expr {[string match *level_max_q* $name] ? [lindex $entry 0] : [continue]} }]]
+foreach {label from} [list "from the level registers" [get_cells u_results.slot_q*] "from the patch's registers" $patch_flops] {
+  set paths [find_timing_paths -path_delay max -from $from -through $patch_cells_placed -group_path_count 3 -sort_by_slack -scene slow]
+  puts $out "  setup at the slow corner, $label"
+  foreach path $paths {
+    puts $out [format "  %8.1f ps  %s -> %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
 report_checks -path_delay max -through $patch_cells_placed -scene slow -digits 1 -fields {slew cap fanout} > $patch_dir/patch_worst_setup.rpt
 report_checks -path_delay min -through $patch_cells_placed -scene fast -digits 1 -fields {slew cap fanout} > $patch_dir/patch_worst_hold.rpt
 puts $out "  Worst paths in full: [file normalize $patch_dir/patch_worst_setup.rpt] and patch_worst_hold.rpt"
