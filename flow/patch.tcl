@@ -36,8 +36,8 @@ proc time_layout {label spef} {
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
   }
-  append text [format "%s, setup WNS %.1f ps at the slow corner, hold WNS %.1f ps at the fast corner\n" $label \
-    [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
+  append text [format "%s, setup WNS %.1f ps, TNS %.1f ps at the slow corner, hold WNS %.1f ps at the fast corner\n" \
+    $label [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] [worst_slack -min -scene fast]]
   puts -nonewline $text
   return $text
 }
