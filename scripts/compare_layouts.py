@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cells, fill and wiring of two DEF files of one block compared"""
+# Cells, fill and wiring of two DEF files of one block compared
 
 import argparse
 import re

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Liberty subset with chosen cells and areas"""
+# Liberty subset with chosen cells and areas
 
 import argparse
 import gzip

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Synthesis rounds that fit the patch's cell types to the free spares"""
+# Synthesis rounds that fit the patch's cell types to the free spares
 
 import argparse
 import os

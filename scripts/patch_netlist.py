@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Patch netlist as Tcl lists for the patch stage"""
+# Patch netlist as Tcl lists for the patch stage
 
 import argparse
 import re

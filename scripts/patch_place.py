@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Assignment of patch cells to spare cells"""
+# Assignment of patch cells to spare cells
 
 import argparse
 import json

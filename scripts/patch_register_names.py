@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Names of the changed RTL's registers for the spare flops of a patch"""
+# Names of the changed RTL's registers for the spare flops of a patch
 
 import argparse
 import re
