@@ -34,6 +34,8 @@ rel12-grid-625    6         groute   n/a        n/a    n/a         2         n/a
 band-6            6         final    +19.7      0.0    +16.1       0         0            n/a
 grade-625-A       6         signoff  -10.9      -69.6  +12.9       0         0            n/a (82,580 synthesized)
 grade-625-B       6         signoff  +7.9       0.0    +15.2       0         0            n/a (81,517 synthesized)
+patch-trial-2     6         patch    -2044.7    n/a    +7.7        n/a       0            n/a (954 patch cells)
+patch-base-2      6         final    -1181.2    -147k  +15.9       n/a       0            n/a (908 patch cells)
 ================  ========  =======  =========  =====  ==========  ========  ===========  =========================
 
 Records: ``sizing.rst`` (the lane count), ``first_placement.rst`` (the first placements),
@@ -59,3 +61,7 @@ The sign-off rows give sign-off's own slack figures; ``signoff.csv`` holds the
 figures that the record check compares. In the route rows WNS, TNS and hold
 are the flow's figures after the clock tree (route-6-stacks), after repair on the
 global routes (route-6-first) and on the final extracted layout (route-6).
+The patch rows are the level ceiling's patch on spare cells, recorded in
+``level_ceiling_patch.rst``: patch-trial-2 on the trial base of 90 spare
+modules, and patch-base-2 on the base candidate of 144 modules, through the
+final stage (TNS -147,474.7 ps).
