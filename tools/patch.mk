@@ -4,6 +4,9 @@
 # The folder must hold the Liberty subset in lib/, which limits the cells to the spare types, and the
 # patch's parameters come from PATCH_PARAMETERS in the environment. The log is synth.log in the folder,
 # and its note FLOW-040 gives cells and slack.
-patch_synthesis = PATCH_TOP=$(PATCH_TOP) PATCH_RTL=$(PATCH_RTL) PATCH_SDC=$(PATCH_SDC) PATCH_DIR=$(1) \
+# Onto spares the patch is built for area, since a smaller patch reaches fewer spares far from its logic,
+# and onto new cells for the timing of its SDC.
+PATCH_GOAL = $(if $(filter placement,$(PATCH_KEEP)),balanced,area)
+patch_synthesis = PATCH_GOAL=$(PATCH_GOAL) PATCH_TOP=$(PATCH_TOP) PATCH_RTL=$(PATCH_RTL) PATCH_SDC=$(PATCH_SDC) PATCH_DIR=$(1) \
   PATCH_LIB_DIR=$(1)/lib SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH) tools/patch.tcl > $(1)/synth.log 2>&1 \
   && grep -h 'FLOW-040' $(1)/synth.log

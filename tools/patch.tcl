@@ -22,7 +22,9 @@ read_rtl -top $top {*}[concat {*}[lmap parameter $::env(PATCH_PARAMETERS) { list
 link_design $top
 read_sdc $::env(PATCH_SDC)
 
-synthesize -effort high -goal area
+# Build for area where the patch maps onto spares, and for the SDC's timing where it takes new cells
+set goal [expr {[info exists ::env(PATCH_GOAL)] ? $::env(PATCH_GOAL) : "area"}]
+synthesize -effort high -goal $goal
 write_netlist -flat $out_dir/patch.v
 
 # Report the cells and the paths
