@@ -538,6 +538,63 @@ the paths through the patch at both corners. ``registers.tsv`` lists the
 spare flops that hold the patch's registers, which ``make equiv-patch`` names
 after the changed RTL's registers (``PATCH_REGISTER_NAMES``).
 
+Patch with new cells
+--------------------
+
+Where the spares near the logic cannot carry a patch in time, you can build it
+from new cells instead and keep the placement of every base cell, which is
+sign-off's ``[frozen]`` keep ``placement`` rather than ``base_layers``. The
+same targets do it with ``PATCH_KEEP=placement``, from the same taps and patch
+RTL, and write into ``build/zone_optimizer_patched_cells`` by default::
+
+    make patch-final PATCH_KEEP=placement PATCH_START=build/zone_optimizer/final.odb
+
+Synthesis maps the patch onto LVT and SLVT cells of one to four times the
+smallest drive (``PATCH_NEW_CELLS``) and builds for the timing of
+``constraints/level_max_patch_cells.sdc``, so each ten-bit compare comes out
+as a tree of AO, OA and AOI cells about six deep. The registers stay on spare
+flops, as in the metal-only patch, because a spare flop already has its clock
+leaf, its place in a scan chain and the scan enable. A new flop would need all
+three wired in.
+
+Each select takes the place of the multiplexer pin that the taps find, at the
+end of the buffers in front of the write multiplexer. The level keeps those
+hold buffers on its own way to the select, and the compare's way skips them.
+The select cannot go behind the multiplexer, whose other inputs write the
+initial level and the history unlimited.
+
+``scripts/patch_cells_place.py`` settles each new cell at the weighted mean of
+the pins of its nets, gives each register the nearest free spare flop and
+settles the rest again. The patch reads every base register and spare flop
+through a buffer of its own placed beside it. Read directly, the compare's
+load added 40 to 50 ps to the clock-to-output of the x1 level registers, and a
+base output path behind ``reset_q`` lost 30 ps.
+
+To legalize, the stage lifts the fill within 4 um of the new cells, locks
+every other cell, runs detailed placement and unlocks. Each lifted fill cell
+that no new cell overlaps goes back under its own name and place, and the
+gaps left beside the new cells get fill named ``PATCH_FILLER_*``. The base
+fill cells that stood where new cells now stand are listed in
+``patch/removed_fill.txt``. Give that list to sign-off as ``[frozen]``
+``except``.
+
+Routing is that of the metal-only patch. The stage then extracts the wires and
+repairs the patch in up to three rounds, aiming at 12 ps of setup and hold
+slack on the paths through it. In each round every base cell, and every net
+that meets no new cell, is dont_touch, so repair can only resize and buffer
+the patch. The fill around the patch is lifted first, because repair does not
+resize a cell that fill boxes in. A pass after repair upsizes the new cells on
+the paths still short, which repair leaves where one step alone gains too
+little. The changed cells are then legalized and their nets routed again.
+
+The comparison with the start fails if any base cell moved, was removed or
+resized, apart from the listed fill. It prints the cells added, the fill
+removed and added, the nets rerouted and the layers that changed, and
+``patch_report.txt`` lists the new cells by type with the slack of the paths
+through the patch at both corners. The result passes on as ``eco.odb``,
+``.def`` and ``.spef``, which ``flow/final.tcl`` reads as before, and
+``make patch-final`` also writes the GDS.
+
 Final layout and views
 ----------------------
 

@@ -72,16 +72,19 @@ $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sha
 	$(call run_layout_with,flow/final.tcl,$(LAYOUT_DIR)/final.log,SHIFT_SDC=$(SHIFT_SDC))
 	grep -E '^final:' $(LAYOUT_DIR)/final.log
 
-# GDS of the final layout, with the cells' layouts merged in
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds_merge.py
+# GDS of the final layout, with the cells' layouts merged in: $(call merge_gds,FOLDER)
+define merge_gds
 	@echo "GDS"
-	$(PYTHON_EXE) flow/gds_merge.py --def $(LAYOUT_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(PYTHON_EXE) flow/gds_merge.py --def $(1)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(abspath $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef) \
 	  $(foreach vt,L SL R,--lef $(abspath $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)) \
 	  $(foreach macro,fakeram_256x128 fakeram_256x64,--lef $(abspath $(PLATFORM_DIR)/lef/$(macro).lef)) \
 	  $(foreach vt,L SL R,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  --allow-empty '^fakeram' --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { cat $(LAYOUT_DIR)/gds.log; exit 1; }
-	cat $(LAYOUT_DIR)/gds.log
+	  --allow-empty '^fakeram' --out $(1)/final.gds > $(1)/gds.log 2>&1 || { cat $(1)/gds.log; exit 1; }
+	cat $(1)/gds.log
+endef
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds_merge.py
+	$(call merge_gds,$(LAYOUT_DIR))
 
 # Hand-off views: constraints as timed, a timing view per corner, each from a session of its own, then the
 # abstract, netlist, parasitics, GDS, slice placement and power model, each read back once it is written

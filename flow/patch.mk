@@ -4,13 +4,29 @@ include tools/patch.mk
 
 .PHONY: patch-taps patch-synth patch patch-final
 
-# Start database, and the folder of the patched layout, which the final stage reads as its own
-PATCH_START ?= $(LAYOUT_DIR)/final.odb
+# What the patch keeps of the base
+# placement adds new cells beside the logic they serve and leaves every base cell in its place, which is
+# the release. base_layers maps the patch onto the spare cells with metal alone.
+PATCH_KEEP ?= placement
+ifeq ($(PATCH_KEEP),placement)
+PATCH_SUFFIX := _cells
+else ifneq ($(PATCH_KEEP),base_layers)
+$(error PATCH_KEEP must be base_layers or placement)
+endif
+
+# Start database, and the folder of the patched layout
+# The release patches the rebuilt base into the layout folder, whose final stage reads patch.odb. The
+# metal-only patch goes to a folder of its own, with make patch-final for its final stage and GDS.
+PATCH_START ?= $(BASE_DIR)/final.odb
+ifeq ($(PATCH_KEEP),placement)
+PATCH_LAYOUT_DIR ?= $(LAYOUT_DIR)
+else
 PATCH_LAYOUT_DIR ?= $(BUILD)/$(DESIGN_TOP)_patched
+endif
 PATCH_DIR = $(PATCH_LAYOUT_DIR)/patch
 PATCH_RTL := eco/level_max_patch.sv
 PATCH_TOP := level_max_patch
-PATCH_SDC := constraints/level_max_patch.sdc
+PATCH_SDC := constraints/level_max_patch$(PATCH_SUFFIX).sdc
 
 # Registers of the changed RTL that the patch's registers stand for, by their first bit
 PATCH_REGISTER_NAMES := shadow_level_max_q=u_config.shadow_q@580 active_level_max_q=u_config.active_q@580
@@ -22,29 +38,38 @@ PATCH_REGISTER_NAMES := shadow_level_max_q=u_config.shadow_q@580 active_level_ma
 PATCH_CELLS := INVx1 NAND2x1 NOR2x1 AND2x2 OR2x2 AO21x1 AO22x1 OA21x2 XOR2x1 XNOR2x1 BUFx4f
 PATCH_AREA_FACTORS ?=
 PATCH_SELECT_FORMS ?= 0
+PATCH_ROUNDS ?= 12
+
+# New cells of the patch with new cells: LVT and SLVT of one to four times the smallest drive
+PATCH_NEW_CELLS := ^(?!TIE|DFF|SDF|ICG|DHL|DLL)\w+x[1-4]f?_ASAP7_75t_S?L$$
 
 PATCH_SETTINGS = LAYOUT_DIR=$(PATCH_LAYOUT_DIR) PATCH_DIR=$(PATCH_DIR) PATCH_START=$(PATCH_START)
 
 # Stage inputs, hashed as the Makefile's stages are, with the synthesis settings in the patch's hash
 PATCH_LIBRARIES = $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_SLVT_SS_nldm_*.lib.gz)) \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+PATCH_NEW_LIBRARIES = $(wildcard $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 PATCH_TAPS_INPUTS = $(PATCH_START) flow/setup.tcl flow/patch_taps.tcl
 PATCH_SYNTH_INPUTS = $(PATCH_DIR)/taps.sha $(PATCH_RTL) $(PATCH_SDC) tools/patch.tcl tools/patch.mk \
   scripts/liberty_subset.py scripts/patch_fit.py
+ifeq ($(PATCH_KEEP),placement)
+PATCH_STAGE_INPUTS = $(PATCH_DIR)/synth.sha flow/patch_cells.tcl flow/corners.tcl tools/timing.tcl \
+  scripts/patch_netlist.py scripts/patch_cells_place.py scripts/compare_layouts.py $(FUNC_SDC)
+else
 PATCH_STAGE_INPUTS = $(PATCH_DIR)/synth.sha flow/patch.tcl flow/patch_report.tcl flow/corners.tcl tools/timing.tcl \
   scripts/patch_netlist.py scripts/patch_place.py scripts/compare_layouts.py $(FUNC_SDC)
-PATCH_FINAL_INPUTS = $(PATCH_DIR)/stage.sha flow/final.tcl $(SHIFT_SDC)
+endif
 
-$(PATCH_DIR)/taps.sha: FORCE
+$(PATCH_DIR)/taps.sha: FORCE | $(PATCH_START)
 	@$(call stage_hash,$(PATCH_TAPS_INPUTS))
 $(PATCH_DIR)/synth.sha: FORCE | $(PATCH_DIR)/taps.tsv
-	@{ echo "$(PATCH_CELLS) $(PATCH_AREA_FACTORS) $(PATCH_SELECT_FORMS) $(PATCH_ROUNDS)"; sha256sum $(PATCH_SYNTH_INPUTS); } \
-	  | sha256sum > $@.new
+	@{ echo "$(PATCH_KEEP) $(PATCH_CELLS) $(PATCH_AREA_FACTORS) $(PATCH_SELECT_FORMS) $(PATCH_ROUNDS)"; \
+	  sha256sum $(PATCH_SYNTH_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(PATCH_DIR)/stage.sha: FORCE | $(PATCH_DIR)/patch.v
 	@$(call stage_hash,$(PATCH_STAGE_INPUTS))
-$(PATCH_DIR)/final.sha: FORCE | $(PATCH_LAYOUT_DIR)/eco.odb
-	@$(call stage_hash,$(PATCH_FINAL_INPUTS))
 
 # Level taps and free spares of the start
 patch-taps: $(PATCH_DIR)/taps.tsv
@@ -55,11 +80,23 @@ $(PATCH_DIR)/taps.tsv: $(PATCH_DIR)/taps.sha
 	$(call run_layout_with,flow/patch_taps.tcl,$(PATCH_DIR)/taps.log,$(PATCH_SETTINGS))
 	grep '^patch_taps:' $(PATCH_DIR)/taps.log
 
+patch-synth: $(PATCH_DIR)/patch.v
+ifeq ($(PATCH_KEEP),placement)
+
+# Synthesis of the patch onto new cells for the timing of its SDC, with spare flops for its registers
+$(PATCH_DIR)/patch.v: $(PATCH_DIR)/synth.sha
+	@echo "patch: synthesis of $(PATCH_TOP) onto new cells"
+	rm -rf $(PATCH_DIR)/lib
+	python3 scripts/liberty_subset.py --pattern '$(PATCH_NEW_CELLS)' --cell DFFHQNx1_ASAP7_75t_L \
+	  --out $(PATCH_DIR)/lib $(PATCH_NEW_LIBRARIES)
+	PATCH_PARAMETERS="LEVEL_INVERT=$$(cat $(PATCH_DIR)/level_invert.txt) SELECT_FORMS=20'b0" \
+	  $(call patch_synthesis,$(PATCH_DIR)) || { rm -f $@; exit 1; }
+
+else
+
 # Synthesis of the patch onto the spare types, with each select in the polarity of its pin
 # Each round prices the type that the patch takes the largest share of higher, and the round with the
 # smallest such share stands, since that share sets how far from its logic the patch has to reach.
-PATCH_ROUNDS ?= 12
-patch-synth: $(PATCH_DIR)/patch.v
 $(PATCH_DIR)/patch.v: $(PATCH_DIR)/synth.sha
 	@echo "patch: synthesis of $(PATCH_TOP) onto the spare types"
 	python3 scripts/patch_fit.py --dir $(PATCH_DIR) --factors "$(PATCH_AREA_FACTORS)" --rounds $(PATCH_ROUNDS) \
@@ -67,17 +104,28 @@ $(PATCH_DIR)/patch.v: $(PATCH_DIR)/synth.sha
 	  --parameters "LEVEL_INVERT=$$(cat $(PATCH_DIR)/level_invert.txt) SELECT_FORMS=$(PATCH_SELECT_FORMS)" \
 	  --synthesis '$(call patch_synthesis,$(PATCH_DIR))' \
 	  $(PATCH_LIBRARIES) || { rm -f $@; exit 1; }
+endif
 
-# Patch stage: spares, wiring, routing, comparison with the start and timing
-patch: $(PATCH_LAYOUT_DIR)/eco.odb
-$(PATCH_LAYOUT_DIR)/eco.odb: $(PATCH_DIR)/stage.sha
+# Patch stage: cells, wiring, routing, comparison with the start and timing
+patch: $(PATCH_LAYOUT_DIR)/patch.odb
+$(PATCH_LAYOUT_DIR)/patch.odb: $(PATCH_DIR)/stage.sha
+ifeq ($(PATCH_KEEP),placement)
+	@echo "patch: stage with new cells on $(PATCH_START)"
+	$(call run_layout_with,flow/patch_cells.tcl,$(PATCH_LAYOUT_DIR)/patch.log,$(PATCH_SETTINGS))
+	grep -E '^(patch|patch_cells_place|compare):' $(PATCH_LAYOUT_DIR)/patch.log
+else
 	@echo "patch: stage on $(PATCH_START)"
 	$(call run_layout_with,flow/patch.tcl,$(PATCH_LAYOUT_DIR)/patch.log,$(PATCH_SETTINGS))
 	grep -E '^(patch|compare):' $(PATCH_LAYOUT_DIR)/patch.log
+endif
 
-# Final layout, netlist, parasitics and timing of the patched layout
-patch-final: $(PATCH_LAYOUT_DIR)/final.odb
-$(PATCH_LAYOUT_DIR)/final.odb: $(PATCH_DIR)/final.sha
+# Final stage and GDS of a metal-only patch in its own folder
+ifneq ($(PATCH_LAYOUT_DIR),$(LAYOUT_DIR))
+patch-final: $(PATCH_LAYOUT_DIR)/final.gds
+$(PATCH_LAYOUT_DIR)/final.odb: $(PATCH_LAYOUT_DIR)/patch.odb flow/final.tcl $(SHIFT_SDC)
 	@echo "final layout of the patched layout"
 	$(call run_layout_with,flow/final.tcl,$(PATCH_LAYOUT_DIR)/final.log,LAYOUT_DIR=$(PATCH_LAYOUT_DIR) SHIFT_SDC=$(SHIFT_SDC))
 	grep -E '^final:' $(PATCH_LAYOUT_DIR)/final.log
+$(PATCH_LAYOUT_DIR)/final.gds: $(PATCH_LAYOUT_DIR)/final.odb flow/gds_merge.py
+	$(call merge_gds,$(PATCH_LAYOUT_DIR))
+endif

@@ -316,6 +316,6 @@ puts "patch: report in $report_file"
 if {$compare_status} { error "patch: the result is not a metal-only change of the start" }
 if {$antennas > 0} { error "patch: $antennas antenna violations" }
 foreach extension {odb def spef} {
-  file copy -force $patch_dir/patched.$extension $layout_dir/eco.$extension
+  file copy -force $patch_dir/patched.$extension $layout_dir/patch.$extension
 }
-puts "patch: $layout_dir/eco.odb written"
+puts "patch: $layout_dir/patch.odb written"

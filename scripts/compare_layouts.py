@@ -68,6 +68,10 @@ def main():
     parser.add_argument("start")
     parser.add_argument("result")
     parser.add_argument("--nets", help="file to list the nets whose wiring changed")
+    parser.add_argument("--keep", choices=("base_layers", "placement"), default="base_layers",
+                        help="base_layers: same cells in the same places, fill too; placement: cells may be added, "
+                             "and fill listed in --removable may go")
+    parser.add_argument("--removable", help="file of the fill cells that may be removed, one name a line")
     args = parser.parse_args()
 
     start_cells, start_nets, start_special = read(args.start)
@@ -111,11 +115,28 @@ def main():
         with open(args.nets, "w") as out:
             out.write("\n".join(sorted(rerouted)) + "\n")
 
-    failed = len(added) + len(removed) + len(resized) + len(moved) + len(fill) + len(special_changed)
-    if failed:
-        print("compare: FAIL, the result is not a metal-only change of the start")
+    if args.keep == "base_layers":
+        failed = len(added) + len(removed) + len(resized) + len(moved) + len(fill) + len(special_changed)
+        if failed:
+            print("compare: FAIL, the result is not a metal-only change of the start")
+            sys.exit(1)
+        print("compare: PASS, same cells in the same places, fill and supply wiring unchanged")
+        return
+
+    # Placement kept: every start cell stays as it was, but for the listed fill that new cells replace
+    removable = set(open(args.removable).read().split()) if args.removable else set()
+    fill_removed = [name for name in removed if name in removable and FILL.match(start_cells[name][0])]
+    base_removed = [name for name in removed if name not in fill_removed]
+    fill_added = [name for name in added if FILL.match(result_cells[name][0])]
+    print(f"compare: {len(added) - len(fill_added)} cells added, {len(fill_added)} fill cells added, "
+          f"{len(fill_removed)} fill cells removed, {len(rerouted)} nets rerouted")
+    for label, names in (("base cells removed", base_removed), ("base cells resized", resized),
+                         ("base cells moved", moved)):
+        print(f"compare: {label} {len(names)}{': ' if names else ''}{' '.join(sorted(names)[:10])}")
+    if base_removed or resized or moved:
+        print("compare: FAIL, base cells moved, were removed or resized")
         sys.exit(1)
-    print("compare: PASS, same cells in the same places, fill and supply wiring unchanged")
+    print("compare: PASS, every base cell in its place, only fill under new cells removed")
 
 
 if __name__ == "__main__":

@@ -54,6 +54,13 @@ def write_subset(libraries, factors, out):
         raise SystemExit(f"liberty_subset: no such cell: {' '.join(missing)}")
 
 
+def cells_matching(libraries, pattern):
+    """Names of the cells of the libraries that match a regular expression."""
+    expression = re.compile(pattern)
+    return sorted({name for library in libraries for name, _, _ in cell_groups(read_text(library))
+                   if expression.search(name)})
+
+
 def factors_of(cells, words):
     """Factor of each cell, from NAME=FACTOR words whose NAME is the cell or its name before _ASAP7."""
     factors = {}
@@ -72,14 +79,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cell", action="append", default=[], metavar="NAME[=FACTOR]",
                         help="cell to keep, with a factor on the area that synthesis counts for it")
+    parser.add_argument("--pattern", help="regular expression; keep every cell whose name matches it")
     parser.add_argument("--factors", type=Path, help="file of NAME=FACTOR words, NAME a kept cell or its name before _ASAP7")
     parser.add_argument("--out", required=True, type=Path, help="folder of the subset files")
     parser.add_argument("libraries", nargs="+", type=Path)
     args = parser.parse_args()
 
     words = args.factors.read_text().split() if args.factors else []
-    write_subset(args.libraries, factors_of(args.cell, words), args.out)
-    print(f"liberty_subset: {len(args.cell)} cells in {args.out}")
+    cells = args.cell + (cells_matching(args.libraries, args.pattern) if args.pattern else [])
+    write_subset(args.libraries, factors_of(cells, words), args.out)
+    print(f"liberty_subset: {len(cells)} cells in {args.out}")
 
 
 if __name__ == "__main__":
