@@ -18,7 +18,7 @@ CTS_INPUTS := $(LAYOUT_DIR)/place.sha flow/cts.tcl flow/stacks.tcl flow/corners.
 GROUTE_INPUTS := $(LAYOUT_DIR)/cts.sha flow/groute.tcl flow/port_margin.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/groute.sha flow/route.tcl
 ECO_INPUTS := $(LAYOUT_DIR)/route.sha flow/eco.tcl flow/port_margin.tcl
-FINAL_INPUTS := $(LAYOUT_DIR)/eco.sha flow/final.tcl $(SHIFT_SDC)
+FINAL_INPUTS = $(PATCH_DIR)/stage.sha flow/final.tcl $(SHIFT_SDC)
 VIEWS_INPUTS := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef \
   $(LAYOUT_DIR)/final.log $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl flow/slices.tcl scripts/check_slices.tcl \
   scripts/check_views.tcl scripts/check_view_timing.tcl scripts/check_view_gds.py scripts/power_model.py \
@@ -32,7 +32,7 @@ $(LAYOUT_DIR)/route.sha: FORCE | $(LAYOUT_DIR)/groute.odb
 	@$(call stage_hash,$(ROUTE_INPUTS))
 $(LAYOUT_DIR)/eco.sha: FORCE | $(LAYOUT_DIR)/route.odb
 	@$(call stage_hash,$(ECO_INPUTS))
-$(LAYOUT_DIR)/final.sha: FORCE | $(LAYOUT_DIR)/eco.odb
+$(LAYOUT_DIR)/final.sha: FORCE | $(LAYOUT_DIR)/patch.odb
 	@$(call stage_hash,$(FINAL_INPUTS))
 $(VIEWS_DIR)/views.sha: FORCE | $(LAYOUT_DIR)/final.odb
 	@$(call stage_hash,$(VIEWS_INPUTS))
@@ -186,4 +186,5 @@ signoff: $(LAYOUT_DIR)/final.gds
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off command and every own check passed"
+include flow/base.mk
 include flow/patch.mk
