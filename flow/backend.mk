@@ -66,7 +66,9 @@ $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.sha
 	grep -E '^eco:' $(LAYOUT_DIR)/eco.log
 
 # Final layout, netlist, parasitics and timing report of both modes
-final: $(LAYOUT_DIR)/final.gds
+# The final layout is the base with the patch, and the synthesized netlist of the changed RTL is the
+# reference of sign-off's equivalence check, so make final brings both up to date.
+final: $(SYNTH_DIR)/synth.v $(LAYOUT_DIR)/final.gds
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sha
 	@echo "final layout"
 	$(call run_layout_with,flow/final.tcl,$(LAYOUT_DIR)/final.log,SHIFT_SDC=$(SHIFT_SDC))
@@ -176,7 +178,7 @@ scan-shift: $(LAYOUT_DIR)/final.odb tests/scan/chains.tcl tests/scan/scan_shift_
 # The views follow the sign-off run because the power model takes its workload power from that run's report.
 # Every check runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_CHECKS := check-clock check-vt scan-shift scan-enable-tree check-slices check-floorplan four-state
-signoff: $(LAYOUT_DIR)/final.gds
+signoff: $(SYNTH_DIR)/synth.v $(LAYOUT_DIR)/final.gds
 	@failed=""; \
 	signoff run signoff/$(DESIGN_TOP).toml -j $(TOOL_THREADS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
