@@ -6,6 +6,17 @@ layout, writes the GDS and the hand-off views, and runs the project's own
 post-layout checks. Each stage is a make target that reads the database of the
 stage before it and reruns only when the content of its inputs changes.
 
+Release 1.4 is a change made on a signed-off base, so its final layout comes
+from that base and not from the stages below. ``make base`` rebuilds the base
+of commit ``aed3525`` in ``build/base`` by that commit's own flow, and stops
+unless the final DEF equals the signed-off one (SHA-256 ``4f64e518...``, in
+``flow/base.mk``). ``make patch`` adds the level ceiling to it (see *Patch
+with new cells*) and writes ``patch.odb``, which the final stage reads. ``make
+final`` runs all of it and synthesizes the changed RTL, whose netlist is the
+reference of sign-off's equivalence check. The stages from ``make cts`` to
+``make eco`` still build a layout of the current RTL from its own placement,
+but that layout is not the release's.
+
 =========================  ===============================================  ==================================
 command                    what it does                                     writes
 =========================  ===============================================  ==================================
@@ -15,6 +26,8 @@ command                    what it does                                     writ
                            jumpers
 ``make route``             detailed route, fill, extraction                 ``route.odb``, ``.def``, ``.spef``
 ``make eco``               repair of what the routed layout still misses    ``eco.odb``, ``.def``, ``.spef``
+``make base``              the signed-off base, rebuilt by its own commit   ``build/base/final.odb``, ``.def``
+``make patch``             the level ceiling added to the base              ``patch.odb``, ``patch_report.txt``
 ``make final``             final database, netlist, parasitics, timing      ``final.odb``, ``.def``, ``.v``,
                            report of both modes at three corners, GDS       ``.spef``, ``.gds``
 ``make views``             hand-off views                                   ``views/``
@@ -479,10 +492,13 @@ a change keeps the chain lengths and needs no new scan wiring.
 Patch stage
 ~~~~~~~~~~~
 
-The patch stage takes its start from ``PATCH_START``
-(``build/zone_optimizer/final.odb`` by default) and writes into
-``PATCH_LAYOUT_DIR`` (``build/zone_optimizer_patched``). The level ceiling's
-patch is ``eco/level_max_patch.sv``.
+The patch stage takes its start from ``PATCH_START`` (the rebuilt base,
+``build/base/final.odb``, by default). ``PATCH_KEEP`` chooses what it keeps
+of the start: ``placement`` (the default, the release) adds new cells and
+writes into the layout folder, whose final stage reads its result, and
+``base_layers`` maps the patch onto the spare cells with metal alone and
+writes into ``build/zone_optimizer_patched``. The level ceiling's patch is
+``eco/level_max_patch.sv``. The metal-only patch is described first.
 
 ==========================  ================================================  ================================
 command                     what it does                                      writes
@@ -492,9 +508,10 @@ command                     what it does                                      wr
                             polarity, and counts the free spares by type       ``spares.tsv``
 ``make patch-synth``        synthesis of the patch onto the spare types, in   ``patch/patch.v``
                             rounds, until every type fits the free spares
-``make patch``              spare assignment, rewiring, routing, comparison   ``eco.odb``, ``.def``, ``.spef``,
+``make patch``              spare assignment, rewiring, routing, comparison   ``patch.odb``, ``.def``, ``.spef``,
                             with the start, timing before and after            ``patch_report.txt``
-``make patch-final``        the final stage on the patched layout             ``final.odb``, ``.def``, ``.v``
+``make patch-final``        the final stage and GDS of a metal-only patch     ``final.odb``, ``.def``, ``.v``,
+                                                                              ``.gds``
 ``make equiv-patch``        proof of the patched netlist against the changed   ``build/equiv/patch``
                             RTL's netlist (``PATCH_GOLDEN``)
 ==========================  ================================================  ================================
@@ -528,8 +545,8 @@ The stage writes the start's DEF before it edits and compares it with the
 result. It fails if a cell was added, removed, moved or resized, if a fill or
 tap cell changed, or if a supply net changed, and it prints those counts, the
 nets whose wiring changed and the layers they changed on. Only then does it
-copy the result to ``eco.odb``, ``eco.def`` and ``eco.spef``, which the final
-stage reads as it reads the ECO stage's. ``patch_report.txt`` lists the
+copy the result to ``patch.odb``, ``patch.def`` and ``patch.spef``, which the
+final stage reads. ``patch_report.txt`` lists the
 patch's cells by type, the spares used and left by type and by channel, the
 distance of each used spare from the mean of the pins it joins, the rerouted
 nets and layers, and the worst setup paths into the state write data, through
@@ -544,10 +561,9 @@ Patch with new cells
 Where the spares near the logic cannot carry a patch in time, you can build it
 from new cells instead and keep the placement of every base cell, which is
 sign-off's ``[frozen]`` keep ``placement`` rather than ``base_layers``. The
-same targets do it with ``PATCH_KEEP=placement``, from the same taps and patch
-RTL, and write into ``build/zone_optimizer_patched_cells`` by default::
-
-    make patch-final PATCH_KEEP=placement PATCH_START=build/zone_optimizer/final.odb
+same targets do it with ``PATCH_KEEP=placement``, the default, from the same
+taps and patch RTL, into the layout folder, and ``make final`` then runs the
+final stage on the result.
 
 Synthesis maps the patch onto LVT and SLVT cells of one to four times the
 smallest drive (``PATCH_NEW_CELLS``) and builds for the timing of
@@ -591,9 +607,8 @@ The comparison with the start fails if any base cell moved, was removed or
 resized, apart from the listed fill. It prints the cells added, the fill
 removed and added, the nets rerouted and the layers that changed, and
 ``patch_report.txt`` lists the new cells by type with the slack of the paths
-through the patch at both corners. The result passes on as ``eco.odb``,
-``.def`` and ``.spef``, which ``flow/final.tcl`` reads as before, and
-``make patch-final`` also writes the GDS.
+through the patch at both corners. The result passes on as ``patch.odb``,
+``.def`` and ``.spef``, which ``flow/final.tcl`` reads.
 
 Final layout and views
 ----------------------

@@ -671,3 +671,38 @@ check paired each bit with the flip-flop five places higher (run record
 The proofs do not cover glitches and clock crossings. The scan path with
 ``scan_en`` at 1 is proved only between the placed and the final netlist, and
 the scan shift simulation covers it.
+
+The patched layout
+~~~~~~~~~~~~~~~~~~
+
+Release 1.4's final netlist is the base's with the patch (back-end notes,
+*Patch with new cells*), so it is proved in two steps, both by ``make
+final-equiv``. The first proves the changed RTL's synthesized netlist equal
+to the RTL. The second (``make equiv-patch``) proves the final netlist equal
+to that synthesized netlist with ``scan_en`` at 0 and the clock gates taken as
+enables. The patch's registers stand on spare flops, so the second step first
+gives those flops the names of the RTL's registers that they hold, from the
+patch stage's ``patch/registers.tsv``. Without the names the checker found
+no pairing for them and gave no answer.
+
+=============================================  ===================================  ===========================
+netlist                                        proved against                       result
+=============================================  ===================================  ===========================
+changed RTL, synthesized                       RTL                                  equivalent
+metal-only patch on the trial base             changed RTL, synthesized             equivalent, 26 s
+the same, two data inputs of a select swapped  changed RTL, synthesized             not equivalent, fails
+final netlist of release 1.4                   changed RTL, synthesized             equivalent
+=============================================  ===================================  ===========================
+
+Sign-off's own equivalence check compares the same pair and leaves one
+register undecided, ``g_lane[1].u_updater.filter_product_q[16]``, which the
+patch does not reach. Its rtl check, which compares the final netlist with
+the RTL, passes. The undecided register stands in ``signoff/pending`` as a
+limit of the check, and ``make final-equiv`` stands in for it.
+
+The patch stage compares its result with its start and fails if a base cell
+moved, was removed or was resized. Given a copy of the patched DEF in which one
+base cell (``g_lane[0].u_clock_gate.u_cell``) stood one site to the east, the
+comparison printed ``base cells moved 1`` and ``FAIL`` and exited with 1. The
+metal-only stage failed the same way on a scratch copy that added one cell
+before routing (runs record, *Level ceiling patch on spare cells*).
