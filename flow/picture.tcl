@@ -24,15 +24,21 @@ close $setup
 puts "picture: unit patterns [join [lsort [info vars *_unit_pattern]] {, }]"
 
 # Shade the cells of each unit
-# Highlight groups 0 to 5 take the lanes, 15 (teal) the window channel, 12 (pink) the east channel and
-# 13 (brown) every other cell. The GUI has 16 fixed colours and no grey, so lanes beyond the sixth repeat the
+# Highlight groups 0 to 5 take the lanes, 15 (teal) the window channel, 12 (pink) the east channel, 14 the
+# cells that a patch added, 10 the spare cells and 13 (brown) every other cell. The GUI has 16 fixed colours and no grey, so lanes beyond the sixth repeat the
 # lane colours. Every cell gets a group, because at less than one row a pixel the GUI draws no plain cell.
-set counts {lanes 0 window 0 east 0 other 0}
+set counts {lanes 0 window 0 east 0 patch 0 spare 0 other 0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
   set name [string map {\\ ""} [$inst getName]]
-  if {[regexp $lane_unit_pattern $name -> lane]} {
+  if {[string match patch_* $name]} {
+    set group 14
+    dict incr counts patch
+  } elseif {[string match spare_* $name]} {
+    set group 10
+    dict incr counts spare
+  } elseif {[regexp $lane_unit_pattern $name -> lane]} {
     set group [expr {$lane % 6}]
     dict incr counts lanes
   } elseif {[regexp $window_unit_pattern $name] || [regexp $middle_unit_pattern $name]} {

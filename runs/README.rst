@@ -36,6 +36,11 @@ grade-625-A       6         signoff  -10.9      -69.6  +12.9       0         0  
 grade-625-B       6         signoff  +7.9       0.0    +15.2       0         0            n/a (81,517 synthesized)
 patch-trial-2     6         patch    -2044.7    n/a    +7.7        n/a       0            n/a (954 patch cells)
 patch-base-2      6         final    -1181.2    -147k  +15.9       n/a       0            n/a (908 patch cells)
+base-A            6         groute   n/a        n/a    n/a         1         n/a          n/a (1,920 spare cells)
+base-D            6         final    +7.6       0.0    +15.5       0         0            n/a (3,600 spare cells)
+base-F            6         final    +11.7      0.0    +15.1       0         0            n/a (106,374 cells)
+base-signoff      6         signoff  +15.4      0.0    +14.9       0         0            15,165 (106,374 cells)
+patch-cells       6         final    +11.7      0.0    +14.8       n/a       0            n/a (1,005 new cells)
 ================  ========  =======  =========  =====  ==========  ========  ===========  =========================
 
 Records: ``sizing.rst`` (the lane count), ``first_placement.rst`` (the first placements),
@@ -64,4 +69,7 @@ global routes (route-6-first) and on the final extracted layout (route-6).
 The patch rows are the level ceiling's patch on spare cells, recorded in
 ``level_ceiling_patch.rst``: patch-trial-2 on the trial base of 90 spare
 modules, and patch-base-2 on the base candidate of 144 modules, through the
-final stage (TNS -147,474.7 ps).
+final stage (TNS -147,474.7 ps). The base rows are runs A, D and F of
+``base.rst`` and its sign-off run (base-F with the ECO stage's hold pad, the
+base of release 1.4), and patch-cells is release 1.4's patch with new cells on
+the rebuilt base, recorded in ``eco.rst``.
