@@ -3,19 +3,27 @@ Integration
 
 The zone optimizer is one flat ASAP7 hard macro, ``zone_optimizer``, clocked
 at 1.6 GHz (625.0 ps) from a single pin at its southwest corner. It contains
-100,411 standard cells, not counting fill, decap and tap cells, and 16 SRAM
-macros. It takes histograms on its north edge, drives its two output streams
+107,379 standard cells, not counting fill, decap and tap cells, and 16 SRAM
+macros. Of these, 3,600 are spare cells in 144 modules over the channels, of
+which the level ceiling's change uses 20 flops (floorplan, Spare cells). It takes histograms on its north edge, drives its two output streams
 on its east edge and has its clock, reset and scan pins on its south edge. It
 is supplied through its own M9 straps, which the chip feeds from its bumps.
 The ports and their behaviour are given in the interface document. This guide
 tells you how to place, connect, time and supply the block at the chip.
 
-The figures here come from the final layout of release 1.3, built by the
-flow of commit ``fd83734`` and again by the release runs at commit
-``e0f0bb2``, unless the text names another source. They were measured on the
-working build of commit ``fd83734``, from its final layout, its views and
-their logs, and its sign-off run with ``--record`` gives the power and IR
-figures. The final timing report comes from the final stage, which reads the
+Release 1.4 adds the register ``level_max`` at address 0x5E (interface
+document, Registers): 10 bits, reset value 1,023, applied from the next frame
+start, which limits the zone levels that an update pass stores. At its reset
+value every output equals release 1.3's. The block's ports, pins, outline,
+budgets and supply are those of release 1.3, and the layout is release 1.4's
+base with the change added by an ECO that kept every base cell in its place
+(back-end notes, Patch with new cells).
+
+The figures here come from the final layout of release 1.4, the base of
+commit ``aed3525`` rebuilt with the change of commit ``abe7041`` and later,
+unless the text names another source. They were measured on the working
+build, from its final layout, its views and their logs, and its sign-off run
+with ``--record`` gives the power and IR figures. The final timing report comes from the final stage, which reads the
 constraints on the extracted wires. ``make views`` writes the same views from
 whatever final layout the flow has built, so check the figures against the
 views and logs that you receive.
@@ -133,7 +141,7 @@ Clock
 -----
 
 ``clk`` drives the block's own tree, which reaches every register and the 16
-SRAM clock pins, 13,708 sinks in all. Its trunk runs from a root buffer beside
+SRAM clock pins, 13,996 sinks in all, the 288 spare flops among them. Its trunk runs from a root buffer beside
 the pin up the west lane channel to the middle channel and east along it at
 y = 94.4 um, with a tap buffer in each of the six channels between the macro
 columns. No trunk wire crosses a macro. ``make check-clock`` measures the
@@ -145,14 +153,14 @@ registers that exchange data with them.
 ========  ============  ===========  ==========  ======
 corner    earliest      mean         latest      skew
 ========  ============  ===========  ==========  ======
-slow      287.3 ps      304.0 ps     340.2 ps    52.9 ps
-typical   229.5 ps      239.9 ps     259.6 ps    30.1 ps
-fast      198.6 ps      205.9 ps     219.8 ps    21.3 ps
+slow      291.7 ps      308.3 ps     333.6 ps    41.9 ps
+typical   232.2 ps      244.0 ps     258.4 ps    26.2 ps
+fast      200.0 ps      209.9 ps     220.1 ps    20.1 ps
 ========  ============  ===========  ==========  ======
 
 The limits are 380 ps of insertion delay and 60 ps of skew. The latest sink
-is ``u_state_ram2.u_macro/clk`` at the slow and typical corners and
-``u_field_ram1.u_macro/clk`` at the fast corner.
+is ``u_state_ram0.u_macro/clk`` at the slow and typical corners and
+``u_results.slot_q[73]`` at the fast corner.
 Each SRAM macro is clocked through a clock gate beside its clock pin, which
 passes only the edges of its accesses, and the measurement counts every edge
 as passed. The
@@ -168,9 +176,9 @@ other direction, with minimum delays of 0. They are the same at 625.0 ps as
 they were at 709.2 ps. The scan ports have 250 ps in functional mode. In shift mode every port has 2.0 ns in a 5.0 ns period. The
 budgets count from the clock pin of one register whose arrival is near the
 mean of the tree, and ``func.sdc`` finds it when it is read on the built
-tree (``u_window.east_weights_q[45]$_DFF_P_/CLK`` on this layout). Its clock
-arrives 261.4 ps (early) to 304.0 ps (late) after the edge at ``clk`` at the
-slow corner, where the mean is 304.0 ps.
+tree (``g_lane[5].u_lane.energy_sum_q[10]$_DFF_P_/CLK`` on this layout). Its
+clock arrives 266.0 ps (early) to 308.2 ps (late) after the edge at ``clk`` at
+the slow corner, where the mean is 308.3 ps.
 
 The SDC launches each input at the reference register's late arrival plus
 the budget, and captures each output at its early arrival, less the 21 ps of
@@ -182,12 +190,12 @@ as the SDC reads it. The times count from the edge at the ``clk`` pin.
 ===========================  ========  ================================================  ========
 ports                        budget    the SDC at the port, after the ``clk`` edge       slack
 ===========================  ========  ================================================  ========
-``hist_tdata/tvalid/tlast``  320 ps    arrives by 624.0 ps                               +10.8 ps
-``level_tready``             285 ps    arrives by 589.0 ps                               +30.4 ps
-``field_tready``             355 ps    arrives by 659.0 ps                               +13.1 ps
-``hist_tready``              320 ps    valid at 541.2 ps, required by 559.1 ps           +17.8 ps
-``level_*`` outputs          285 ps    valid by 566.3 ps, required by 588.5 ps           +22.2 ps
-``field_*`` outputs          355 ps    valid by 507.6 ps, required by 518.5 to 524.1 ps  +16.4 ps
+``hist_tdata/tvalid/tlast``  320 ps    arrives by 628.2 ps                               +21.8 ps
+``level_tready``             285 ps    arrives by 593.2 ps                               +39.3 ps
+``field_tready``             355 ps    arrives by 663.2 ps                               +14.2 ps
+``hist_tready``              320 ps    valid at 547.6 ps, required by 560.2 ps           +12.6 ps
+``level_*`` outputs          285 ps    valid by 568.3 ps, required by 607.6 ps           +39.4 ps
+``field_*`` outputs          355 ps    valid by 512.3 ps, required by 525.2 to 531.1 ps  +12.9 ps
 ===========================  ========  ================================================  ========
 
 The slacks are the flow's. Sign-off reads the worst input path, from
@@ -224,9 +232,9 @@ also the test enable of every clock gate, and it must be low in functional
 operation. Shift at up to 200 MHz (5.0 ns), with the 2.0 ns input and output
 delays of ``shift.sdc``, which times ``scan_en`` to every ``SE`` pin as well.
 Deassert it for a capture cycle as the specification's Scan capture section
-gives. The chains hold 855 or 856 flops. Each scan flop has only an inverted
-output, so the chains of 855 flops (0, 3, 6, 9 and 12 on this layout) return
-the pattern inverted. ``make scan-shift`` writes the order
+gives. The chains hold 873 or 874 flops, the spare flops among them. Each
+scan flop has only an inverted output, so the chains of 873 flops (0, 3, 6, 9
+and 12 on this layout) return the pattern inverted. ``make scan-shift`` writes the order
 of each chain and flushes all 16 through the final netlist at 200 MHz.
 
 Power
