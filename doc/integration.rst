@@ -199,7 +199,7 @@ ports                        budget    the SDC at the port, after the ``clk`` ed
 ===========================  ========  ================================================  ========
 
 The slacks are the flow's. Sign-off reads the worst input path, from
-``hist_tvalid``, at +7.1 ps. Release 1.1's table counted the outputs'
+``field_tready``, at +15.1 ps. Release 1.1's table counted the outputs'
 requirement from the reference register's late arrival with no uncertainty,
 which was 35 to 56 ps later than the SDC that you receive. The timing views count from the ``clk`` pin, with
 the block's tree in their arcs, and carry no clock uncertainty, so you add the
@@ -247,21 +247,24 @@ net). M8 straps and via stacks take them down to the M1 and M2 rails and to
 the M4 supply rows of the SRAMs. Extra stacks stand on the rails beside every
 SRAM clock gate and clock trunk buffer, one of each net unless the grid
 already has one within 1 um, because these buffers draw 40 to 60 uA and each
-micron of rail to a stack then costs about 2 mV. A rail end beside a macro's
-pin band gets a stack just outside the band where its net has none near it.
+micron of rail to a stack then costs about 2 mV. The strong buffers of the
+clock trees get them too, unless a stack of their net stands within 2 um. A
+rail end beside a macro's pin band gets a stack just outside the band where
+its net has none near it.
 Feed both nets at the bump
 sites of the power model, on a 40 um grid for each rail with the ``VSS`` grid
 offset by 20 um in both directions, which gives 35 ``VDD`` and 32 ``VSS``
 bumps. Each bump feeds the two straps of its net under its 16 um pad.
 
 ======================================  ==========================================================
-static IR drop, each rail               ``VDD`` 7.41 mV (1.06%) at (172.152, 85.05 um) and
-                                        ``VSS`` 7.80 mV (1.11%) at (117.288, 17.82 um), both
-                                        at clock tree buffers, from sign-off's IR check
+static IR drop, each rail               ``VDD`` 6.34 mV (0.91%) at a zone updater cell at
+                                        (81.81, 91.53 um) and ``VSS`` 6.88 mV (0.98%) at a
+                                        clock tree buffer at (69.822, 122.58 um), from
+                                        sign-off's IR check
 limit                                   2% of the supply on each rail, 14 mV
 SRAM macros in the analysis             each macro's Liberty power plus 3.0 mW (256x128) or
                                         2.0 mW (256x64), 55.3 mW in all
-power at the workload                   101.76 mW at 625.0 ps, from sign-off's power check,
+power at the workload                   104.04 mW at 625.0 ps, from sign-off's power check,
                                         and written into the power model by ``make views``
                                         after it
 sources                                 the bump sites of the power model, never whole straps
