@@ -180,13 +180,14 @@ scan-shift: $(LAYOUT_DIR)/final.odb tests/scan/chains.tcl tests/scan/scan_shift_
 SIGNOFF_CHECKS := check-clock check-vt scan-shift scan-enable-tree check-slices check-floorplan four-state
 signoff: $(SYNTH_DIR)/synth.v $(LAYOUT_DIR)/final.gds
 	@failed=""; \
-	signoff run signoff/$(DESIGN_TOP).toml -j $(TOOL_THREADS) || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(TOOL_THREADS) | tee $(BUILD)/signoff.log || failed="$$failed signoff"; \
+	tail -1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-verdict"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory picture-routed || failed="$$failed picture-routed"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  CHECK_DB=$(LAYOUT_DIR)/final.odb $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off command and every own check passed"
+	echo "signoff: SIGNOFF PASS and every own check passed"
 include flow/base.mk
 include flow/patch.mk

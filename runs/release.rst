@@ -393,3 +393,110 @@ streamer's ``entry_data_q[2][62]``::
                                  -0.0489    5.1924   library setup time
                                             5.1924   data required time
                                             1.6563   slack (MET)
+
+Release 1.4
+-----------
+
+Release 1.4 adds the level ceiling as an ECO on the base of commit
+``aed3525`` (runs records *Base with spare cells* and *Level ceiling ECO*).
+``runs/signoff.csv`` was renewed with ``--record`` on the working build of
+commit ``ba9bdea`` (``SIGNOFF OPEN``, 28 checks passed, equivalence open) and
+committed as ``52a448f``, the release commit. The commits after it change the
+documents, the run records and the message and exit of ``make signoff`` only.
+
+The release run of 1.4 was one ``make signoff`` in a fresh clone at commit
+``52a448f``, with ``build`` linked to an empty folder, and, at the same time
+in a second fresh clone at that commit, ``make final`` followed by ``signoff
+run signoff/zone_optimizer.toml --release -j 4``. In both, ``make`` rebuilt
+the base of ``aed3525`` by that commit's own flow, found its final DEF equal
+to the signed-off one (SHA-256 ``4f64e518...``), added the patch, and built a
+final DEF byte for byte that of the working build (SHA-256
+``055b90a1...``). A third fresh clone ran ``.ci/run`` with an empty ``HOME``,
+which ended ``ci: 8 passed, 0 failed``.
+
+First clone, ``make signoff``::
+
+    OPEN  equiv        5 of 6 items passed, 1306 s
+    PASS  drc          3 of 3 items passed, 3242 s
+    PASS  mutants      2 of 2 items passed, 3326 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN zone_optimizer (not signed off): 29 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults
+    power: 104.04 mW at the workload, 55.29 mW of it in the macros
+    PASS: check_views
+    PASS: check_view_timing
+    PASS: check_view_timing
+    PASS: check_view_gds
+    PASS: check_clock
+    PASS: check_vt
+    scan: PASS, 1541 bits checked on 16 chains
+    scan_enable_tree: PASS
+    PASS: check_slices
+    PASS: check_floorplan
+    four_state: PASS
+    signoff: the sign-off command and every own check passed
+
+The last line was wrong: ``make signoff`` took the command's exit status of 0
+on ``SIGNOFF OPEN`` for a pass. The target now fails unless the verdict is
+``SIGNOFF PASS``. Every own check did pass.
+
+Second clone, the release bars::
+
+    ERROR equiv        5 of 6 items passed, 918 s
+    PASS  drc          3 of 3 items passed, 3226 s
+    PASS  mutants      2 of 2 items passed, 3307 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL zone_optimizer (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+
+The release bars take no pending row, so the open equivalence item fails
+them. Its error is the working build's: one of 13,894 registers,
+``g_lane[1].u_updater.filter_product_q[16]``, has its next state undecided
+against the changed RTL's synthesized netlist. Release 1.4 is therefore not
+signed off. ``make final-equiv`` proved the same final netlist equal to that
+netlist, and that netlist equal to the RTL, in the working build and in the
+CI clone. ``frozen`` passed in both clones with 1,005 cells added, none
+removed, resized or moved, and 1,970 nets rerouted, against the rebuilt base.
+
+Worst paths
+~~~~~~~~~~~
+
+From the working build's sign-off reports, whose final DEF the release
+clones rebuilt. The worst setup path at the slow corner in functional mode
+runs from the ``field_tready`` port to the field streamer's
+``out_data_q[16]`` (times in ns)::
+
+    Startpoint: field_tready (input port clocked by clk)
+    Endpoint: u_field_out.out_data_q[16]$_DFFE_PP_
+    Path Type: max
+                                  0.3550    0.6668 v input external delay
+         1    2.4985    0.0162    0.0042    0.6710 v field_tready (in)
+         5   10.6248    0.0153    0.0198    0.6907 v input10080/Y (BUFx12f_ASAP7_75t_SL)
+        30   16.1475    0.0537    0.0544    0.7724 v remap68569/Y (OR2x4_ASAP7_75t_L)
+                        0.0089    0.0000    0.8351 v u_field_out.out_data_q[16]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                                            0.8351   data arrival time
+                        0.0152    0.0005    0.8892 ^ u_field_out.out_data_q[16]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                 -0.0210    0.8682   clock uncertainty
+                                 -0.0181    0.8501   library setup time
+                                            0.8501   data required time
+                                            0.0151   slack (MET)
+
+The worst hold path at the fast corner in functional mode runs from the same
+port, at its minimum input delay of 0, to ``u_field_out.count_q[1]``::
+
+                                  0.0000    0.1848 v input external delay
+         1    2.4844    0.0082    0.0020    0.1869 v field_tready (in)
+                        0.0046    0.0000    0.2400 v u_field_out.count_q[1]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+                        0.0110    0.0007    0.2122 ^ u_field_out.count_q[1]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.0080    0.2202   clock uncertainty
+                                  0.0050    0.2252   library hold time
+                                            0.0148   slack (MET)
+
+The worst shift-mode path at the slow corner runs from ``scan_en`` to the
+``SE`` pin of a histogram capture clock gate::
+
+    Startpoint: scan_en (input port clocked by clk)
+    Endpoint: g_capture[6].u_clock_gate.u_cell
+                                  2.0000    2.3118 ^ input external delay
+                        0.1410    0.0163    3.4504 ^ g_capture[6].u_clock_gate.u_cell/SE (ICGx2_ASAP7_75t_L)
+                                            3.4504   data arrival time
+                                            5.1214   data required time
+                                            1.6710   slack (MET)
