@@ -235,6 +235,7 @@ too.
      - Every bit of every weight in the backlight, and negative error sums
        under every tap of every lane in the update pass.
      -
+
 Level ceiling
 ~~~~~~~~~~~~~
 

@@ -12,7 +12,8 @@ synthesized netlist (81,517 cells).
 ================================  =========  =========  =========  =========  =========  =========
 figure, slow corner               run A      run B      run C      run D      run E      run F
 ================================  =========  =========  =========  =========  =========  =========
-modules, cells                    96, 1,920  90, 1,800  144, 3,600 144, 3,600 144, 3,600 144, 3,600
+modules                           96         90         144        144        144        144
+cells                             1,920      1,800      3,600      3,600      3,600      3,600
 modules placed                    after      after      after      before     before     before
                                   global     global     global     global     global     global
 repair price of period            default    default    default    default    10%        10%,

@@ -88,7 +88,7 @@ result assembler       setup, slow  base: ``pass[1]`` to ``slot_q[13]``; patched
 patch                  setup, slow  ``spare_067_flop_1`` (``active_level_max_q[9]``) to      none        +21.9 ps
                                     S0 ``wd_in[9]``
 patch                  hold, fast   ``spare_066_flop_1`` to a chain neighbour's ``SI``      none        +27.4 ps
-whole layout           setup / hold                                                         +11.7 /     +11.7 /
+whole layout           setup, hold                                                          +11.7 /     +11.7 /
                                                                                             +15.1 ps    +14.8 ps
 =====================  ===========  ======================================================  ==========  ==========
 
