@@ -115,11 +115,10 @@ final-checks:
 
 # Equivalence of the flow's last netlist with the RTL
 final-equiv:
-	scripts/listed_miss.sh flow-equiv sh -c '$(MAKE) --no-print-directory equiv NETLIST=$(SYNTH_DIR)/synth.v && \
-	  $(MAKE) --no-print-directory equiv-patch PATCH_GOLDEN=$(SYNTH_DIR)/synth.v PATCH_NETLIST=$(LAYOUT_DIR)/final.v'
+	scripts/listed_miss.sh flow-equiv $(MAKE) --no-print-directory equiv-final
 
 # Continuous integration, the README's test command
-CI_STEPS := model-tests unit four-state signoff-front final flow-slack final-checks final-equiv
+CI_STEPS := model-tests unit four-state signoff-front place early final flow-slack final-checks final-equiv
 ci:
 	@for step in $(CI_STEPS); do echo "ci: $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

@@ -18,7 +18,7 @@ CTS_INPUTS := $(LAYOUT_DIR)/place.sha flow/cts.tcl flow/stacks.tcl flow/corners.
 GROUTE_INPUTS := $(LAYOUT_DIR)/cts.sha flow/groute.tcl flow/port_margin.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/groute.sha flow/route.tcl
 ECO_INPUTS := $(LAYOUT_DIR)/route.sha flow/eco.tcl flow/port_margin.tcl
-FINAL_INPUTS = $(PATCH_DIR)/stage.sha flow/final.tcl $(SHIFT_SDC)
+FINAL_INPUTS := $(LAYOUT_DIR)/eco.sha flow/final.tcl $(SHIFT_SDC)
 VIEWS_INPUTS := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef \
   $(LAYOUT_DIR)/final.log $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl flow/slices.tcl scripts/check_slices.tcl \
   scripts/check_views.tcl scripts/check_view_timing.tcl scripts/check_view_gds.py scripts/power_model.py \
@@ -32,7 +32,7 @@ $(LAYOUT_DIR)/route.sha: FORCE | $(LAYOUT_DIR)/groute.odb
 	@$(call stage_hash,$(ROUTE_INPUTS))
 $(LAYOUT_DIR)/eco.sha: FORCE | $(LAYOUT_DIR)/route.odb
 	@$(call stage_hash,$(ECO_INPUTS))
-$(LAYOUT_DIR)/final.sha: FORCE | $(LAYOUT_DIR)/patch.odb
+$(LAYOUT_DIR)/final.sha: FORCE | $(LAYOUT_DIR)/eco.odb
 	@$(call stage_hash,$(FINAL_INPUTS))
 $(VIEWS_DIR)/views.sha: FORCE | $(LAYOUT_DIR)/final.odb
 	@$(call stage_hash,$(VIEWS_INPUTS))
@@ -66,27 +66,22 @@ $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.sha
 	grep -E '^eco:' $(LAYOUT_DIR)/eco.log
 
 # Final layout, netlist, parasitics and timing report of both modes
-# The final layout is the base with the patch, and the synthesized netlist of the changed RTL is the
-# reference of sign-off's equivalence check, so make final brings both up to date.
-final: $(SYNTH_DIR)/synth.v $(LAYOUT_DIR)/final.gds
+final: $(LAYOUT_DIR)/final.gds
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sha
 	@echo "final layout"
 	$(call run_layout_with,flow/final.tcl,$(LAYOUT_DIR)/final.log,SHIFT_SDC=$(SHIFT_SDC))
 	grep -E '^final:' $(LAYOUT_DIR)/final.log
 
-# GDS of the final layout, with the cells' layouts merged in: $(call merge_gds,FOLDER)
-define merge_gds
+# GDS of the final layout, with the cells' layouts merged in
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds_merge.py
 	@echo "GDS"
-	$(PYTHON_EXE) flow/gds_merge.py --def $(1)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(PYTHON_EXE) flow/gds_merge.py --def $(LAYOUT_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(abspath $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef) \
 	  $(foreach vt,L SL R,--lef $(abspath $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)) \
 	  $(foreach macro,fakeram_256x128 fakeram_256x64,--lef $(abspath $(PLATFORM_DIR)/lef/$(macro).lef)) \
 	  $(foreach vt,L SL R,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  --allow-empty '^fakeram' --out $(1)/final.gds > $(1)/gds.log 2>&1 || { cat $(1)/gds.log; exit 1; }
-	cat $(1)/gds.log
-endef
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds_merge.py
-	$(call merge_gds,$(LAYOUT_DIR))
+	  --allow-empty '^fakeram' --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { cat $(LAYOUT_DIR)/gds.log; exit 1; }
+	cat $(LAYOUT_DIR)/gds.log
 
 # Hand-off views: constraints as timed, a timing view per corner, each from a session of its own, then the
 # abstract, netlist, parasitics, GDS, slice placement and power model, each read back once it is written
@@ -178,16 +173,13 @@ scan-shift: $(LAYOUT_DIR)/final.odb tests/scan/chains.tcl tests/scan/scan_shift_
 # The views follow the sign-off run because the power model takes its workload power from that run's report.
 # Every check runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_CHECKS := check-clock check-vt scan-shift scan-enable-tree check-slices check-floorplan four-state
-signoff: $(SYNTH_DIR)/synth.v $(LAYOUT_DIR)/final.gds
+signoff: $(LAYOUT_DIR)/final.gds
 	@failed=""; \
-	signoff run signoff/$(DESIGN_TOP).toml -j $(TOOL_THREADS) | tee $(BUILD)/signoff.log || failed="$$failed signoff"; \
-	tail -1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-verdict"; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(TOOL_THREADS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory picture-routed || failed="$$failed picture-routed"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  CHECK_DB=$(LAYOUT_DIR)/final.odb $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
-	echo "signoff: SIGNOFF PASS and every own check passed"
-include flow/base.mk
-include flow/patch.mk
+	echo "signoff: the sign-off command and every own check passed"

@@ -1,6 +1,6 @@
 # Final stage
 
-set stage_input patch
+set stage_input eco
 source flow/setup.tcl
 set corners {slow typical fast}
 source flow/corners.tcl

@@ -70,12 +70,7 @@ def register_slots(config, names=None, rng=None):
     """
     values = config.values()
     slots = []
-
-    # Leave level_max out unless it is named, which keeps the stimulus of the
-    # cases that were written before the register existed
-    if not names:
-        names = [name for name in values if name != "level_max"]
-    for name in names:
+    for name in names or values:
         if name.startswith("weight["):
             address, width = int(name[7:-1]), 8
         elif name.startswith("bin_code["):
@@ -238,46 +233,6 @@ def require_config_visible(optimizer, index, config, label):
             f"{label}: the outputs do not depend on it")
 
 
-def run_frame_limited(levels, history, histograms, config, gain_ceiling=None, update_ceiling=None):
-    """Levels, backlight and gain of a frame whose first gain pass or first update reads its stored
-    levels limited to a ceiling, which is what a block that limited levels when it read them would do."""
-    first_levels = levels if gain_ceiling is None else np.minimum(levels, gain_ceiling)
-    errors = model.gain_pass(first_levels, histograms, config)[2]
-    update_levels = levels if update_ceiling is None else np.minimum(levels, update_ceiling)
-    levels, history = model.update_pass(update_levels, history, errors, config)
-    levels, history, backlight, gain, _ = model.run_frame(levels, history, histograms,
-                                                          iterations_less_one(config))
-    return levels, backlight, gain
-
-
-def iterations_less_one(config):
-    """The configuration with one iteration less, and a closing pass alone where none is left."""
-    rest = config.copy()
-    rest.iterations = config.iterations - 1
-    return rest
-
-
-def differs(frame, levels, backlight, gain):
-    return (levels != frame.levels).any() or (backlight != frame.backlight).any() or (gain != frame.gain).any()
-
-
-def require_ceiling_acts(frame, label):
-    """Some zone's filter result lies above the frame's ceiling and some below it."""
-    updates = passes_of(frame, "update")
-    ceiling = frame.config.level_max
-    require(any((update["y"] > ceiling).any() for update in updates), f"{label}: no level reaches the ceiling")
-    require(any((update["y"] < ceiling).any() for update in updates), f"{label}: every level lies above the ceiling")
-    require((frame.levels <= ceiling).all(), f"{label}: a streamed level lies above the ceiling")
-
-
-def level_max_data(optimizer, frame_index):
-    """Data of the last level_max write before a frame."""
-    written = [data for packet in optimizer.packets[:optimizer.frames[frame_index].packet]
-               for address, data in packet.writes if address == model.ADDRESSES["level_max"]]
-    require(written, f"frame {frame_index + 1}: no level_max write before it")
-    return written[-1]
-
-
 def simulate(beats):
     optimizer = ZoneOptimizer(trace=True)
     optimizer.run(beats)
@@ -330,7 +285,6 @@ def check_backpressure(optimizer, beats):
     require_streams_differ(optimizer)
 
 
-CONFIG_CHANGE_CEILINGS = [300, 180]
 CONFIG_CHANGE_FIRST = dict(weight=gaussian_kernel(1.0, 256), target=30000, b0=384, b1=384, a1=-256, iterations=2)
 CONFIG_CHANGE_SECOND = dict(weight=gaussian_kernel(1.2, 288, centre=(0.8, -1.1)), target=45000,
                             b0=512, b1=0, a1=-512, iterations=1)
@@ -360,17 +314,12 @@ def build_config_change(rng):
     partial += register_slots(third, [f"weight[{model.weight_address(-3, dx)}]" for dx in range(-3, 4)])
     beats += config_packet(partial)
     beats += histogram_frame(scene(rng, moon_column=38))
-
-    # A ceiling below the scene's levels, then a lower one sent while that frame runs
-    for ceiling, moon_column in zip(CONFIG_CHANGE_CEILINGS, (36, 34)):
-        beats += config_packet(register_slots(scene_config(level_max=ceiling), ["level_max"], rng=rng))
-        beats += histogram_frame(scene(rng, moon_column=moon_column))
     return beats
 
 
 def check_config_change(optimizer, beats):
-    require_frames(optimizer, [2, 1, 2, 2, 2])
-    first, second, third = (frame.config for frame in optimizer.frames[:3])
+    require_frames(optimizer, [2, 1, 2])
+    first, second, third = (frame.config for frame in optimizer.frames)
     for name in ("target", "b0", "b1", "a1", "iterations"):
         require(getattr(first, name) != getattr(second, name), f"{name} is the same in frames 1 and 2")
     require(first.weight != second.weight, "the kernel is the same in frames 1 and 2")
@@ -384,44 +333,6 @@ def check_config_change(optimizer, beats):
     for index in (1, 2):
         require_config_visible(optimizer, index, optimizer.frames[index - 1].config, f"packet before frame {index + 1}")
         require_last_update_visible(optimizer.frames[index], f"frame {index + 1}")
-    check_config_change_ceilings(optimizer)
-
-
-def check_config_change_ceilings(optimizer):
-    frames = optimizer.frames
-    fourth, fifth = frames[3], frames[4]
-    require([frame.config.level_max for frame in frames] == [1023, 1023, 1023] + CONFIG_CHANGE_CEILINGS,
-            "the frames do not run the expected ceilings")
-
-    # The first ceiling lies below the levels that the scene reaches without it, and
-    # frame 5 starts with levels above the lower one
-    unlimited = fourth.config.copy()
-    unlimited.level_max = model.LEVEL_MAX
-    require(frame_with(optimizer, 3, unlimited)[0].max() > fourth.config.level_max,
-            "the scene stays below the first ceiling")
-    require((fifth.start_levels > fifth.config.level_max).any(), "frame 5 starts with no level above its ceiling")
-    for index in (3, 4):
-        data = level_max_data(optimizer, index)
-        require(data >> 10 != 0, f"frame {index + 1}: the level_max write has no data bits above bit 9")
-        require_ceiling_acts(frames[index], f"frame {index + 1}")
-        require_last_update_visible(frames[index], f"frame {index + 1}")
-    require_config_visible(optimizer, 3, unlimited, "first ceiling")
-
-    # The lower ceiling arrives while frame 4 runs and must wait for frame 5
-    early = fourth.config.copy()
-    early.level_max = fifth.config.level_max
-    require_config_visible(optimizer, 3, early, "lower ceiling applied a frame early")
-    require_config_visible(optimizer, 4, fourth.config, "lower ceiling")
-
-    # Frame 5 starts with levels above its ceiling, which its first gain pass and
-    # each zone's first update must read unlimited
-    ceiling = fifth.config.level_max
-    history = fourth.history
-    for gain_ceiling, update_ceiling, label in ((ceiling, None, "gain pass"), (None, ceiling, "update"),
-                                                (ceiling, ceiling, "gain pass and update")):
-        limited = run_frame_limited(fifth.start_levels, history, fifth.histograms, fifth.config,
-                                    gain_ceiling, update_ceiling)
-        require(differs(fifth, *limited), f"frame 5: a {label} that reads its levels limited streams the same")
 
 
 def build_config_first(rng):
@@ -429,7 +340,6 @@ def build_config_first(rng):
     config = random_config(rng, histograms, np.full((model.ZONE_ROWS, model.ZONE_COLUMNS), 300))
     config.level_init = 300
     beats = config_packet(register_slots(config))
-    beats += config_packet([slot(model.ADDRESSES["level_max"], CONFIG_FIRST_LEVEL_MAX_DATA, 0x3C)])
     beats += histogram_frame(histograms)
     return beats
 
@@ -438,18 +348,6 @@ def check_config_first(optimizer, beats):
     require_frames(optimizer, [1])
     frame = optimizer.frames[0]
     require(frame.initialized and (frame.start_levels == 300).all(), "the frame does not start from level 300")
-
-    # The initialization writes level_init above the ceiling as it is
-    require(CONFIG_FIRST_LEVEL_MAX_DATA >> 10 != 0, "the level_max write has no data bits above bit 9")
-    require(frame.config.level_max == CONFIG_FIRST_LEVEL_MAX_DATA & 0x3FF, "level_max is not the written value")
-    require(frame.config.level_max < frame.config.level_init, "level_init is not above the ceiling")
-    require_ceiling_acts(frame, "frame")
-    limited = run_frame_limited(frame.start_levels, frame.start_levels, frame.histograms, frame.config,
-                                frame.config.level_max, frame.config.level_max)
-    require(differs(frame, *limited), "an initialization limited to the ceiling streams the same")
-    unlimited = frame.config.copy()
-    unlimited.level_max = model.LEVEL_MAX
-    require_config_visible(optimizer, 0, unlimited, "ceiling below level_init")
     require_config_visible(optimizer, 0, Config(), "configuration before the first frame")
     stale = frame.config.copy()
     stale.level_init = 512
@@ -457,16 +355,10 @@ def check_config_first(optimizer, beats):
     require_varied(frame, "frame")
 
 
-CONFIG_FIRST_LEVEL_MAX_DATA = 0xA400 | 280
-
 MALFORMED_OUTCOMES = ["config", "bad sync", "unknown type", "bad count", "bad count", "bad count", "bad sync",
                       "unknown type", "early tlast",
                       "config", "late tlast", "frame", "early tlast", "late tlast", "bad count", "config",
                       "early tlast", "config", "early tlast", "config", "frame"]
-
-# Addresses that the register map leaves free, around and between its ranges.
-# The probe above the last register moved from 0x5E to 0x5F when level_max took 0x5E.
-MALFORMED_UNMAPPED = (0x31, 0x3F, 0x48, 0x4F, 0x5F, 0x80, 0xC0, 0xFE)
 
 # Packets that are whole frames but for a wrong sync word or type
 MALFORMED_FRAMES = ["bad sync frame", "unknown type frame"]
@@ -484,7 +376,7 @@ def malformed_parts(rng):
 
     # Good packet with junk bits, unmapped addresses and no-op slots between the writes
     slots = register_slots(base, rng=rng)
-    for address in MALFORMED_UNMAPPED:
+    for address in (0x31, 0x3F, 0x48, 0x4F, 0x5E, 0x80, 0xC0, 0xFE):
         slots.insert(int(rng.integers(0, len(slots))), slot(address, 0xFFFF, 0xFF))
     slots.insert(int(rng.integers(0, len(slots))), slot(model.ADDRESS_NONE, 0x7FFF, 0x5A))
     parts["good config"] = config_packet(slots, filler=random_filler(rng))
@@ -557,10 +449,6 @@ def build_malformed(rng):
 
 def check_malformed(optimizer, beats):
     require(outcomes(optimizer) == MALFORMED_OUTCOMES, f"packet outcomes {outcomes(optimizer)}")
-    mapped = [f"0x{address:02X}" for address in MALFORMED_UNMAPPED if Config().write(address, 0xFFFF)]
-    require(not mapped, f"the unmapped probes {', '.join(mapped)} are in the register map")
-    last_register = max(model.REGISTERS)
-    require(last_register + 1 in MALFORMED_UNMAPPED, f"no probe at 0x{last_register + 1:02X}, above the last register")
     require_frames(optimizer, [1, 1])
     parts, first, second = malformed_parts(np.random.default_rng(CASES["malformed"][2]))
     require(optimizer.frames[0].config == first, "the first frame's configuration is not the expected one")
@@ -592,7 +480,7 @@ def check_malformed(optimizer, beats):
 
 def build_iterations(rng):
     config = scene_config()
-    names = [name for name in config.values() if name not in ("iterations", "level_max")]
+    names = [name for name in config.values() if name != "iterations"]
     beats = config_packet(register_slots(config, names, rng=rng) + [slot(0x5D, 0)])
     beats += histogram_frame(scene(rng))
     beats += config_packet([slot(0x5D, 15)])
@@ -651,24 +539,16 @@ def extremes_histograms(rng, bright_left):
     return histograms
 
 
-# level_max written as 0 with every data bit above bit 9 set
-EXTREMES_LEVEL_MAX_DATA = 0xFC00
-
-
 def build_extremes(rng):
     beats = []
     for number, config in enumerate(extremes_configs()):
         beats += config_packet(register_slots(config))
         beats += histogram_frame(extremes_histograms(rng, bright_left=number < 2))
-
-    # A ceiling of 0 on the last configuration
-    beats += config_packet([slot(model.ADDRESSES["level_max"], EXTREMES_LEVEL_MAX_DATA, 0xFF)])
-    beats += histogram_frame(extremes_histograms(rng, bright_left=True))
     return beats
 
 
 def check_extremes(optimizer, beats):
-    require_frames(optimizer, [1, 1, 2, 1, 1])
+    require_frames(optimizer, [1, 1, 2, 1])
     frames = optimizer.frames
     gains = [detail for frame in frames for detail in passes_of(frame, "gain")]
     updates = [detail for frame in frames for detail in passes_of(frame, "update")]
@@ -706,15 +586,6 @@ def check_extremes(optimizer, beats):
                 f"an error sum of {limit} does not show in the streamed levels")
     require(frames[3].config.b1 == -2048 and frames[3].config.a1 == -2048, "no coefficient of -2048")
     require_last_update_visible(frames[3], "frame with coefficients of -2048")
-
-    # A ceiling of 0 streams every level as 0, and so every backlight as 0 and every gain as 4095
-    last = frames[4]
-    require(level_max_data(optimizer, 4) >> 10 != 0, "the last frame's level_max write has no data bits above bit 9")
-    require(last.config.level_max == 0, "the last frame's ceiling is not 0")
-    require(any((update["y"] > 0).any() for update in passes_of(last, "update")), "no level of the last frame is above 0")
-    require((last.start_levels > 0).any(), "the last frame starts with every level at 0")
-    require((last.levels == 0).all() and (last.backlight == 0).all() and (last.gain == model.GAIN_MAX).all(),
-            "a ceiling of 0 does not stream zero levels and backlight")
 
 
 def error_limit_visible(frame, limit, inside):

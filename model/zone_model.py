@@ -124,7 +124,6 @@ REGISTERS = {
     0x5B: Register("a1", 12, True),
     0x5C: Register("level_init", 10),
     0x5D: Register("iterations", 4),
-    0x5E: Register("level_max", 10),
 }
 ADDRESSES = {register.name: address for address, register in REGISTERS.items()}
 
@@ -156,7 +155,6 @@ class Config:
         self.a1 = 0
         self.level_init = 512
         self.iterations = ITERATIONS_MAX
-        self.level_max = LEVEL_MAX
         for name, value in values.items():
             if name in ("weight", "bin_code"):
                 value = [int(item) for item in np.asarray(value).reshape(-1)]
@@ -288,9 +286,8 @@ def update_pass_detail(levels, history, errors, config):
     x = np.clip(step_raw, 0, LEVEL_MAX)
     filter_raw = (config.b0 * x + config.b1 * history - config.a1 * levels + 512) >> 10
     y = np.clip(filter_raw, 0, LEVEL_MAX)
-    stored = np.minimum(y, config.level_max)
     return {"level_in": levels, "history_in": history, "gather": gather, "step_raw": step_raw,
-            "x": x, "filter_raw": filter_raw, "y": y, "stored": stored}
+            "x": x, "filter_raw": filter_raw, "y": y}
 
 
 def gain_pass(levels, histograms, config):
@@ -300,9 +297,9 @@ def gain_pass(levels, histograms, config):
 
 
 def update_pass(levels, history, errors, config):
-    """Returns the (32, 64) arrays of the stored levels and filter history."""
+    """Returns the (32, 64) arrays of the new levels and filter history."""
     detail = update_pass_detail(levels, history, errors, config)
-    return detail["stored"], detail["x"]
+    return detail["y"], detail["x"]
 
 
 def closing_pass(levels, config):
@@ -325,7 +322,7 @@ def run_frame(levels, history, histograms, config, trace=False):
         update = update_pass_detail(levels, history, detail["error"], config)
         if trace:
             passes.append((f"update{iteration}", update))
-        levels, history = update["stored"], update["x"]
+        levels, history = update["y"], update["x"]
     closing = closing_pass_detail(levels, config)
     if trace:
         passes.append(("closing", closing))
@@ -550,12 +547,11 @@ def _range(values):
 def _summary(name, detail):
     if "x" in detail:
         step_raw, filter_raw = detail["step_raw"], detail["filter_raw"]
-        changed = int((detail["stored"] != detail["level_in"]).sum())
+        changed = int((detail["y"] != detail["level_in"]).sum())
         return (f"  {name:<9} G {_range(detail['gather'])}  x {_range(detail['x'])}"
                 f" (clamped {int((step_raw < 0).sum())} low, {int((step_raw > LEVEL_MAX).sum())} high)"
                 f"  y {_range(detail['y'])}"
-                f" (clamped {int((filter_raw < 0).sum())} low, {int((filter_raw > LEVEL_MAX).sum())} high,"
-                f" {int((detail['y'] > detail['stored']).sum())} over the ceiling)"
+                f" (clamped {int((filter_raw < 0).sum())} low, {int((filter_raw > LEVEL_MAX).sum())} high)"
                 f"  changed {changed}")
     line = (f"  {name:<9} BL {_range(detail['backlight'])} (zero {int((detail['backlight'] == 0).sum())},"
             f" saturated {int((detail['acc'] >> 2 > BACKLIGHT_MAX).sum())})"
@@ -592,7 +588,7 @@ def _dump(optimizer, frame_index, pass_name, block, row):
             print("  error sums around the zone (dy -3..3 down, dx -3..3 across)")
             neighbourhood = _window(errors, block_row, block_column)
         else:
-            levels = frame.start_levels if position == 0 else frame.passes[position - 1][1]["stored"]
+            levels = frame.start_levels if position == 0 else frame.passes[position - 1][1]["y"]
             print("  levels around the block (dy -3..3 down, dx -3..3 across)")
             neighbourhood = _window(levels, block_row, block_column)
         for line in neighbourhood.tolist():

@@ -43,7 +43,6 @@ module config_decoder
     value.b0 = RESET_B0;
     value.level_init = RESET_LEVEL_INIT;
     value.iterations = RESET_ITERATIONS;
-    value.level_max = RESET_LEVEL_MAX;
     return value;
   endfunction
 
@@ -255,7 +254,6 @@ module config_decoder
         ADDR_B1: shadow_d.b1 = slot_value[slot][11:0];
         ADDR_A1: shadow_d.a1 = slot_value[slot][11:0];
         ADDR_LEVEL_INIT: shadow_d.level_init = slot_value[slot][9:0];
-        ADDR_LEVEL_MAX: shadow_d.level_max = slot_value[slot][9:0];
         ADDR_ITERATIONS: begin
           if (slot_value[slot][3:0] == 4'd0) begin
             shadow_d.iterations = 4'd1;

@@ -8,7 +8,6 @@ module result_assembler
   input  logic clk,
   input  logic [1:0] pass,
   input  logic [9:0] level_init,
-  input  logic [9:0] level_max,
 
   // Lane and updater results
   input  logic [LANES-1:0][15:0] error_sum,
@@ -54,7 +53,6 @@ module result_assembler
   logic [1:0][7:0][27:0] slot_next;
   logic [15:0][15:0] joined_level;
   logic [15:0][15:0] joined_history;
-  logic [1:0][7:0][9:0] limited_level;
 
   // Hold the level word of the step's new word, since its macro is read
   // again for the history word.
@@ -146,24 +144,6 @@ module result_assembler
     end
   end
 
-  // Limit the levels to the ceiling on their way to S0 and S1
-  // The minimum is taken here, after slot_q, because the paths into and out of
-  // the updater's new_level_q have no slack for it. The word also carries the
-  // old levels of zones that the pass has not yet updated, and limiting those
-  // is harmless, since an update pass never reads a level word back after its
-  // first write.
-  always_comb begin
-    for (int bank = 0; bank < 2; bank++) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        if (slot_q[bank][slot][9:0] > level_max) begin
-          limited_level[bank][slot] = level_max;
-        end else begin
-          limited_level[bank][slot] = slot_q[bank][slot][9:0];
-        end
-      end
-    end
-  end
-
   // Form the write data of the state and field macros
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
@@ -173,7 +153,7 @@ module result_assembler
         end else if (write_history) begin
           state_write_data[bank][16 * slot +: 16] = {6'd0, slot_q[bank][slot][25:16]};
         end else begin
-          state_write_data[bank][16 * slot +: 16] = {slot_q[bank][slot][15:10], limited_level[bank][slot]};
+          state_write_data[bank][16 * slot +: 16] = slot_q[bank][slot][15:0];
         end
         state_write_data[2 + bank][16 * slot +: 16] = slot_q[bank][slot][15:0];
       end

@@ -568,7 +568,6 @@ module zone_optimizer
     .clk (clk),
     .pass (pass),
     .level_init (active_config.level_init),
-    .level_max (active_config.level_max),
     .error_sum (lane_error_sum),
     .gain (lane_gain),
     .backlight (lane_backlight),

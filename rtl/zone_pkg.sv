@@ -34,7 +34,6 @@ package zone_pkg;
   localparam logic [7:0] ADDR_A1 = 8'h5B;
   localparam logic [7:0] ADDR_LEVEL_INIT = 8'h5C;
   localparam logic [7:0] ADDR_ITERATIONS = 8'h5D;
-  localparam logic [7:0] ADDR_LEVEL_MAX = 8'h5E;
   localparam logic [7:0] ADDR_NONE = 8'hFF;
 
   // Passes
@@ -48,11 +47,8 @@ package zone_pkg;
   localparam int UPDATER_LATENCY = 6;
   localparam int LATENCY_LIMIT = 30;
 
-  // Active configuration of one frame. A field added later goes first, at the
-  // most significant end, so that the bits of the fields before it keep their
-  // register names in the netlist.
+  // Active configuration of one frame
   typedef struct packed {
-    logic [9:0] level_max;
     logic [48:0][7:0] weight;
     logic [7:0][7:0] bin_code;
     logic [15:0] target;
@@ -81,6 +77,5 @@ package zone_pkg;
   localparam logic signed [11:0] RESET_B0 = 12'sd1024;
   localparam logic [9:0] RESET_LEVEL_INIT = 10'd512;
   localparam logic [3:0] RESET_ITERATIONS = 4'd12;
-  localparam logic [9:0] RESET_LEVEL_MAX = 10'd1023;
 
 endpackage

@@ -7,13 +7,6 @@ synth = "build/zone_optimizer/synth.v"
 def = "build/zone_optimizer/final.def"
 gds = "build/zone_optimizer/final.gds"
 
-# Release 1.4's change, made on the signed-off base that make rebuilds in build/base
-[frozen]
-start = "build/base/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-layers = ["M8", "M9"]
-reason = "the level ceiling is added as new cells beside the logic they serve, with every base cell in its place, because on the spare cells alone it missed setup by 1.2 ns at best; the fill under the new cells gives way, and the supply straps on M8 and M9 stay as they are"
-
 # Modes
 [[mode]]
 name = "func"

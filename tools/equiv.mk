@@ -128,6 +128,7 @@ equiv-final: equiv
 # eqcheck found no relation between the registers (exit 2).
 PATCH_GOLDEN ?=
 PATCH_NETLIST ?= $(PATCH_LAYOUT_DIR)/final.v
+PATCH_RENAME ?= 1
 EQUIV_PATCH_DIR = $(EQUIV_DIR)/patch
 EQUIV_PATCH_WALL_S ?= 1200
 
@@ -140,8 +141,12 @@ equiv-patch:
 	@echo "equiv: patched netlist $(PATCH_NETLIST) against $(PATCH_GOLDEN)"
 	@python3 tools/equiv_netlist.py --top $(DESIGN_TOP) $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) \
 	  $(PATCH_GOLDEN) $(EQUIV_PATCH_DIR)/in/golden.v || { echo "equiv: FAIL, netlist copy"; exit 1; }
-	@python3 scripts/patch_register_names.py --registers $(PATCH_DIR)/registers.tsv --names "$(PATCH_REGISTER_NAMES)" \
-	  --netlist $(PATCH_GOLDEN) --out $(EQUIV_PATCH_DIR)/register_names.tsv || { echo "equiv: FAIL, register names"; exit 1; }
+	@if [ -n "$(PATCH_RENAME)" ]; then \
+	  python3 eco/patch_register_names.py --registers $(PATCH_DIR)/registers.tsv --names "$(PATCH_REGISTER_NAMES)" \
+	    --netlist $(PATCH_GOLDEN) --out $(EQUIV_PATCH_DIR)/register_names.tsv || { echo "equiv: FAIL, register names"; exit 1; }; \
+	else \
+	  : > $(EQUIV_PATCH_DIR)/register_names.tsv; \
+	fi
 	@python3 tools/equiv_netlist.py --top $(DESIGN_TOP) $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) \
 	  --rename $(EQUIV_PATCH_DIR)/register_names.tsv $(PATCH_NETLIST) $(EQUIV_PATCH_DIR)/in/patched.v \
 	  || { echo "equiv: FAIL, netlist copy"; exit 1; }
@@ -157,3 +162,15 @@ equiv-patch:
 	else \
 	  echo "equiv: FAIL, eqcheck exit $$status, see $(EQUIV_PATCH_DIR)/eqcheck.out"; exit 1; \
 	fi
+
+# ECO netlist against the changed RTL
+# The copy's own make synthesizes the changed RTL and proves that netlist equal to the RTL, as the equiv
+# target does for the base. The ECO netlist is then proved equal to the copy's netlist with the job of
+# equiv-patch. Its patch registers already carry the RTL's names, so nothing is renamed.
+.PHONY: equiv-eco
+equiv-eco: eco-source eco-netlist
+	@echo "equiv: synthesis of the changed RTL in $(ECO_SOURCE), and its proof against that RTL"
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) synth
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) equiv NETLIST=$(SYNTH_DIR)/synth.v
+	$(MAKE) --no-print-directory equiv-patch PATCH_GOLDEN=$(ECO_SOURCE)/$(SYNTH_DIR)/synth.v \
+	  PATCH_NETLIST=$(ECO_NETLIST) PATCH_RENAME= EQUIV_PATCH_DIR=$(EQUIV_DIR)/eco

@@ -7,6 +7,9 @@
 # Onto spares the patch is built for area, since a smaller patch reaches fewer spares far from its logic,
 # and onto new cells for the timing of its SDC.
 PATCH_GOAL = $(if $(filter placement,$(PATCH_KEEP)),balanced,area)
-patch_synthesis = PATCH_GOAL=$(PATCH_GOAL) PATCH_TOP=$(PATCH_TOP) PATCH_RTL=$(PATCH_RTL) PATCH_SDC=$(PATCH_SDC) PATCH_DIR=$(1) \
+patch_synthesis = $(call patch_synthesis_with,$(1),$(PATCH_GOAL),$(PATCH_SDC))
+
+# The same with the goal and the SDC given: $(call patch_synthesis_with,FOLDER,GOAL,SDC)
+patch_synthesis_with = PATCH_GOAL=$(2) PATCH_TOP=$(PATCH_TOP) PATCH_RTL=$(PATCH_RTL) PATCH_SDC=$(3) PATCH_DIR=$(1) \
   PATCH_LIB_DIR=$(1)/lib SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH) tools/patch.tcl > $(1)/synth.log 2>&1 \
   && grep -h 'FLOW-040' $(1)/synth.log

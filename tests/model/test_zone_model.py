@@ -244,43 +244,6 @@ class FilterTest(unittest.TestCase):
         self.assertEqual(zm.filter_output(2047, 0, 0, 513, 0, 0), 1023)
 
 
-class CeilingTest(unittest.TestCase):
-
-    def setUp(self):
-        rng = np.random.default_rng(11)
-        self.levels = rng.integers(0, 1024, (32, 64))
-        self.history = rng.integers(0, 1024, (32, 64))
-        self.errors = rng.integers(-3000, 3000, (32, 64))
-        self.config = Config(mu=60, step_shift=10, b0=1024, b1=200, a1=-100)
-
-    def test_reset_value_limits_nothing(self):
-        detail = zm.update_pass_detail(self.levels, self.history, self.errors, self.config)
-        self.assertTrue((detail["stored"] == detail["y"]).all())
-        self.assertTrue((detail["y"] == 1023).any())
-
-    def test_stored_level_is_limited(self):
-        self.config.level_max = 400
-        detail = zm.update_pass_detail(self.levels, self.history, self.errors, self.config)
-        self.assertTrue((detail["stored"] == np.minimum(detail["y"], 400)).all())
-        self.assertTrue((detail["y"] > 400).any() and (detail["y"] < 400).any())
-        levels, history = zm.update_pass(self.levels, self.history, self.errors, self.config)
-        self.assertTrue((levels == detail["stored"]).all())
-
-    def test_history_and_inputs_not_limited(self):
-        self.config.level_max = 400
-        limited = zm.update_pass_detail(self.levels, self.history, self.errors, self.config)
-        self.config.level_max = 1023
-        free = zm.update_pass_detail(self.levels, self.history, self.errors, self.config)
-        self.assertTrue((limited["x"] == free["x"]).all())
-        self.assertTrue((limited["y"] == free["y"]).all())
-        self.assertTrue((limited["x"] > 400).any())
-
-    def test_ceiling_of_zero(self):
-        self.config.level_max = 0
-        levels, _ = zm.update_pass(self.levels, self.history, self.errors, self.config)
-        self.assertTrue((levels == 0).all())
-
-
 # Kernel passes
 
 def naive_kernel_sum(values, weight, row, column, transposed=False):
@@ -400,8 +363,8 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(config.weight[24], 0x80)
         self.assertEqual(sum(config.weight), 0x80)
         self.assertEqual(config.bin_code, [16, 48, 80, 112, 144, 176, 208, 240])
-        self.assertEqual((config.target, config.dark_bin, config.b0, config.level_init, config.iterations,
-                          config.level_max), (16384, 1, 1024, 512, 12, 1023))
+        self.assertEqual((config.target, config.dark_bin, config.b0, config.level_init, config.iterations),
+                         (16384, 1, 1024, 512, 12))
 
     def test_width_and_sign(self):
         config = Config()
@@ -419,10 +382,6 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(config.level_init, 300)
         config.write(0x54, 0x003F)
         self.assertEqual(config.clip_shift, 31)
-        self.assertTrue(config.write(0x5E, 0x7C00 | 700))
-        self.assertEqual(config.level_max, 700)
-        config.write(0x5E, 0xFC00)
-        self.assertEqual(config.level_max, 0)
 
     def test_iterations_clamp(self):
         for data, stored in ((0, 1), (1, 1), (7, 7), (12, 12), (13, 12), (15, 12)):
@@ -432,7 +391,7 @@ class RegisterTest(unittest.TestCase):
 
     def test_unmapped_addresses(self):
         config = Config()
-        for address in (0x31, 0x3F, 0x48, 0x4F, 0x5F, 0x80, 0xC0, 0xFE):
+        for address in (0x31, 0x3F, 0x48, 0x4F, 0x5E, 0x80, 0xC0, 0xFE):
             self.assertFalse(config.write(address, 0xFFFF))
         self.assertEqual(config, Config())
 
@@ -551,7 +510,7 @@ class StreamTest(unittest.TestCase):
     def test_config_slots(self):
         packet = config_packet([(0xFF, 0x57), (0x57, 1, 0xFF), (0x57, 2), (0x31, 9)],
                                [(0x80, 0x7F), (0x48, 1), (0x50, 0x1234, 0xA5), (0xFF, 0xFFFF)],
-                               [(0x51, 0xFFFA), (0x5F, 3)])
+                               [(0x51, 0xFFFA), (0x5E, 3)])
         optimizer = run(SETUP + packet + histogram_frame(sample_histograms(2)))
         config = optimizer.frames[0].config
         self.assertEqual((config.mu, config.target, config.dark_bin), (2, 0x1234, 2))
@@ -579,29 +538,6 @@ class StreamTest(unittest.TestCase):
         self.assertFalse(second.initialized)
         self.assertTrue((second.start_levels == first.levels).all())
         self.assertTrue((second.passes[1][1]["history_in"] == first.history).all())
-
-    def test_initialization_above_ceiling(self):
-        histograms = sample_histograms(5)
-        optimizer = run(SETUP + config_packet([(0x5C, 700), (0x5E, 300)]) + histogram_frame(histograms))
-        frame = optimizer.frames[0]
-        self.assertTrue((frame.start_levels == 700).all())
-        self.assertTrue((frame.passes[0][1]["backlight"] == zm.closing_pass(frame.start_levels, frame.config)[0]).all())
-        self.assertTrue((frame.passes[1][1]["level_in"] == 700).all())
-        self.assertTrue((frame.levels <= 300).all())
-
-    def test_ceiling_applies_from_frame_start(self):
-        histograms = sample_histograms(7)
-        beats = SETUP + config_packet([(0x5C, 900)]) + histogram_frame(histograms)
-        beats += config_packet([(0x5E, 500)]) + histogram_frame(histograms)
-        beats += config_packet([(0x5E, 200)])
-        optimizer = run(beats)
-        first, second = optimizer.frames
-        self.assertEqual((first.config.level_max, second.config.level_max, optimizer.shadow.level_max),
-                         (1023, 500, 200))
-        self.assertTrue((first.levels > 500).any())
-        update = second.passes[1][1]
-        self.assertTrue((update["level_in"] == first.levels).all())
-        self.assertTrue((second.levels == np.minimum(update["y"], 500)).all())
 
     def test_iteration_count(self):
         for data, passes in ((0, 3), (3, 7), (15, 25)):

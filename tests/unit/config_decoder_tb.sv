@@ -142,7 +142,6 @@ module config_decoder_tb;
     value.b0 = 12'h400;
     value.level_init = 10'd512;
     value.iterations = 4'd12;
-    value.level_max = 10'd1023;
     return value;
   endfunction
 
@@ -169,7 +168,6 @@ module config_decoder_tb;
         8'h5B: value.a1 = data[11:0];
         8'h5C: value.level_init = data[9:0];
         8'h5D: value.iterations = (data[3:0] == 4'd0) ? 4'd1 : (data[3:0] > 4'd12) ? 4'd12 : data[3:0];
-        8'h5E: value.level_max = data[9:0];
         default: begin
         end
       endcase
@@ -206,7 +204,7 @@ module config_decoder_tb;
       return 8'($urandom_range(8'h47, 8'h40));
     end
     else if (pick < 80) begin
-      return 8'($urandom_range(8'h5E, 8'h50));
+      return 8'($urandom_range(8'h5D, 8'h50));
     end
     else if (pick < 90) begin
       return 8'hFF;
@@ -215,7 +213,7 @@ module config_decoder_tb;
       case ($urandom_range(3))
         0: return 8'($urandom_range(8'h3F, 8'h31));
         1: return 8'($urandom_range(8'h4F, 8'h48));
-        2: return 8'($urandom_range(8'hFE, 8'h5F));
+        2: return 8'($urandom_range(8'hFE, 8'h5E));
         default: return 8'hFF;
       endcase
     end
@@ -529,7 +527,6 @@ module config_decoder_tb;
     logic [15:0] data [4];
     logic [127:0] beats [$];
     logic [15:0] iteration_values [8];
-    logic [15:0] ceiling_values [8];
     int held_transfers;
     int count;
 
@@ -576,7 +573,7 @@ module config_decoder_tb;
         else if (index < 57) begin
           address[slot] = 8'(64 + index - 49);
         end
-        else if (index < 72) begin
+        else if (index < 71) begin
           address[slot] = 8'(80 + index - 57);
         end
         else begin
@@ -594,7 +591,7 @@ module config_decoder_tb;
     address = '{8'h50, 8'h50, 8'h50, 8'h50};
     data = '{16'h1111, 16'h2222, 16'h3333, 16'h4444};
     beats.push_back(make_writes(address, data));
-    address = '{8'h52, 8'hFF, 8'h52, 8'h5F};
+    address = '{8'h52, 8'hFF, 8'h52, 8'h5E};
     data = '{16'h0101, 16'h0202, 16'h0303, 16'h0404};
     beats.push_back(make_writes(address, data));
     address = '{8'hFF, 8'h31, 8'h48, 8'h80};
@@ -631,30 +628,6 @@ module config_decoder_tb;
       check_shadow($sformatf("iterations written as %0d", iteration_values[value]));
       $display("config_decoder_tb: iterations written as 0x%h read back %0d", iteration_values[value], active_config.iterations);
     end
-
-    begin_case("level ceiling");
-    ceiling_values = '{16'hFC00, 16'hFFFF, 16'h7C00 | 16'd700, 16'h03FF, 16'h0001, 16'h8200, 16'h0000, 16'h5555};
-    for (int value = 0; value < 8; value++) begin
-      beats.delete();
-      address = '{8'h5E, 8'hFF, 8'hFF, 8'hFF};
-      data = '{ceiling_values[value], 16'h0, 16'h0, 16'h0};
-      beats.push_back(make_writes(address, data));
-      queue_config(beats, ERROR_NONE, 0, 0);
-      check_shadow($sformatf("level_max written as 0x%h", ceiling_values[value]));
-      check(active_config.level_max == ceiling_values[value][9:0],
-            $sformatf("level_max written as 0x%h reads %0d", ceiling_values[value], active_config.level_max));
-      $display("config_decoder_tb: level_max written as 0x%h read back %0d", ceiling_values[value],
-               active_config.level_max);
-    end
-
-    // Leave the ceiling below the reset value, so that the reset cases show
-    // that a reset restores it
-    beats.delete();
-    address = '{8'h5E, 8'h5C, 8'hFF, 8'hFF};
-    data = '{16'd300, 16'd900, 16'h0, 16'h0};
-    beats.push_back(make_writes(address, data));
-    queue_config(beats, ERROR_NONE, 0, 0);
-    check_shadow("level_max below level_init");
 
     begin_case("good histogram frame");
     queue_histogram(ERROR_NONE, 0, 0);
