@@ -74,6 +74,10 @@ $(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/place.sha
 # Clock tree, routing, final views and ECOs
 include flow/backend.mk
 
+# Base check, and the level ceiling as an ECO on the base
+include flow/base.mk
+include eco/eco.mk
+
 # Layout picture of the placed design
 picture: $(BUILD)/$(DESIGN_TOP)_placed.png
 $(BUILD)/$(DESIGN_TOP)_placed.png: $(LAYOUT_DIR)/place.odb flow/picture.tcl
@@ -97,28 +101,40 @@ early: $(LAYOUT_DIR)/place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff/early
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/signoff/early $(BUILD)/$(DESIGN_TOP)_placed.png $(BUILD)/$(DESIGN_TOP)_routed.png
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(ECO_DIR) $(BUILD)/eco $(BUILD)/signoff/early $(BUILD)/$(DESIGN_TOP)_placed.png \
+	  $(BUILD)/$(DESIGN_TOP)_routed.png
 
 # Reference model tests
 model-tests:
 	python3 -m unittest discover -s tests/model -v
 
-# Sign-off groups that need only the sources
-signoff-front:
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage -j $(TOOL_THREADS) --out $(BUILD)/signoff/front
+# Sign-off groups that need only the sources: lock, design and bench of the base, and of the ECO with its
+# mutants and coverage, since the changed RTL is the one that ships
+signoff-front: eco-source
+	@failed=""; \
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench -j $(TOOL_THREADS) \
+	  --out $(BUILD)/signoff/front || failed="$$failed base"; \
+	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench,mutants,coverage -j $(TOOL_THREADS) \
+	  --out $(BUILD)/signoff/front_eco || failed="$$failed eco"; \
+	if [ -n "$$failed" ]; then echo "signoff-front: FAILED:$$failed"; exit 1; fi
 
-# Slack and electrical figures of the flow's final layout, and the checks on its database
+# Slack and electrical figures of the flow's final layouts, and the checks on their databases
 flow-slack:
 	scripts/listed_miss.sh flow-slack python3 scripts/check_flow_slack.py $(LAYOUT_DIR)/final.log
+	scripts/listed_miss.sh flow-slack-eco python3 scripts/check_flow_slack.py $(ECO_DIR)/final.log
 final-checks:
 	CHECK_DB=$(LAYOUT_DIR)/final.odb $(MAKE) --no-print-directory check-floorplan check-slices
+	CHECK_DB=$(ECO_DIR)/final.odb $(MAKE) --no-print-directory check-floorplan check-slices
 
-# Equivalence of the flow's last netlist with the RTL
+# Equivalence of the ECO netlist with the changed RTL, and of the patched layout's netlist with the ECO netlist
+# The base's own proof is left to make equiv-final, since make base holds its layout to the signed-off one.
 final-equiv:
-	scripts/listed_miss.sh flow-equiv $(MAKE) --no-print-directory equiv-final
+	scripts/listed_miss.sh flow-equiv sh -c '$(MAKE) --no-print-directory equiv-eco && \
+	  $(MAKE) --no-print-directory equiv-patch PATCH_GOLDEN=$(ECO_DIR)/synth.v PATCH_NETLIST=$(ECO_DIR)/final.v'
 
 # Continuous integration, the README's test command
-CI_STEPS := model-tests unit four-state signoff-front place early final flow-slack final-checks final-equiv
+CI_STEPS := model-tests unit four-state eco-model-tests eco-unit eco-four-state signoff-front place early base eco \
+  flow-slack final-checks final-equiv
 ci:
 	@for step in $(CI_STEPS); do echo "ci: $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

@@ -46,7 +46,7 @@ write_spef $patch_dir/start.spef
 set report_before [time_layout "start" $patch_dir/start.spef]
 
 # Read the patch and the level taps
-puts [exec python3 scripts/patch_netlist.py $patch_dir/patch.v --out $patch_dir/patch_cells.tcl]
+puts [exec python3 eco/patch_netlist.py $patch_dir/patch.v --out $patch_dir/patch_cells.tcl]
 source $patch_dir/patch_cells.tcl
 set taps {}
 set tap_file [open $patch_dir/taps.tsv]
@@ -155,7 +155,7 @@ puts $problem [format {{"cells": [%s], "anchors": {%s}, "weights": {%s}, "spares
 close $problem
 
 # Assign each patch cell a free spare of its type near the logic that it serves
-puts [exec python3 scripts/patch_place.py $patch_dir/place.json --out $patch_dir/assignment.tsv 2>@1]
+puts [exec python3 eco/patch_place.py $patch_dir/place.json --out $patch_dir/assignment.tsv 2>@1]
 set assignment {}
 set assigned_file [open $patch_dir/assignment.tsv]
 gets $assigned_file
@@ -301,7 +301,7 @@ if {$violations > 0} {
 # Compare the result with the start: no cell added, removed, moved or resized, fill and supply unchanged
 write_db $patch_dir/patched.odb
 write_def $patch_dir/patched.def
-set compare_status [catch {exec python3 scripts/compare_layouts.py $patch_dir/start.def $patch_dir/patched.def \
+set compare_status [catch {exec python3 eco/compare_layouts.py $patch_dir/start.def $patch_dir/patched.def \
   --nets $patch_dir/rerouted_nets.txt} compare_text]
 puts $compare_text
 
@@ -311,11 +311,11 @@ write_spef $patch_dir/patched.spef
 set report_after [time_layout "patched" $patch_dir/patched.spef]
 
 # Write the report, and pass the result on under the names that the final stage reads
-source flow/patch_report.tcl
+source eco/patch_report.tcl
 puts "patch: report in $report_file"
 if {$compare_status} { error "patch: the result is not a metal-only change of the start" }
 if {$antennas > 0} { error "patch: $antennas antenna violations" }
 foreach extension {odb def spef} {
-  file copy -force $patch_dir/patched.$extension $layout_dir/patch.$extension
+  file copy -force $patch_dir/patched.$extension $layout_dir/eco.$extension
 }
-puts "patch: $layout_dir/patch.odb written"
+puts "patch: $layout_dir/eco.odb written"

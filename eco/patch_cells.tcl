@@ -15,7 +15,7 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 write_def $patch_dir/start.def
 
 # Read the patch and the level taps
-puts [exec python3 scripts/patch_netlist.py $patch_dir/patch.v --out $patch_dir/patch_cells.tcl]
+puts [exec python3 eco/patch_netlist.py $patch_dir/patch.v --out $patch_dir/patch_cells.tcl]
 source $patch_dir/patch_cells.tcl
 set taps {}
 set tap_file [open $patch_dir/taps.tsv]
@@ -116,7 +116,7 @@ puts $problem [format {{"cells": [%s], "anchors": {%s}, "weights": {%s}, "spare_
 close $problem
 
 # Find a place for each new cell and a spare flop for each register
-puts [exec python3 scripts/patch_cells_place.py $patch_dir/place.json --out $patch_dir/places.tsv 2>@1]
+puts [exec python3 eco/patch_cells_place.py $patch_dir/place.json --out $patch_dir/places.tsv 2>@1]
 set places {}
 set place_file [open $patch_dir/places.tsv]
 gets $place_file
@@ -570,7 +570,7 @@ close $fill_file
 # Compare the result with the start: no base cell moved, removed or resized, but the fill under new cells
 write_db $patch_dir/patched.odb
 write_def $patch_dir/patched.def
-set compare_status [catch {exec python3 scripts/compare_layouts.py $patch_dir/start.def $patch_dir/patched.def \
+set compare_status [catch {exec python3 eco/compare_layouts.py $patch_dir/start.def $patch_dir/patched.def \
   --keep placement --removable $patch_dir/removed_fill.txt --nets $patch_dir/rerouted_nets.txt} compare_text]
 puts $compare_text
 
@@ -607,6 +607,6 @@ puts [exec cat $report_file]
 # Pass the result on under the names that the final stage reads
 if {$compare_status} { error "patch: base cells moved, were removed or resized" }
 foreach extension {odb def spef} {
-  file copy -force $patch_dir/patched.$extension $layout_dir/patch.$extension
+  file copy -force $patch_dir/patched.$extension $layout_dir/eco.$extension
 }
-puts "patch: $layout_dir/patch.odb written"
+puts "patch: $layout_dir/eco.odb written"

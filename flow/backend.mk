@@ -72,16 +72,19 @@ $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sha
 	$(call run_layout_with,flow/final.tcl,$(LAYOUT_DIR)/final.log,SHIFT_SDC=$(SHIFT_SDC))
 	grep -E '^final:' $(LAYOUT_DIR)/final.log
 
-# GDS of the final layout, with the cells' layouts merged in
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds_merge.py
+# GDS of the final layout, with the cells' layouts merged in: $(call merge_gds,FOLDER)
+define merge_gds
 	@echo "GDS"
-	$(PYTHON_EXE) flow/gds_merge.py --def $(LAYOUT_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(PYTHON_EXE) flow/gds_merge.py --def $(1)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(abspath $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef) \
 	  $(foreach vt,L SL R,--lef $(abspath $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)) \
 	  $(foreach macro,fakeram_256x128 fakeram_256x64,--lef $(abspath $(PLATFORM_DIR)/lef/$(macro).lef)) \
 	  $(foreach vt,L SL R,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  --allow-empty '^fakeram' --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { cat $(LAYOUT_DIR)/gds.log; exit 1; }
-	cat $(LAYOUT_DIR)/gds.log
+	  --allow-empty '^fakeram' --out $(1)/final.gds > $(1)/gds.log 2>&1 || { cat $(1)/gds.log; exit 1; }
+	cat $(1)/gds.log
+endef
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds_merge.py
+	$(call merge_gds,$(LAYOUT_DIR))
 
 # Hand-off views: constraints as timed, a timing view per corner, each from a session of its own, then the
 # abstract, netlist, parasitics, GDS, slice placement and power model, each read back once it is written
@@ -169,17 +172,31 @@ scan-shift: $(LAYOUT_DIR)/final.odb tests/scan/chains.tcl tests/scan/scan_shift_
 	  $(call run_scan_shift,$$corner,$$delays,$(SCAN_FILES),$(SCAN_DIR)) || failed=$$((failed + 1)); \
 	done; test $$failed -eq 0
 
-# Sign-off: the whole flow to GDS, the sign-off command, then the hand-off views and the project's own checks
-# The views follow the sign-off run because the power model takes its workload power from that run's report.
-# Every check runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_CHECKS := check-clock check-vt scan-shift scan-enable-tree check-slices check-floorplan four-state
-signoff: $(LAYOUT_DIR)/final.gds
+# Sign-off: the base and the ECO to GDS, sign-off of both, then the hand-off views and the own checks
+# Both configurations run side by side. The views and the picture come from the patched layout, which is
+# the release, and the views follow the ECO's sign-off run because the power model takes its workload
+# power from that run's report. The own checks run on both layouts, the ECO's through a make that takes
+# its final database as built. Every check runs even when an earlier one fails, and the target fails
+# unless both verdicts are SIGNOFF PASS and every check passed.
+SIGNOFF_CHECKS := check-clock check-vt scan-shift scan-enable-tree check-slices check-floorplan
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final.gds LAYOUT_DIR=$(ECO_DIR) \
+  SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN_TOP)_eco/report.json
+signoff: base eco
 	@failed=""; \
-	signoff run signoff/$(DESIGN_TOP).toml -j $(TOOL_THREADS) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory views || failed="$$failed views"; \
-	$(MAKE) --no-print-directory picture-routed || failed="$$failed picture-routed"; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(TOOL_THREADS) > $(BUILD)/signoff_base.log 2>&1 & base_run=$$!; \
+	signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(TOOL_THREADS) > $(BUILD)/signoff_eco.log 2>&1; \
+	wait $$base_run; \
+	for run in base eco; do \
+	  cat $(BUILD)/signoff_$$run.log; \
+	  tail -1 $(BUILD)/signoff_$$run.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-$$run"; \
+	done; \
+	$(ECO_CHECK_MAKE) views || failed="$$failed views"; \
+	$(ECO_CHECK_MAKE) picture-routed || failed="$$failed picture-routed"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  CHECK_DB=$(LAYOUT_DIR)/final.odb $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  CHECK_DB=$(ECO_DIR)/final.odb $(ECO_CHECK_MAKE) $$check || failed="$$failed $$check-eco"; \
 	done; \
+	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
+	$(MAKE) --no-print-directory eco-four-state || failed="$$failed four-state-eco"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off command and every own check passed"
+	echo "signoff: SIGNOFF PASS for both configurations, and every own check passed"
