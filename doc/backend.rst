@@ -6,16 +6,13 @@ layout, writes the GDS and the hand-off views, and runs the project's own
 post-layout checks. Each stage is a make target that reads the database of the
 stage before it and reruns only when the content of its inputs changes.
 
-Release 1.4 is a change made on a signed-off base, so its final layout comes
-from that base and not from the stages below. ``make base`` rebuilds the base
-of commit ``aed3525`` in ``build/base`` by that commit's own flow, and stops
-unless the final DEF equals the signed-off one (SHA-256 ``4f64e518...``, in
-``flow/base.mk``). ``make patch`` adds the level ceiling to it (see *Patch
-with new cells*) and writes ``patch.odb``, which the final stage reads. ``make
-final`` runs all of it and synthesizes the changed RTL, whose netlist is the
-reference of sign-off's equivalence check. The stages from ``make cts`` to
-``make eco`` still build a layout of the current RTL from its own placement,
-but that layout is not the release's.
+Release 1.4 is a change made as an ECO on a signed-off base. The stages below
+build the base, which is release 1.3's function with the spare cells, from the
+checkout's own RTL, constraints and scripts. ``make base`` runs them to the
+final layout and GDS and stops unless the final DEF equals the signed-off one
+byte for byte (SHA-256 ``4f64e518...``, in ``flow/base.mk``). The level
+ceiling lives in ``eco/`` and is built by ``make eco`` (see *The ECO and its
+sign-off*).
 
 =========================  ===============================================  ==================================
 command                    what it does                                     writes
@@ -26,10 +23,10 @@ command                    what it does                                     writ
                            jumpers
 ``make route``             detailed route, fill, extraction                 ``route.odb``, ``.def``, ``.spef``
 ``make eco``               repair of what the routed layout still misses    ``eco.odb``, ``.def``, ``.spef``
-``make base``              the signed-off base, rebuilt by its own commit   ``build/base/final.odb``, ``.def``
-``make patch``             the level ceiling added to the base              ``patch.odb``, ``patch_report.txt``
 ``make final``             final database, netlist, parasitics, timing      ``final.odb``, ``.def``, ``.v``,
                            report of both modes at three corners, GDS       ``.spef``, ``.gds``
+``make base``              the final layout and GDS, checked against the    ``base.checked``
+                           signed-off base's DEF
 ``make views``             hand-off views                                   ``views/``
 ``make picture-routed``    picture of the final layout                      ``../zone_optimizer_routed.png``
 ``make check-clock``       insertion delay and skew at every corner
@@ -37,10 +34,12 @@ command                    what it does                                     writ
 ``make scan-shift``        shift through all 16 chains at 200 MHz           ``scan/``
 ``make scan-enable-tree``  levels, ``SE`` pins, arrivals and slack of the   ``scan_enable_tree.log``
                            scan enable tree in shift mode
-``make signoff``           everything above and the sign-off command
+``make signoff``           the base and the ECO, both sign-off
+                           configurations, views and own checks
 =========================  ===============================================  ==================================
 
-The files are written to ``build/zone_optimizer``.
+The files are written to ``build/zone_optimizer``, and the ECO's to
+``build/zone_optimizer_eco``.
 
 Timing
 ------
@@ -493,11 +492,12 @@ Patch stage
 ~~~~~~~~~~~
 
 The patch stage takes its start from ``PATCH_START`` (the rebuilt base,
-``build/base/final.odb``, by default). ``PATCH_KEEP`` chooses what it keeps
-of the start: ``placement`` (the default, the release) adds new cells and
-writes into the layout folder, whose final stage reads its result, and
-``base_layers`` maps the patch onto the spare cells with metal alone and
-writes into ``build/zone_optimizer_patched``. The level ceiling's patch is
+``build/zone_optimizer/final.odb``, once ``make base`` has checked it, by
+default). ``PATCH_KEEP`` chooses what it keeps of the start: ``placement``
+(the default, the release) adds new cells and writes into
+``build/zone_optimizer_eco``, and ``base_layers`` maps the patch onto the
+spare cells with metal alone and writes into
+``build/zone_optimizer_metal_only``. The level ceiling's patch is
 ``eco/level_max_patch.sv``. The metal-only patch is described first.
 
 ==========================  ================================================  ================================
@@ -508,9 +508,9 @@ command                     what it does                                      wr
                             polarity, and counts the free spares by type       ``spares.tsv``
 ``make patch-synth``        synthesis of the patch onto the spare types, in   ``patch/patch.v``
                             rounds, until every type fits the free spares
-``make patch``              spare assignment, rewiring, routing, comparison   ``patch.odb``, ``.def``, ``.spef``,
+``make patch``              spare assignment, rewiring, routing, comparison   ``eco.odb``, ``.def``, ``.spef``,
                             with the start, timing before and after            ``patch_report.txt``
-``make patch-final``        the final stage and GDS of a metal-only patch     ``final.odb``, ``.def``, ``.v``,
+``make patch-final``        the base's final stage and GDS on ``eco.odb``     ``final.odb``, ``.def``, ``.v``,
                                                                               ``.gds``
 ``make equiv-patch``        proof of the patched netlist against the changed   ``build/equiv/patch``
                             RTL's netlist (``PATCH_GOLDEN``)
@@ -545,7 +545,7 @@ The stage writes the start's DEF before it edits and compares it with the
 result. It fails if a cell was added, removed, moved or resized, if a fill or
 tap cell changed, or if a supply net changed, and it prints those counts, the
 nets whose wiring changed and the layers they changed on. Only then does it
-copy the result to ``patch.odb``, ``patch.def`` and ``patch.spef``, which the
+copy the result to ``eco.odb``, ``eco.def`` and ``eco.spef``, which the
 final stage reads. ``patch_report.txt`` lists the
 patch's cells by type, the spares used and left by type and by channel, the
 distance of each used spare from the mean of the pins it joins, the rerouted
@@ -562,12 +562,12 @@ Where the spares near the logic cannot carry a patch in time, you can build it
 from new cells instead and keep the placement of every base cell, which is
 sign-off's ``[frozen]`` keep ``placement`` rather than ``base_layers``. The
 same targets do it with ``PATCH_KEEP=placement``, the default, from the same
-taps and patch RTL, into the layout folder, and ``make final`` then runs the
+taps and patch RTL, into the ECO's folder, and ``make patch-final`` then runs the
 final stage on the result.
 
 Synthesis maps the patch onto LVT and SLVT cells of one to four times the
 smallest drive (``PATCH_NEW_CELLS``) and builds for the timing of
-``constraints/level_max_patch_cells.sdc``, so each ten-bit compare comes out
+``eco/level_max_patch_cells.sdc``, so each ten-bit compare comes out
 as a tree of AO, OA and AOI cells about six deep. The registers stay on spare
 flops, as in the metal-only patch, because a spare flop already has its clock
 leaf, its place in a scan chain and the scan enable. A new flop would need all
@@ -579,7 +579,7 @@ hold buffers on its own way to the select, and the compare's way skips them.
 The select cannot go behind the multiplexer, whose other inputs write the
 initial level and the history unlimited.
 
-``scripts/patch_cells_place.py`` settles each new cell at the weighted mean of
+``eco/patch_cells_place.py`` settles each new cell at the weighted mean of
 the pins of its nets, gives each register the nearest free spare flop and
 settles the rest again. The patch reads every base register and spare flop
 through a buffer of its own placed beside it. Read directly, the compare's
@@ -607,8 +607,86 @@ The comparison with the start fails if any base cell moved, was removed or
 resized, apart from the listed fill. It prints the cells added, the fill
 removed and added, the nets rerouted and the layers that changed, and
 ``patch_report.txt`` lists the new cells by type with the slack of the paths
-through the patch at both corners. The result passes on as ``patch.odb``,
+through the patch at both corners. The result passes on as ``eco.odb``,
 ``.def`` and ``.spef``, which ``flow/final.tcl`` reads.
+
+The ECO and its sign-off
+------------------------
+
+The frozen design's sources stay as they were signed off, and the change is a
+set of files in ``eco/`` that make applies on top of them:
+
+=============================  ======================================================
+file                           contents
+=============================  ======================================================
+``rtl.patch``                  the ceiling register in the decoder and the package,
+                               the minimum in the result assembler, the top's port
+                               map
+``model.patch``                the reference model, the case writer and the model
+                               tests
+``tests.patch``                the decoder's unit bench and vectors, and the notes
+                               on cases and unit benches
+``level_max_patch.sv``         the change at the level taps, as the patch stage and
+                               the ECO netlist build it, with its two SDCs
+``eco_netlist.py``             the ECO netlist
+``design.py``                  the design description of the copy, for sign-off
+``patch_*``, ``eco.mk``        the patch stage's scripts and its make rules
+=============================  ======================================================
+
+``make eco-source`` copies the checkout to ``build/eco/source``, applies the
+three patches and runs the patched case writer there, which writes the cases
+of release 1.4. ``eco/design.py`` then writes ``build/eco/design.json``, which
+names the copy's RTL, bench, model and cases (the bench's ``+cases``
+argument). ``make eco-model-tests``, ``eco-unit`` and ``eco-four-state`` run
+the copy's own make.
+
+``make eco-netlist`` writes ``build/zone_optimizer_eco/synth.v``, the ECO
+netlist. It finds the level taps in the base's synthesized netlist
+(``build/zone_optimizer/synth.v``) the way the patch stage finds them in the
+layout, synthesizes ``level_max_patch.sv`` alone for those taps' polarity,
+and puts its cells in: each tap's multiplexer pin moves to the patch's select,
+and the patch's 20 registers take the changed RTL's names
+(``u_config.shadow_q[580]`` to ``[589]`` and ``u_config.active_q[580]`` to
+``[589]``). Every other line of the base's netlist stays as it was. ``make
+equiv-eco`` proves the ECO netlist equal to the changed RTL (``tools/README.rst``,
+Equivalence).
+
+The ECO netlist, and not a fresh synthesis of the changed RTL, is the
+reference of sign-off's equivalence check for the patched layout. The patched
+layout's netlist is the base's netlist with the patch, so only a reference of
+the same make-up leaves the check the same structure to match. Against a
+fresh synthesis, in which lane 1's zone updater came out of 2,078 cells
+against the base's 2,082, the check left ``filter_product_q[16]`` undecided at
+its conflict limit (release candidate ``52a448f``). Against the ECO netlist it
+decided every point (6 of 6 items in 68 s on that candidate's layout). The
+netlist comes from the base's synthesis output and not from the layout, so the
+check still compares what the patch stage wired into the layout with what the
+patch means.
+
+``make eco`` builds all of it: the copy, the ECO netlist, the patch stage
+with new cells on the checked base, and the base's final stage on the result
+(``make patch-final``), whose final DEF has SHA-256 ``055b90a1...``.
+
+Two sign-off configurations cover the release:
+
+===============================  ==================================  ==================================
+item                             ``signoff/zone_optimizer.toml``     ``signoff/zone_optimizer_eco.toml``
+===============================  ==================================  ==================================
+design                           ``design.json``, base RTL           ``build/eco/design.json``, the
+                                                                     copy's RTL, cases and bench
+synthesized netlist              the base's synthesis                the ECO netlist
+layout                           ``build/zone_optimizer``            ``build/zone_optimizer_eco``
+frozen                           none                                the checked base: placement,
+                                                                     ports, pins, pin order, outline,
+                                                                     M8 and M9
+own targets                      none                                0 cells moved, removed or resized,
+                                                                     at most 1,005 added
+===============================  ==================================  ==================================
+
+Both include the same locked limits, and each keeps its own rows in
+``runs/signoff.csv`` for the record check. ``make signoff`` runs both, one
+after the other, then builds the hand-off views and the routed picture from
+the patched layout and runs the own checks on both layouts.
 
 Final layout and views
 ----------------------

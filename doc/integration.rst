@@ -15,18 +15,20 @@ Release 1.4 adds the register ``level_max`` at address 0x5E (interface
 document, Registers): 10 bits, reset value 1,023, applied from the next frame
 start, which limits the zone levels that an update pass stores. At its reset
 value every output equals release 1.3's. The block's ports, pins, outline,
-budgets and supply are those of release 1.3, and the layout is release 1.4's
-base with the change added by an ECO that kept every base cell in its place
-(back-end notes, Patch with new cells).
+budgets and supply are those of release 1.3. The layout is release 1.4's base,
+which lacks ``level_max``, with the change added by an ECO that kept every
+base cell in its place (back-end notes, *Patch with new cells* and *The ECO and
+its sign-off*). The base's sources are the repository's own, and the change
+lives in ``eco/``.
 
-The figures here come from the final layout of release 1.4, the base of
-commit ``aed3525`` rebuilt with the change of commit ``abe7041`` and later,
-unless the text names another source. They were measured on the working
-build, from its final layout, its views and their logs, and its sign-off run
-with ``--record`` gives the power and IR figures. The final timing report comes from the final stage, which reads the
-constraints on the extracted wires. ``make views`` writes the same views from
-whatever final layout the flow has built, so check the figures against the
-views and logs that you receive.
+The figures here come from the patched layout that ``make eco`` builds in
+``build/zone_optimizer_eco`` (final DEF SHA-256 ``055b90a1...``, the same file
+as at the release candidate ``52a448f``), unless the text names another
+source. They were measured from its final layout, its views and their logs,
+and its sign-off run with ``--record`` gives the power and IR figures. The
+final timing report comes from the final stage, which reads the constraints
+on the extracted wires. ``make signoff`` writes the views from the patched
+layout, so check the figures against the views and logs that you receive.
 
 Block and outline
 -----------------
@@ -41,8 +43,9 @@ Hand-off views
 --------------
 
 ``make views`` writes every view into ``views/`` under the layout folder
-(``build/zone_optimizer/views`` by default) and reads each one back once it is
-written. A view that does not read back fails the target.
+(``build/zone_optimizer/views`` by default; ``make signoff`` writes the
+release's into ``build/zone_optimizer_eco/views``) and reads each one back
+once it is written. A view that does not read back fails the target.
 
 ================================  =======================================  ===============================================
 file                              use                                      how it is made
@@ -351,12 +354,15 @@ linked to a folder outside the checkout, run::
 
     make signoff
 
-This builds the flow from synthesis to the final layout and GDS, runs the
-sign-off command on it, then writes and reads back the views in
-``build/zone_optimizer/views``. The power model takes its workload figure from
-that run's report (``build/signoff/zone_optimizer/report.json``), so the views
-come after it. ``make views`` alone stops when that report is missing or read
-another layout. To write views from a final layout in another folder
-without rebuilding it, name the folder and mark its database and GDS as old::
+This builds the base from synthesis to the final layout and GDS and checks
+its final DEF against the signed-off one, builds the ECO on it, runs both
+sign-off configurations, then writes and reads back the views of the patched
+layout in ``build/zone_optimizer_eco/views``. The power model takes its
+workload figure from the ECO's sign-off report
+(``build/signoff/zone_optimizer_eco/report.json``), so the views come after
+it. ``make views`` alone stops when that report is missing or read another
+layout. To write views from a final layout in another folder without
+rebuilding it, name the folder and mark its database and GDS as old::
 
-    make views LAYOUT_DIR=DIR -o DIR/final.odb -o DIR/final.gds
+    make views LAYOUT_DIR=DIR -o DIR/final.odb -o DIR/final.gds \
+      SIGNOFF_REPORT=build/signoff/zone_optimizer_eco/report.json

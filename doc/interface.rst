@@ -153,6 +153,12 @@ above ``level_max``, and a ceiling lowered between frames leaves the stored
 levels as they are until each zone's next update. At its reset value the
 ceiling limits nothing.
 
+``level_max`` is release 1.4's. The base of release 1.4, whose RTL and layout
+the repository's own sources build, lacks it and takes a configuration write
+to 0x5E as it takes any other unused address. The change lives in ``eco/``
+as patches on the base's RTL, model and benches, and in the patched layout
+that ``make eco`` builds, which is the block you receive.
+
 Output streams
 --------------
 

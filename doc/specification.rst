@@ -110,6 +110,9 @@ initialization writes ``level_init`` as it is, so with ``level_init`` above
 next frame start, like every register, and the levels stored before it stay
 above it until each zone's own update, which reads its old level unlimited.
 With ``level_max`` at its reset value of 1,023 the ceiling changes nothing.
+The ceiling is release 1.4's change, made as an ECO: the base's RTL and model
+in ``rtl/`` and ``model/`` lack it, and ``eco/`` holds it as patches that
+``make eco-source`` applies to a copy of them.
 
 Memories
 --------

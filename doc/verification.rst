@@ -239,8 +239,12 @@ too.
 Level ceiling
 ~~~~~~~~~~~~~
 
-The ceiling (``level_max``, interface document, Registers) was added to the
-cases of three runs, whose stimulus up to the new packets is unchanged. Their
+The ceiling's cases, like its RTL, model and unit bench, are release 1.4's
+ECO: ``eco/model.patch`` changes the case writer, and ``make eco-source``
+writes the cases in the copy ``build/eco/source``, where the ECO's sign-off
+configuration reads them. The base's cases in ``tests/cases`` are release
+1.3's. The ceiling (``level_max``, interface document, Registers) was added to
+the cases of three runs, whose stimulus up to the new packets is unchanged. Their
 expected output changed only in the frames whose configuration carries a
 ceiling below 1,023. Every other run, and every frame before the first
 ``level_max`` write, streams exactly what it streamed before the register
@@ -599,8 +603,8 @@ What is not covered here
 Equivalence
 -----------
 
-``make final-equiv`` proves that the final netlist of the flow computes what
-the RTL computes, and CI runs it as its last step. It chains two proofs:
+``make equiv-final`` proves that the base's final netlist computes what the
+base's RTL computes. It chains two proofs:
 
 1. ``make equiv`` proves the placed netlist equal to the RTL. Every output of
    the block is compared, and the 16 SRAM macros are compared at their pins.
@@ -655,7 +659,9 @@ placed, mutant                                         RTL                   no 
 final, mutant                                          placed, paired        no answer, fails    31 s
 =====================================================  ====================  ==================  ========
 
-The whole chain passed in 36 s. Only a proof is a pass. A fault in the final
+The whole chain passed in 36 s. CI runs the proofs of the patched layout
+instead (below), since ``make base`` holds the base's layout to the signed-off
+one. Only a proof is a pass. A fault in the final
 netlist ends the paired proof without an answer within a minute, and the
 diagnosis in its log names the changed cell as its first suspect. A fault in
 the placed netlist uses up the search budget of the proof against the RTL
@@ -677,29 +683,53 @@ The patched layout
 ~~~~~~~~~~~~~~~~~~
 
 Release 1.4's final netlist is the base's with the patch (back-end notes,
-*Patch with new cells*), so it is proved in two steps, both by ``make
-final-equiv``. The first proves the changed RTL's synthesized netlist equal
-to the RTL. The second (``make equiv-patch``) proves the final netlist equal
-to that synthesized netlist with ``scan_en`` at 0 and the clock gates taken as
-enables. The patch's registers stand on spare flops, so the second step first
-gives those flops the names of the RTL's registers that they hold, from the
-patch stage's ``patch/registers.tsv``. Without the names the checker found
-no pairing for them and gave no answer.
+*The ECO and its sign-off*). Its reference is the ECO netlist, the base's
+synthesized netlist with the patch synthesized alone and put in at the level
+taps, and three proofs tie the layout to the changed RTL:
+
+1. The copy's own ``make equiv`` proves the copy's synthesized netlist of the
+   changed RTL equal to that RTL, as step 1 above does for the base.
+2. ``make equiv-eco`` runs step 1, then proves the ECO netlist equal to the
+   copy's synthesized netlist with ``scan_en`` at 0, registers free and the
+   clock gates taken as enables. The patch registers run on the free clock
+   with their gate enables as selects in front of ``D``, where the RTL gates
+   their clock. Proved directly against the RTL with the job of step 1, the
+   ECO netlist ended without an answer ("no relation between the registers
+   was found", 259 s).
+3. ``make equiv-patch`` proves the patched layout's final netlist equal to
+   the ECO netlist in the same way. The patch's registers stand on spare
+   flops, so this step first gives those flops the RTL's names, from the
+   patch stage's ``patch/registers.tsv``.
+
+``make final-equiv`` runs steps 2 and 3, and CI runs it. Sign-off's equiv
+check compares the final netlist with the ECO netlist, and its rtl check
+compares the final netlist with the changed RTL.
 
 =============================================  ===================================  ===========================
 netlist                                        proved against                       result
 =============================================  ===================================  ===========================
-changed RTL, synthesized                       RTL                                  equivalent
+changed RTL, synthesized in the copy           changed RTL                          equivalent, 42 s
+ECO netlist                                    changed RTL, synthesized in the      equivalent
+                                               copy
+ECO netlist with the taps of level bits 3 and  changed RTL, synthesized in the      no answer, fails
+13 exchanged                                   copy
+final netlist of release 1.4                   ECO netlist                          equivalent
 metal-only patch on the trial base             changed RTL, synthesized             equivalent, 26 s
 the same, two data inputs of a select swapped  changed RTL, synthesized             not equivalent, fails
-final netlist of release 1.4                   changed RTL, synthesized             equivalent
 =============================================  ===================================  ===========================
 
-Sign-off's own equivalence check compares the same pair and leaves one
-register undecided, ``g_lane[1].u_updater.filter_product_q[16]``, which the
-patch does not reach. Its rtl check, which compares the final netlist with
-the RTL, passes. The undecided register stands in ``signoff/pending`` as a
-limit of the check, and ``make final-equiv`` stands in for it.
+The wrong netlist was written by ``eco/eco_netlist.py --swap-taps 3,13`` and
+proved by ``make equiv-eco ECO_NETLIST=...``. The proof found the difference
+but gave no answer (exit 2), which fails, and its diagnosis named the two
+exchanged selects and S0's ``wd_in[3]`` and ``wd_in[19]`` as the first
+suspects.
+
+Before the ECO netlist, release candidate ``52a448f`` took a fresh synthesis
+of the changed RTL as the reference. Synthesis had rebuilt lane 1's zone
+updater there (2,078 cells against the base's 2,082), and sign-off's equiv
+check left ``g_lane[1].u_updater.filter_product_q[16]`` undecided at its
+conflict limit, also at patience 8. With the ECO netlist as the reference it
+decided every point of the same final netlist.
 
 The patch stage compares its result with its start and fails if a base cell
 moved, was removed or was resized. Given a copy of the patched DEF in which one

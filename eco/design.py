@@ -14,7 +14,7 @@ def main():
     design = json.load(open(args.design))
     prefix = args.source.rstrip("/") + "/"
 
-    # Point every file at the copy
+    # Point every file at the copy, but the flow's SDC, which the ECO leaves as it is and the modes name
     design["files"] = [prefix + name for name in design["files"]]
     design["inc"] = [prefix + name for name in design["inc"]]
     bench = design["bench"]
@@ -23,7 +23,6 @@ def main():
     bench["data"] = [prefix + name for name in bench["data"]]
     for key in ("spec", "model"):
         design[key] = prefix + design[key]
-    design["flow"]["sdc"] = [prefix + name for name in design["flow"]["sdc"]]
 
     # Read the copy's cases, which the changed model wrote
     # The bench runs from the project root and takes its case folder from +cases.

@@ -2,7 +2,8 @@
 
 include tools/patch.mk
 
-.PHONY: eco eco-source eco-netlist eco-final eco-model-tests eco-unit eco-four-state patch-taps patch-synth patch
+.PHONY: eco eco-source eco-netlist eco-final eco-model-tests eco-unit eco-four-state patch-taps patch-synth patch \
+  patch-final
 
 # Copy of the sources with the change, and the ECO's layout folder
 ECO_SOURCE := $(BUILD)/eco/source
@@ -195,6 +196,7 @@ else
 endif
 
 # Final stage and GDS of the patched layout, by the base's final stage on the patch's eco.odb
+patch-final: $(PATCH_LAYOUT_DIR)/final.gds
 $(PATCH_LAYOUT_DIR)/final.odb: $(PATCH_LAYOUT_DIR)/final.sha
 	@echo "final layout of the patched layout"
 	$(call run_layout_with,flow/final.tcl,$(PATCH_LAYOUT_DIR)/final.log,LAYOUT_DIR=$(PATCH_LAYOUT_DIR) SHIFT_SDC=$(SHIFT_SDC))

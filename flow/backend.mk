@@ -173,7 +173,8 @@ scan-shift: $(LAYOUT_DIR)/final.odb tests/scan/chains.tcl tests/scan/scan_shift_
 	done; test $$failed -eq 0
 
 # Sign-off: the base and the ECO to GDS, sign-off of both, then the hand-off views and the own checks
-# Both configurations run side by side. The views and the picture come from the patched layout, which is
+# The configurations run one after the other, since one run takes most of the memory of a 48 GB machine
+# (SIGNOFF_ARGS=--record renews both run records). The views and the picture come from the patched layout, which is
 # the release, and the views follow the ECO's sign-off run because the power model takes its workload
 # power from that run's report. The own checks run on both layouts, the ECO's through a make that takes
 # its final database as built. Every check runs even when an earlier one fails, and the target fails
@@ -181,14 +182,12 @@ scan-shift: $(LAYOUT_DIR)/final.odb tests/scan/chains.tcl tests/scan/scan_shift_
 SIGNOFF_CHECKS := check-clock check-vt scan-shift scan-enable-tree check-slices check-floorplan
 ECO_CHECK_MAKE = $(MAKE) --no-print-directory -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final.gds LAYOUT_DIR=$(ECO_DIR) \
   SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN_TOP)_eco/report.json
+SIGNOFF_ARGS ?=
 signoff: base eco
 	@failed=""; \
-	signoff run signoff/$(DESIGN_TOP).toml -j $(TOOL_THREADS) > $(BUILD)/signoff_base.log 2>&1 & base_run=$$!; \
-	signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(TOOL_THREADS) > $(BUILD)/signoff_eco.log 2>&1; \
-	wait $$base_run; \
-	for run in base eco; do \
-	  cat $(BUILD)/signoff_$$run.log; \
-	  tail -1 $(BUILD)/signoff_$$run.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-$$run"; \
+	for config in $(DESIGN_TOP) $(DESIGN_TOP)_eco; do \
+	  signoff run signoff/$$config.toml -j $(TOOL_THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_$$config.log; \
+	  tail -1 $(BUILD)/signoff_$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-$$config"; \
 	done; \
 	$(ECO_CHECK_MAKE) views || failed="$$failed views"; \
 	$(ECO_CHECK_MAKE) picture-routed || failed="$$failed picture-routed"; \

@@ -73,3 +73,5 @@ final stage (TNS -147,474.7 ps). The base rows are runs A, D and F of
 ``base.rst`` and its sign-off run (base-F with the ECO stage's hold pad, the
 base of release 1.4), and patch-cells is release 1.4's patch with new cells on
 the rebuilt base, recorded in ``eco.rst``.
+``eco_netlist.rst`` records the reference of the patched layout's equivalence
+check, which is no flow run.

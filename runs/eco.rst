@@ -45,7 +45,9 @@ The release makes the change as an ECO that keeps the placement of every
 base cell (back-end notes, *Patch with new cells*). Synthesis maps the patch
 onto new LVT and SLVT cells for timing, and its 20 registers go on spare
 flops, which already have a clock leaf, a place in a scan chain and the scan
-enable. The stage ran on the base rebuilt from ``aed3525`` (``make final``):
+enable. The stage ran on the base rebuilt from ``aed3525``. Since ``0722e24``
+it runs, as ``make eco``, on the base that the checkout's own sources build and
+``make base`` checks, and writes the same final DEF:
 
 =====================================  ==========================================
 figure                                 value

@@ -394,17 +394,18 @@ streamer's ``entry_data_q[2][62]``::
                                             5.1924   data required time
                                             1.6563   slack (MET)
 
-Release 1.4
------------
+Release 1.4 candidate
+---------------------
 
 Release 1.4 adds the level ceiling as an ECO on the base of commit
 ``aed3525`` (runs records *Base with spare cells* and *Level ceiling ECO*).
 ``runs/signoff.csv`` was renewed with ``--record`` on the working build of
 commit ``ba9bdea`` (``SIGNOFF OPEN``, 28 checks passed, equivalence open) and
-committed as ``52a448f``, the release commit. The commits after it change the
-documents, the run records and the message and exit of ``make signoff`` only.
+committed as ``52a448f``, the release candidate. At that commit the
+changed RTL stood in ``rtl/``, one configuration signed off the patched
+layout, and make rebuilt the base from ``aed3525`` by ``git archive``.
 
-The release run of 1.4 was one ``make signoff`` in a fresh clone at commit
+The release run of the candidate was one ``make signoff`` in a fresh clone at commit
 ``52a448f``, with ``build`` linked to an empty folder, and, at the same time
 in a second fresh clone at that commit, ``make final`` followed by ``signoff
 run signoff/zone_optimizer.toml --release -j 4``. In both, ``make`` rebuilt
@@ -450,7 +451,7 @@ Second clone, the release bars::
 The release bars take no pending row, so the open equivalence item fails
 them. Its error is the working build's: one of 13,894 registers,
 ``g_lane[1].u_updater.filter_product_q[16]``, has its next state undecided
-against the changed RTL's synthesized netlist. Release 1.4 is therefore not
+against the changed RTL's synthesized netlist. The candidate is therefore not
 signed off. ``make final-equiv`` proved the same final netlist equal to that
 netlist, and that netlist equal to the RTL, in the working build and in the
 CI clone. ``frozen`` passed in both clones with 1,005 cells added, none
