@@ -41,6 +41,7 @@ base-D            6         final    +7.6       0.0    +15.5       0         0  
 base-F            6         final    +11.7      0.0    +15.1       0         0            n/a (106,374 cells)
 base-signoff      6         signoff  +15.4      0.0    +14.9       0         0            15,165 (106,374 cells)
 patch-cells       6         final    +11.7      0.0    +14.8       n/a       0            n/a (1,005 new cells)
+release-1.4       6         signoff  +15.1      0.0    +14.8       n/a       0            15,269 (107,379 cells)
 ================  ========  =======  =========  =====  ==========  ========  ===========  =========================
 
 Records: ``sizing.rst`` (the lane count), ``first_placement.rst`` (the first placements),
@@ -72,6 +73,7 @@ modules, and patch-base-2 on the base candidate of 144 modules, through the
 final stage (TNS -147,474.7 ps). The base rows are runs A, D and F of
 ``base.rst`` and its sign-off run (base-F with the ECO stage's hold pad, the
 base of release 1.4), and patch-cells is release 1.4's patch with new cells on
-the rebuilt base, recorded in ``eco.rst``.
+the rebuilt base, recorded in ``eco.rst``. release-1.4 is the release run of
+the patched layout's configuration, recorded in ``release.rst``.
 ``eco_netlist.rst`` records the reference of the patched layout's equivalence
 check, which is no flow run.

@@ -496,8 +496,166 @@ The worst shift-mode path at the slow corner runs from ``scan_en`` to the
 
     Startpoint: scan_en (input port clocked by clk)
     Endpoint: g_capture[6].u_clock_gate.u_cell
+    Path Type: max
                                   2.0000    2.3118 ^ input external delay
                         0.1410    0.0163    3.4504 ^ g_capture[6].u_clock_gate.u_cell/SE (ICGx2_ASAP7_75t_L)
                                             3.4504   data arrival time
                                             5.1214   data required time
                                             1.6710   slack (MET)
+
+Release 1.4
+-----------
+
+Release 1.4 is commit ``72db7fc``. There the repository builds the base of
+``aed3525`` from its own sources, ``eco/`` holds the change, and two
+configurations sign off the base and the patched layout (back-end notes, *The
+ECO and its sign-off*). ``runs/signoff.csv`` was renewed with ``--record`` for
+both configurations on the working build of ``0722e24`` (``SIGNOFF PASS``
+for both: 29 checks for the ECO, 28 for the base, the record check not
+compared). Its final layouts equal those of the release commit byte for byte.
+
+Three fresh copies of ``72db7fc`` ran at the same time, each with ``build``
+linked to an empty folder:
+
+* Clone A ran one ``make signoff`` (about two hours).
+* Clone B ran ``make base eco``, then ``signoff run
+  signoff/zone_optimizer_eco.toml --release -j 4`` (55 min for the run).
+* Export C, made by ``git archive`` and so without history, ran ``.ci/run``
+  with an empty ``HOME``. It ended ``ci: 14 passed, 0 failed`` in 20.4
+  minutes.
+
+All three rebuilt the base, found its final DEF equal to the signed-off one
+(SHA-256 ``4f64e5182ce5762b...``), applied ``eco/`` to the copy and built
+the patched layout, whose final DEF was byte for byte that of the candidate
+``52a448f`` and of the working build (SHA-256 ``055b90a1...``). Clones A and
+B also wrote the same ECO netlist (SHA-256 ``e978a631...``). Clone B's
+timing reports equal the working build's, byte for byte. The routed picture
+that clone A drew is ``doc/layout.png``, unchanged.
+
+Clone A, ``make signoff``. The base's run came first, then the ECO's, then
+the views of the patched layout, whose power model takes its workload figure
+from the ECO's report, the picture, and the own checks on both layouts::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS zone_optimizer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  frozen       7 of 7 items passed, 226 s
+    PASS  equiv        6 of 6 items passed, 481 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS zone_optimizer_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    power: 104.04 mW at the workload, 55.29 mW of it in the macros
+    PASS: check_views
+    PASS: check_view_timing
+    PASS: check_view_timing
+    PASS: check_view_gds
+    PASS: check_clock
+    PASS: check_clock
+    PASS: check_vt
+    PASS: check_vt
+    scan: PASS, 1541 bits checked on 16 chains
+    scan_enable_tree: PASS
+    PASS: check_slices
+    PASS: check_floorplan
+    four_state: PASS
+    four_state: PASS
+    signoff: SIGNOFF PASS for both configurations, and every own check passed
+
+The scan shift line appears four times, for the slow and the fast corner of
+each layout, and so do the scan enable tree, slice and floorplan checks, once
+for each layout. No view was written or mended after the run.
+
+The release bars, clone B::
+
+    PASS  frozen       7 of 7 items passed, 290 s
+    PASS  equiv        6 of 6 items passed, 364 s
+    PASS  rtl          7 of 7 items passed, 1586 s
+    PASS  drc          3 of 3 items passed, 3209 s
+    PASS  mutants      2 of 2 items passed, 3272 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS zone_optimizer_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its report marks the run as a release run, with nothing left unrun. The
+equiv check decided every point against the ECO netlist. ``frozen`` counted
+1,005 cells added, none removed, resized or moved, and 1,970 nets rerouted.
+
+Figure by figure, both clones give the README's figures for release 1.4 and
+its base:
+
+=============================  ========================  ========================
+figure                         release 1.4 (A and B)     base (A)
+=============================  ========================  ========================
+setup, slow corner             +15.06 ps                 +15.43 ps
+hold, fast corner              +14.78 ps                 +14.91 ps
+shift mode, slow corner        +383.7 ps (reset wire)    +383.7 ps
+power at the workload          104.04 mW                 103.86 mW
+IR drop, VDD and VSS           0.91% (6.34 mV), 0.98%    0.91% (6.34 mV), 0.98%
+                               (6.88 mV)                 (6.88 mV)
+cells                          82,149 synthesized,       81,517 synthesized,
+                               107,379 placed            106,374 placed
+cell area                      15,269 um2                15,165 um2
+router violations              0                         0
+mutants caught                 96.7%, control 95.0%      96.7%, control 95.0%
+clock insertion, skew (slow)   333.6 ps, 41.9 ps         332.2 ps, 40.8 ps
+SLVT share                     12.08%                    11.46%
+=============================  ========================  ========================
+
+One figure moved between runs. The rtl check's note on the base read "not a
+full proof: 247 of 43368 compare points rest on 20000 random cycles" in
+clone A, against 709 of 43,368 in the record run at ``0722e24``, which ran
+beside the ECO's run. The ECO's read 249 of 43,419 in every run. The points
+are bits of the lanes' product registers in each case. The two mutant
+survivors of release 1.1 survive again, and no mutant was drawn in the
+ceiling's logic.
+
+Worst paths
+~~~~~~~~~~~
+
+From clone B's sign-off reports. The worst setup path at the slow corner in
+functional mode runs from the ``field_tready`` port to the field streamer's
+``out_data_q[16]`` (times in ns), as in the candidate::
+
+    Startpoint: field_tready (input port clocked by clk)
+    Endpoint: u_field_out.out_data_q[16]$_DFFE_PP_
+    Path Type: max
+                                  0.3550    0.6668 v input external delay
+         1    2.4985    0.0162    0.0042    0.6710 v field_tready (in)
+         5   10.6248    0.0153    0.0198    0.6907 v input10080/Y (BUFx12f_ASAP7_75t_SL)
+        30   16.1475    0.0537    0.0544    0.7724 v remap68569/Y (OR2x4_ASAP7_75t_L)
+                        0.0089    0.0000    0.8351 v u_field_out.out_data_q[16]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                                            0.8351   data arrival time
+                        0.0152    0.0005    0.8892 ^ u_field_out.out_data_q[16]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                 -0.0210    0.8682   clock uncertainty
+                                 -0.0181    0.8501   library setup time
+                                            0.8501   data required time
+                                            0.0151   slack (MET)
+
+The worst hold path at the fast corner in functional mode runs from the same
+port, at its minimum input delay of 0, to ``u_field_out.count_q[1]``::
+
+    Startpoint: field_tready (input port clocked by clk)
+    Endpoint: u_field_out.count_q[1]$_SDFF_PP0_
+    Path Type: min
+                                  0.0000    0.1848 v input external delay
+         1    2.4844    0.0082    0.0020    0.1869 v field_tready (in)
+                        0.0046    0.0000    0.2400 v u_field_out.count_q[1]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+                        0.0110    0.0007    0.2122 ^ u_field_out.count_q[1]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.0080    0.2202   clock uncertainty
+                                  0.0050    0.2252   library hold time
+                                            0.0148   slack (MET)
+
+In shift mode the worst setup path at the slow corner is the reset's wire
+bound by ``set_max_delay`` (+383.7 ps to ``u_reset_sync.u_first``). The worst
+clocked one runs from ``scan_en`` to the ``SE`` pin of a histogram capture
+clock gate::
+
+    Startpoint: scan_en (input port clocked by clk)
+    Endpoint: g_capture[6].u_clock_gate.u_cell
+    Path Type: max
+                                  2.0000    2.3118 ^ input external delay
+                        0.1410    0.0163    3.4504 ^ g_capture[6].u_clock_gate.u_cell/SE (ICGx2_ASAP7_75t_L)
+                                            3.4504   data arrival time
+                                            5.1214   data required time
+                                            1.6710   slack (MET)
+
+Shift-mode hold is the functional path above, at +14.8 ps.
