@@ -56,11 +56,31 @@ ECO_LIBERTY = $(wildcard $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMP
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 ECO_NETLIST_INPUTS = $(SYNTH_DIR)/synth.v eco/eco_netlist.py eco/liberty_subset.py $(PATCH_RTL) \
   eco/level_max_patch_cells.sdc tools/patch.tcl tools/patch.mk
-ECO_NETLIST_SWAP ?=
 ECO_NETLIST ?= $(ECO_DIR)/synth.v
 
+# Faults of a wrong netlist, which shows that the proof finds a fault
+# Two level taps exchanged (ECO_NETLIST_SWAP=LEVEL,LEVEL), one inverted (ECO_NETLIST_INVERT=LEVEL), or a
+# register read inverted by all its readers (ECO_NETLIST_INVERT_REGISTER=NAME). A wrong netlist is built in a
+# folder of its own, for example with ECO_DIR=$(BUILD)/eco/wrong_invert, and never in the ECO's folder, where
+# it would become sign-off's reference.
+ECO_NETLIST_SWAP ?=
+ECO_NETLIST_INVERT ?=
+ECO_NETLIST_INVERT_REGISTER ?=
+ECO_NETLIST_FAULTS = $(strip $(if $(ECO_NETLIST_SWAP),--swap-taps $(ECO_NETLIST_SWAP)) \
+  $(if $(ECO_NETLIST_INVERT),--invert-tap $(ECO_NETLIST_INVERT)) \
+  $(if $(ECO_NETLIST_INVERT_REGISTER),--invert-register $(ECO_NETLIST_INVERT_REGISTER)))
+ifneq ($(ECO_NETLIST_FAULTS),)
+eco_netlist_folder = $(or $(realpath $(1)),$(abspath $(1)))
+ifeq ($(call eco_netlist_folder,$(ECO_DIR)),$(call eco_netlist_folder,$(BUILD)/$(DESIGN_TOP)_eco))
+$(error a wrong ECO netlist needs a folder of its own, such as ECO_DIR=$(BUILD)/eco/wrong_invert)
+endif
+endif
+
+# The faults enter the hash, so that a folder rebuilds when they change
 $(ECO_NETLIST_DIR)/netlist.sha: FORCE | $(SYNTH_DIR)/synth.v
-	@$(call stage_hash,$(ECO_NETLIST_INPUTS))
+	@mkdir -p $(@D)
+	@{ echo LANES=$(LANES) $(ECO_NETLIST_FAULTS); sha256sum $(ECO_NETLIST_INPUTS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 eco-netlist: $(ECO_DIR)/synth.v
 $(ECO_DIR)/synth.v: $(ECO_NETLIST_DIR)/netlist.sha
@@ -74,7 +94,7 @@ $(ECO_DIR)/synth.v: $(ECO_NETLIST_DIR)/netlist.sha
 	  $(call patch_synthesis_with,$(ECO_NETLIST_DIR),balanced,eco/level_max_patch_cells.sdc)
 	python3 eco/eco_netlist.py --netlist $(SYNTH_DIR)/synth.v $(addprefix --liberty ,$(ECO_LIBERTY)) \
 	  --patch $(ECO_NETLIST_DIR)/patch.v --names "$(PATCH_REGISTER_NAMES)" --out $@.new \
-	  $(if $(ECO_NETLIST_SWAP),--swap-taps $(ECO_NETLIST_SWAP))
+	  $(ECO_NETLIST_FAULTS)
 	mv $@.new $@
 
 # What the patch keeps of the base

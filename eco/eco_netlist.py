@@ -196,6 +196,10 @@ def main():
     parser.add_argument("--patch", help="the synthesized patch")
     parser.add_argument("--names", default="", help="patch register=netlist register@first bit, separated by spaces")
     parser.add_argument("--swap-taps", default="", help="LEVEL,LEVEL: exchange two taps, for a wrong netlist")
+    parser.add_argument("--invert-tap", type=int, help="LEVEL: feed the tap's entry pin the complement of the patch's "
+                        "output, for a wrong netlist")
+    parser.add_argument("--invert-register", help="REGISTER: put an inverter after the register's output, which every "
+                        "reader then sees, for a wrong netlist")
     parser.add_argument("--out", help="the ECO netlist")
     args = parser.parse_args()
 
@@ -274,15 +278,46 @@ def main():
     if registers != 2 * 10:
         raise SystemExit(f"eco_netlist: {registers} patch registers renamed, 20 expected")
 
-    # Move each entry pin onto the patch's output
+    # Put an inverter between the patch's output and one entry pin
+    entry_nets = {level: port_nets[f"level[{level}]"] for level in by_level}
+    if args.invert_tap is not None:
+        level = args.invert_tap
+        if level not in by_level:
+            raise SystemExit(f"eco_netlist: no level tap {level}")
+        inverted = f"level_max_patch.level_inverted[{level}]"
+        new_nets.add(inverted)
+        text.append(f"  INVx1_ASAP7_75t_SL {escaped(f'level_max_patch.invert_tap_{level}')} (\n"
+                    f"    .A({escaped(entry_nets[level])}),\n    .Y({escaped(inverted)})\n  );")
+        entry_nets[level] = inverted
+        log(f"level tap {level} inverted")
+
+    # Put an inverter between a register and all its readers, the patch's among them
     lines = list(netlist.lines)
+    if args.invert_register:
+        found = [cell for name, cell in netlist.cells.items()
+                 if name == args.invert_register or name.startswith(f"{args.invert_register}$")]
+        if len(found) != 1 or "QN" not in found[0]["pins"]:
+            raise SystemExit(f"eco_netlist: {len(found)} registers {args.invert_register} with a QN pin")
+        register = found[0]
+        output = register["pins"]["QN"][0]
+        source = f"{output}_before_inverter"
+        number = register["lines"]["QN"]
+        if f".QN({escaped(output)})" not in lines[number]:
+            raise SystemExit(f"eco_netlist: unexpected pin line {lines[number].strip()}")
+        lines[number] = lines[number].replace(f".QN({escaped(output)})", f".QN({escaped(source)})")
+        new_nets.add(source)
+        text.append(f"  INVx1_ASAP7_75t_SL {escaped(register['name'] + '_inverter')} (\n"
+                    f"    .A({escaped(source)}),\n    .Y({escaped(output)})\n  );")
+        log(f"register {register['name']} read inverted")
+
+    # Move each entry pin onto the patch's output
     for level, tap in by_level.items():
         cell = tap["cell"]
         number = cell["lines"][tap["pin"]]
         old = f".{tap['pin']}({escaped(tap['net'])})"
         if old not in lines[number]:
             raise SystemExit(f"eco_netlist: unexpected pin line {lines[number].strip()}")
-        lines[number] = lines[number].replace(old, f".{tap['pin']}({escaped(port_nets[f'level[{level}]'])})")
+        lines[number] = lines[number].replace(old, f".{tap['pin']}({escaped(entry_nets[level])})")
 
     # Declare the new nets ahead of the first cell, and add the patch's cells at the end
     first_cell = min(min(cell["lines"].values()) for cell in netlist.cells.values() if cell["lines"]) - 1

@@ -45,6 +45,9 @@ ECO netlist against the copy's synthesized netlist,        equivalent (mode sett
 registers free, clock gates as enables
 ECO netlist with the taps of level bits 3 and 13           exit 2, fails                   under a minute
 exchanged, the same proof
+ECO netlist, tap of level bit 3 inverted, the same proof   exit 2, fails                   52 s
+ECO netlist, reset register read inverted, the same proof  exit 1, not equivalent at       9.5 s
+                                                           ``hist_tready``
 =========================================================  ==============================  ====================================
 
 The direct proof failed because the patch registers run on the free clock with
@@ -63,8 +66,39 @@ equiv-eco ECO_NETLIST=build/eco/wrong_tap/synth.v``. Its diagnosis::
 The checker found the exchanged selects but gave no answer, which fails like
 any answer but exit 0.
 
+An inverted tap ends the same way. ``make eco-netlist
+ECO_DIR=build/eco/wrong_invert ECO_NETLIST_INVERT=3`` puts an inverter between
+the patch's output and the entry pin of level bit 3. The proof of that netlist
+(``make equiv-eco ECO_NETLIST=build/eco/wrong_invert/synth.v
+EQUIV_DIR=build/equiv_wrong_invert``) named ``u_state_ram0.u_macro.wd_in[3]``
+and the inverter as suspects, but its runs from reset found no case in which
+the netlists part and left 3,969 registers of the reference unknown. A level
+bit comes from the result registers (``u_results.slot_q``), which no reset
+sets and which load only while a frame runs, so a short run from reset never
+gives a tap a known value.
+
+A fault that a short run from reset reaches is refuted. These commands put an
+inverter after the reset synchronizer's register, which the patch reads as
+well, so that every reader sees its complement::
+
+    make eco-netlist ECO_DIR=build/eco/wrong_reset ECO_NETLIST_INVERT_REGISTER=u_reset_sync.reset_q
+    make equiv-eco ECO_NETLIST=build/eco/wrong_reset/synth.v EQUIV_DIR=build/equiv_wrong_reset
+
+The proof of the copy's netlist passed as before (65 s). The proof of the
+wrong netlist ended not equivalent (exit 1) after 9.5 s, with 1,599 points
+that differ (``field_tvalid``, ``hist_tready``, ``level_tvalid`` and the data
+of ``histogram_read_q[0]`` among them), and it named the reset register and
+the added inverter as the only suspects. Its counterexample runs two frames
+and ends at the output ``hist_tready``, which is 1 in the reference and 0 in
+the wrong netlist. ``make equiv-eco`` failed, and the whole run took
+1 min 53 s.
+
 Not checked
 -----------
+
+No fault on the level path has been refuted. The exchanged and the inverted
+taps end without an answer, which fails, and the refuted fault lies in the
+base's reset path, which the patch only reads.
 
 The ECO netlist's patch is a second synthesis of ``level_max_patch.sv``, for
 the synthesized netlist's tap polarity, and not the layout's patch netlist.
