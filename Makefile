@@ -29,9 +29,17 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/synth.v $(FUNC_SDC) flow/setup.tcl flow/floorpl
 GLOBAL_INPUTS := $(LAYOUT_DIR)/floorplan.sha flow/global.tcl flow/slices.tcl flow/macro_gates.tcl flow/regions.tcl flow/spares.tcl flow/chains.tcl
 PLACE_INPUTS := $(LAYOUT_DIR)/global.sha flow/place.tcl flow/reports.tcl tools/repair.tcl
 
+# Settings of the floorplan stage, which a derivative gives on make's command line (empty for the block)
+# They reach the layout scripts through the environment and enter every stage's hash when set.
+FLOORPLAN_VARIABLES := FLOORPLAN_ROWS FLOORPLAN_UTILIZATION FLOORPLAN_CHANNELS FLOORPLAN_REGION_MARGIN FLOORPLAN_HIST_PITCH \
+  FLOORPLAN_LANE_COLUMNS FLOORPLAN_RESET_SITE FLOORPLAN_MOUTHS FLOORPLAN_EAST
+$(foreach variable,$(FLOORPLAN_VARIABLES),$(eval $(variable) ?=))
+export $(FLOORPLAN_VARIABLES)
+FLOORPLAN_SETTINGS = $(strip $(foreach variable,$(FLOORPLAN_VARIABLES),$(if $($(variable)),$(variable)=$($(variable)))))
+
 define stage_hash
 	mkdir -p $(@D)
-	{ echo LANES=$(LANES); sha256sum $(1); } | sha256sum > $@.new
+	{ echo LANES=$(LANES)$(if $(FLOORPLAN_SETTINGS), $(FLOORPLAN_SETTINGS)); sha256sum $(1); } | sha256sum > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -78,6 +86,9 @@ include flow/backend.mk
 include flow/base.mk
 include eco/eco.mk
 
+# Compact derivative of release 1.4
+include flow/compact.mk
+
 # Layout picture of the placed design
 picture: $(BUILD)/$(DESIGN_TOP)_placed.png
 $(BUILD)/$(DESIGN_TOP)_placed.png: $(LAYOUT_DIR)/place.odb flow/picture.tcl
@@ -85,11 +96,14 @@ $(BUILD)/$(DESIGN_TOP)_placed.png: $(LAYOUT_DIR)/place.odb flow/picture.tcl
 	openroad -gui -exit -no_init -no_splash -threads $(TOOL_THREADS) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail $(LAYOUT_DIR)/picture.log; exit 1; }
 	@echo "picture: $@"
 
-# Checks of the placed design
-check-floorplan: $(LAYOUT_DIR)/place.odb
+# Checks of the placed design, or of the database in CHECK_DB
+# LAYOUT_REFERENCE names the folder that holds the floorplan and the scripted sites, when it is not the layout's.
+LAYOUT_REFERENCE ?= $(LAYOUT_DIR)
+export LAYOUT_REFERENCE
+check-floorplan: $(LAYOUT_REFERENCE)/place.odb
 	$(call run_layout,scripts/check_floorplan.tcl,$(LAYOUT_DIR)/check_floorplan.log)
 	grep -E '^(check|PASS|FAIL)' $(LAYOUT_DIR)/check_floorplan.log
-check-slices: $(LAYOUT_DIR)/place.odb
+check-slices: $(LAYOUT_REFERENCE)/place.odb
 	$(call run_layout,scripts/check_slices.tcl,$(LAYOUT_DIR)/check_slices.log)
 	grep -E '^(check|PASS|FAIL)' $(LAYOUT_DIR)/check_slices.log
 column-crossings: $(LAYOUT_DIR)/place.odb

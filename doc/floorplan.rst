@@ -563,3 +563,145 @@ check-slices`` holds every scripted register to within 1 um of its site and
 0.3 um of its pin's height, and checks that a query of the database by name
 finds exactly the 1,024 capture and ``64 x LANES`` lane registers. Set
 ``CHECK_DB`` to run either check on a later database.
+
+Compact derivative
+------------------
+
+Release 1.5 lays out the function of release 1.4, the level ceiling
+included, in a smaller outline for a narrower slot in the next chip. Its
+sources are the copy that ``make eco`` writes (the RTL with the ECO's
+patches), synthesized afresh. The macros, the pin edges, the modes, scan, the
+clock gates and the spare modules are those of the block, and so is every
+script. The outline and what follows from it are settings of the floorplan
+stage, which ``make compact`` gives on make's command line
+(``flow/compact.mk``), and the layout is built in
+``build/zone_optimizer_compact``. With no settings the scripts build the
+block's layout byte for byte, which ``make base`` checks.
+
+Outline
+~~~~~~~
+
+The outline is measured as the block's 63% was: the standard cells after scan
+replacement and the macros over the core. The floorplan stage takes the
+most whole sites per row at which they still fill at least 70% of the core.
+
+=================================  ======================  ======================
+figure                             release 1.4 (base)      release 1.5
+=================================  ======================  ======================
+standard cells after synthesis     81,517                  81,790
+flops                              13,691                  13,711
+cell area after scan replacement   12,614.4 um2            12,655.9 um2
+macro area                         19,662.7 um2            19,662.7 um2
+rows                               683                     683
+sites a row                        5,123                   4,636
+core                               276.642 x 184.410 um    250.344 x 184.410 um
+utilization                        63.27%                  70.01%
+aspect                             1.500                   1.358
+die                                280.962 x 188.730 um    254.664 x 188.730 um
+die area                           53,025.96 um2           48,062.71 um2
+=================================  ======================  ======================
+
+The die is 9.4% smaller. The height stays at 683 rows. The macro columns take
+168 um of it, and the middle channel the remaining 16.4 um, which carries the
+nets between the channels and the clock trunk (Middle channel). Fewer rows
+would narrow that channel, where global routing of the block was fullest, so
+the derivative gives up width alone, and the aspect falls to 1.36.
+
+Channels
+~~~~~~~~
+
+The block's rule gives every channel a base of 14.58 um (two to the window
+channel) and shares the rest by unit area. In the derivative that leaves
+31.1 um to share, and the lane channels that hold two lanes get regions that
+their cells overfill.
+
+=========  ==============  ==============  ========  ===============  ==========
+channel    unit area       block's rule    region    region density   derivative
+=========  ==============  ==============  ========  ===============  ==========
+lanes A    1,368.0 um2     18.52 um        11.93 um  68%              15.66 um
+lanes B    2,732.6 um2     22.41 um        15.82 um  104%             26.73 um
+window     2,469.1 um2     36.23 um        33.64 um  --               33.80 um
+lanes C    1,366.0 um2     18.47 um        11.88 um  68%              15.66 um
+lanes D    2,738.1 um2     22.41 um        15.82 um  104%             26.78 um
+east       204.4 um2       15.15 um        13.86 um  --               14.56 um
+=========  ==============  ==============  ========  ===============  ==========
+
+Global placement refused the block's rule (104% in lanes B). The derivative
+therefore shares by density. Each lane channel gets its two halos and two
+region margins and a width in proportion to its units. The window channel
+gets its two bases or the span of the histogram pins between the halos of the
+state columns, whichever is wider, and the east channel one base. The region
+margins beside the lane channels' macros drop from 2 um to 1 um, and the
+histogram pins from 0.288 um to 0.24 um apart. The lane regions then fill
+74 to 76% at global placement, the window region 54%, the east region 10%,
+and the cells of no channel 55% of the space left to them. The block's lane
+B region filled about 70%. The target density of global placement stays 0.7.
+
+What the narrower channels leave
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane slices
+    Lanes A and C are 15.66 um wide, 11.07 um of region between the 1 um
+    margins. The capture registers stand in the margin beside each histogram
+    macro's read pins, one register a row, as in the block. The lane's
+    histogram column stands in the middle of the gap between two M9 straps
+    nearest the middle of the region, since a column under a strap put 64
+    registers beside its supply stacks at the middle channel's height, and
+    global routing left one horizontal track over there. Each column moves
+    0.3 to 2.2 um.
+
+Hold buffers in front of the macro pins
+    A macro input can need several hold buffers. They stand in the 1 um
+    margins and at the regions' edges, which global placement fills to
+    74 to 76%, so the placement stage's legalizer shares that room with the
+    lane logic. The east channel, at 10%, has room for every field macro's.
+
+Supply straps
+    The M9 straps keep their 10 um step and 1.6 um width, centred in the
+    narrower core from x = 4.032 um. A channel's rows cross a strap of each
+    net when they are at least 11.6 um wide. The narrowest rows are those of
+    lanes A and C, 13.07 um between the halos.
+
+Spare modules
+    A channel gets a column of modules for each 16 um of its width or part
+    of it, so lanes A and C get one column each instead of two: 108 modules
+    in place of 144 (2,700 cells, 216 flops), and every sampled row site lies
+    within 21.9 um of a module of each type (21.2 um in the block).
+
+Pins on the shorter north edge
+    The 131 histogram pins span 31.2 um at 0.24 um, over the window channel's
+    31.2 um of rows, from x = 96.0 to 127.2 um. Each layer has a pin every
+    0.48 um, ten M5 and seven or eight M7 tracks. The 33 scan, clock and
+    reset pins share the south edge's 250 um as before, and the east edge
+    keeps its height and its 134 pins.
+
+Crossings
+~~~~~~~~~
+
+The columns keep their height, so the track supply over a column is the
+block's: M6 over 168 um of macros, less the macro grid's stripes, and in the
+middle channel about 341 M4 and 256 M6 tracks. ``make compact-column-crossings``
+on the first placement of the derivative counts 3,613 nets that cross a column,
+and at column 4 (S2 and S3), the busiest, 2,160 nets (1,504 eastbound and 656
+westbound) against the block's 2,088. The crossings are shorter by the width
+given up.
+
+Power and clock
+~~~~~~~~~~~~~~~
+
+The power is the block's, about 104 mW at the workload, in a core 9.4%
+smaller. The bump sites follow the block's plan: a 16 um pad every 40 um on
+each rail, on the M9 straps, written by ``scripts/power_sources.py`` from the
+derivative's final DEF into ``signoff/power_sources_compact.toml``. The
+block's own sites can't serve, because sign-off feeds a net at points on its
+wires, and the derivative's straps lie 1.85 um east of the block's and end at
+x = 252.5 um, short of the block's last column of bumps. The narrower die
+holds fewer bumps for the same current, about 10% more a bump, so the drop
+should rise from 6.9 mV to about 7.6 mV on the worse rail, against 14 mV.
+
+The clock trunk runs along the middle channel as in the block, 26 um shorter,
+with a tap in each of the six channels. The reset synchronizer's output
+register is fixed at the middle of the window channel before global
+placement. Left to the placer, which leaves so wide a net out, it followed
+the reset pin into the southwest corner, and its path to the field stream's
+valid output at the east edge missed setup by 93 ps after the clock tree.

@@ -37,6 +37,17 @@ $(BUILD)/eco/source.done: $(BUILD)/eco/source.sha
 	python3 eco/design.py --source $(ECO_SOURCE) design.json > $(ECO_DESIGN)
 	touch $@
 
+# Checks and views of the patched layout, each by a make on its folder: eco-check-clock, eco-views and so on
+# That make leaves out the flow's stage rules, since the patch stage builds the folder, and takes the
+# floorplan and the scripted sites from the base, whose placement the patched layout keeps.
+ECO_LAYOUT_TARGETS := check-clock check-vt port-timing scan-shift scan-enable-tree check-slices check-floorplan \
+  column-crossings views picture-routed
+ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final.gds LAYOUT_DIR=$(ECO_DIR) \
+  LAYOUT_STAGES=0 LAYOUT_REFERENCE=$(LAYOUT_DIR) SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN_TOP)_eco/report.json
+.PHONY: $(addprefix eco-,$(ECO_LAYOUT_TARGETS))
+$(addprefix eco-,$(ECO_LAYOUT_TARGETS)): eco-%:
+	CHECK_DB=$(ECO_DIR)/final.odb $(ECO_LAYOUT_MAKE) $*
+
 # Model tests, unit benches and the four-state run of the changed RTL, each by the copy's own make
 eco-model-tests: eco-source
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) model-tests

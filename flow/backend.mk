@@ -9,7 +9,7 @@ VIEWS_LOGS := $(VIEWS_DIR)/logs
 SIGNOFF_LIMITS := signoff/$(DESIGN_TOP).limits.toml
 SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN_TOP)/report.json
 SCAN_DIR := $(LAYOUT_DIR)/scan
-ROUTED_PICTURE := $(BUILD)/$(DESIGN_TOP)_routed.png
+ROUTED_PICTURE ?= $(BUILD)/$(DESIGN_TOP)_routed.png
 
 .PHONY: cts groute route eco final views picture-routed check-clock check-vt port-timing scan-enable-tree scan-shift signoff
 
@@ -24,6 +24,10 @@ VIEWS_INPUTS := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/fi
   scripts/check_views.tcl scripts/check_view_timing.tcl scripts/check_view_gds.py scripts/power_model.py \
   scripts/power_sources.py $(SIGNOFF_LIMITS) $(wildcard $(SIGNOFF_REPORT))
 
+# The stage rules serve a folder that the flow builds. The patched layout's folder has the patch stage's own
+# rules, so a make that checks that folder sets LAYOUT_STAGES=0 and leaves these out.
+LAYOUT_STAGES ?= 1
+ifneq ($(LAYOUT_STAGES),0)
 $(LAYOUT_DIR)/cts.sha: FORCE | $(LAYOUT_DIR)/place.odb
 	@$(call stage_hash,$(CTS_INPUTS))
 $(LAYOUT_DIR)/groute.sha: FORCE | $(LAYOUT_DIR)/cts.odb
@@ -34,9 +38,11 @@ $(LAYOUT_DIR)/eco.sha: FORCE | $(LAYOUT_DIR)/route.odb
 	@$(call stage_hash,$(ECO_INPUTS))
 $(LAYOUT_DIR)/final.sha: FORCE | $(LAYOUT_DIR)/eco.odb
 	@$(call stage_hash,$(FINAL_INPUTS))
+endif
 $(VIEWS_DIR)/views.sha: FORCE | $(LAYOUT_DIR)/final.odb
 	@$(call stage_hash,$(VIEWS_INPUTS))
 
+ifneq ($(LAYOUT_STAGES),0)
 # Clock tree: trunk, gate copies, trees, tap balance and repair
 cts: $(LAYOUT_DIR)/cts.odb
 $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.sha
@@ -72,6 +78,8 @@ $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sha
 	$(call run_layout_with,flow/final.tcl,$(LAYOUT_DIR)/final.log,SHIFT_SDC=$(SHIFT_SDC))
 	grep -E '^final:' $(LAYOUT_DIR)/final.log
 
+endif
+
 # GDS of the final layout, with the cells' layouts merged in: $(call merge_gds,FOLDER)
 define merge_gds
 	@echo "GDS"
@@ -83,8 +91,10 @@ define merge_gds
 	  --allow-empty '^fakeram' --out $(1)/final.gds > $(1)/gds.log 2>&1 || { cat $(1)/gds.log; exit 1; }
 	cat $(1)/gds.log
 endef
+ifneq ($(LAYOUT_STAGES),0)
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds_merge.py
 	$(call merge_gds,$(LAYOUT_DIR))
+endif
 
 # Hand-off views: constraints as timed, a timing view per corner, each from a session of its own, then the
 # abstract, netlist, parasitics, GDS, slice placement and power model, each read back once it is written

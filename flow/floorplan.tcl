@@ -30,6 +30,19 @@ puts [format "floorplan: %d cells, %d flops to scan, cell area %.1f um2 after sc
 # the die is the integrator's, and sizing the core again from a smaller netlist moved every strap.
 set rows 683
 set sites 5123
+
+# A derivative sets its own outline: FLOORPLAN_ROWS keeps or changes the height, and FLOORPLAN_UTILIZATION
+# (in percent) takes the most whole sites per row at which the cells after scan replacement and the
+# macros still fill at least that share of the core, by the same measure as the block's 63%
+if {[info exists ::env(FLOORPLAN_ROWS)] && $::env(FLOORPLAN_ROWS) ne ""} {
+  set rows $::env(FLOORPLAN_ROWS)
+}
+if {[info exists ::env(FLOORPLAN_UTILIZATION)] && $::env(FLOORPLAN_UTILIZATION) ne ""} {
+  set wanted [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
+  set sites [expr {int(floor(($cell_area + $macro_area) / $wanted / ($rows * $row_height) / $site_width))}]
+  puts [format "floorplan: outline for at least %.1f%% utilization at %d rows: %d sites" \
+    [expr {100 * $wanted}] $rows $sites]
+}
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 puts [format "floorplan: core %.3f x %.3f um (%d rows of %d sites), utilization %.2f%%, aspect %.3f" \

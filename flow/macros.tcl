@@ -45,6 +45,42 @@ foreach name $channel_names {
   set width [expr {[dict get $base_count $name] * $base_width + $spread_width * [dict get $channel_area $name] / $unit_area}]
   dict set channel_width $name [expr {round($width / $site_width) * $site_width}]
 }
+
+# Share the width of a derivative by equal density in the lane regions
+# At 70% utilization the shares above leave the two-lane channels' regions at 104%, since the bases take
+# three quarters of the free width. Each lane channel gets its halos and region margins and a width in
+# proportion to its cells. The window channel keeps its two bases or the span of the histogram pins
+# between the halos of the state columns, whichever is wider, and the east channel keeps one base.
+if {[info exists ::env(FLOORPLAN_CHANNELS)] && $::env(FLOORPLAN_CHANNELS) eq "density"} {
+  set region_margin $::env(FLOORPLAN_REGION_MARGIN)
+  set hist_pins [llength [lsearch -all -glob [lmap term [$block getBTerms] { $term getName }] hist_*]]
+  set hist_span [expr {($hist_pins - 1) * $::env(FLOORPLAN_HIST_PITCH)}]
+  dict set channel_floor window [expr {max(2 * $base_width, $hist_span + 2 * $halo_x)}]
+  dict set channel_floor east $base_width
+  if {[info exists ::env(FLOORPLAN_EAST)] && $::env(FLOORPLAN_EAST) eq "straps"} {
+    dict set channel_floor east [expr {10.0 + 1.6 + $halo_x}]
+  }
+  set lane_area 0.0
+  set lane_overhead 0.0
+  foreach name {lanes0 lanes1 lanes2 lanes3} {
+    set lane_area [expr {$lane_area + [dict get $channel_area $name]}]
+    set lane_overhead [expr {$lane_overhead + 2 * $halo_x + 2 * $region_margin}]
+  }
+  if {[info exists ::env(FLOORPLAN_EAST)] && $::env(FLOORPLAN_EAST) eq "straps"} {
+    dict set channel_floor window [expr {[dict get $channel_floor window] + $base_width - [dict get $channel_floor east]}]
+  }
+  set lane_free [expr {$free_width - [dict get $channel_floor window] - [dict get $channel_floor east] - $lane_overhead}]
+  foreach name $channel_names {
+    if {[dict exists $channel_floor $name]} {
+      set width [dict get $channel_floor $name]
+    } else {
+      set width [expr {2 * $halo_x + 2 * $region_margin + $lane_free * [dict get $channel_area $name] / $lane_area}]
+    }
+    dict set channel_width $name [expr {round($width / $site_width) * $site_width}]
+  }
+  puts [format "macros: channels by density, %.2f um of lane regions for %.1f um2 of lane units (%.1f%% over the rows)" \
+    $lane_free $lane_area [expr {100 * $lane_area / $lane_free / $core_height}]]
+}
 dict set channel_width east [expr {$free_width - [tcl::mathop::+ {*}[lrange [dict values $channel_width] 0 end-1]]}]
 foreach name $channel_names {
   puts [format "macros: channel %-7s %7.1f um2 of units, %6.2f um wide" $name [dict get $channel_area $name] [dict get $channel_width $name]]

@@ -51,11 +51,16 @@ proc place_stream {names edge layers start pitch} {
 }
 
 # Centre the histogram stream over the window channel, where the ingest stands, at 0.288 um
-# At that pitch its 131 pins fit the channel's width, so no input wire crosses a state macro.
+# At that pitch its 131 pins fit the channel's width, so no input wire crosses a state macro. A derivative
+# with a narrower window channel sets a smaller pitch.
+set hist_pitch 0.288
+if {[info exists ::env(FLOORPLAN_HIST_PITCH)] && $::env(FLOORPLAN_HIST_PITCH) ne ""} {
+  set hist_pitch $::env(FLOORPLAN_HIST_PITCH)
+}
 set names [stream_pins hist 128]
 set window_middle [expr {([[[$block findInst u_state_ram0.u_macro] getBBox] xMax] + \
   [[[$block findInst u_state_ram2.u_macro] getBBox] xMin]) / 2.0 / $dbu}]
-place_stream $names north {M5 M7} [expr {$window_middle - ([llength $names] - 1) * 0.288 / 2}] 0.288
+place_stream $names north {M5 M7} [expr {$window_middle - ([llength $names] - 1) * $hist_pitch / 2}] $hist_pitch
 
 # Centre the level stream on the middle channel at the east edge, where its wires leave the columns,
 # and put the field stream below it, beside the field streamer in the east channel, both at 0.576 um

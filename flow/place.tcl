@@ -21,6 +21,12 @@ repair_timing -setup -repair_tns 100
 # Legalize
 detailed_placement
 improve_placement
+
+# Drop the blockages at the mouths of S2 and S3, where a derivative keeps them until now
+# The taps and clock gates under them are fixed, and the placement check counts them as overlaps.
+if {[info exists ::env(FLOORPLAN_MOUTHS)] && $::env(FLOORPLAN_MOUTHS) eq "place"} {
+  foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+}
 check_placement -verbose
 estimate_parasitics -placement
 

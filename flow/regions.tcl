@@ -28,9 +28,13 @@ if {[llength $region_boxes] != [llength $region_names]} {
 # field macros, which their own units read and write, face them. With margins there, crossbar cells
 # settled in the east channel, and their nets crossed columns 6 and 7.
 set halo [expr {round($halo_x * $dbu)}]
+set region_margin 2.0
+if {[info exists ::env(FLOORPLAN_REGION_MARGIN)] && $::env(FLOORPLAN_REGION_MARGIN) ne ""} {
+  set region_margin $::env(FLOORPLAN_REGION_MARGIN)
+}
 foreach name $region_names span $region_boxes {
   lassign $span left right
-  set margin [expr {$name in {window east} ? 0 : round(2.0 * $dbu)}]
+  set margin [expr {$name in {window east} ? 0 : round($region_margin * $dbu)}]
   if {$left > [$core xMin]} { incr left $halo }
   if {$right < [$core xMax]} { incr right -$halo }
   incr left $margin

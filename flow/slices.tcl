@@ -104,6 +104,26 @@ for {set macro 0} {$macro < 8} {incr macro} {
   }
 }
 
+# Find the gaps between the M9 straps, for a derivative that keeps the lane columns off the straps
+# Under a strap every rail has a supply stack, and a lane column in the same gcells at the middle channel's
+# height left the nets along the channel one horizontal track short at global routing.
+set strap_gaps {}
+if {[info exists ::env(FLOORPLAN_LANE_COLUMNS)] && $::env(FLOORPLAN_LANE_COLUMNS) eq "between_straps"} {
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} { lappend straps [list [$box xMin] [$box xMax]] }
+      }
+    }
+  }
+  set straps [lsort -integer -index 0 -unique $straps]
+  foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
+    lappend strap_gaps [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
+  }
+  if {[llength $strap_gaps] == 0} { error "slices: no M9 straps found to keep the lane columns off" }
+}
+
 # Place each lane's histogram register as one column, spread across the channel and centred on the middle
 # of the columns
 for {set lane 0} {$lane < $lanes} {incr lane} {
@@ -111,6 +131,15 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set members [lsearch -all $lane_channel [lindex $lane_channel $lane]]
   set slot [lsearch $members $lane]
   set x [expr {round($west + ($slot + 1.0) / ([llength $members] + 1) * ($east - $west))}]
+  if {[llength $strap_gaps] > 0} {
+    set width [[[dict get $lane_regs $lane,0] getMaster] getWidth]
+    set centre [expr {$x + $width / 2}]
+    set nearest [lindex $strap_gaps 0]
+    foreach gap $strap_gaps { if {abs($gap - $centre) < abs($nearest - $centre)} { set nearest $gap } }
+    set x [expr {$nearest - $width / 2}]
+    puts [format "slices: lane %d column moved %.3f um to the middle of the gap between M9 straps" $lane \
+      [expr {double($nearest - $centre) / $dbu}]]
+  }
   set bottom [expr {$column_middle - 32 * $row_height_dbu}]
   for {set bit 0} {$bit < 64} {incr bit} {
     place_register [dict get $lane_regs $lane,$bit] $x [expr {$bottom + $bit * $row_height_dbu + $row_height_dbu / 2}] 1

@@ -1,6 +1,10 @@
 # Floorplan and scan check
 
 set layout_dir $::env(LAYOUT_DIR)
+
+# Take the floorplan and the scripted sites from the folder that placed the layout
+# The patched layout keeps the base's placement, so its checks read the base's floorplan and sites.
+set reference_dir [expr {[info exists ::env(LAYOUT_REFERENCE)] ? $::env(LAYOUT_REFERENCE) : $layout_dir}]
 set checked_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$layout_dir/place.odb"}]
 set failures 0
 proc check {ok text} {
@@ -15,7 +19,7 @@ proc check {ok text} {
 proc microns {value} { return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
 
 # Utilization and aspect at the floorplan, cells after scan replacement and macros over the core
-read_db $layout_dir/floorplan.odb
+read_db $reference_dir/floorplan.odb
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
@@ -27,10 +31,24 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * $used / $core_area}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-check [expr {abs($utilization - 63.0) <= 0.5}] [format "utilization at the floorplan %.2f%%, 63%% within 0.5" $utilization]
-check [expr {abs($aspect - 1.5) <= 0.01}] [format "core aspect %.3f, 1.5 within 0.01" $aspect]
-check [expr {[$core dx] == round(276.642 * [$block getDbUnitsPerMicron]) && [$core dy] == round(184.410 * [$block getDbUnitsPerMicron])}] \
-  [format "core %.3f x %.3f um, the outline's 276.642 x 184.410 um" [microns [$core dx]] [microns [$core dy]]]
+if {[info exists ::env(FLOORPLAN_UTILIZATION)] && $::env(FLOORPLAN_UTILIZATION) ne ""} {
+
+  # Hold a derivative to its own outline: at least its utilization, in the most whole sites that give it
+  set wanted $::env(FLOORPLAN_UTILIZATION)
+  set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+  set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set wider [expr {100 * $used / ([microns [$core dx]] + $site_width) / [microns [$core dy]]}]
+  check [expr {$utilization >= $wanted}] [format "utilization at the floorplan %.2f%%, at least %s%%" $utilization $wanted]
+  check [expr {$wider < $wanted}] [format "one more site a row gives %.2f%%, below %s%%, so the core is the widest that holds it" $wider $wanted]
+  check [expr {round([microns [$core dy]] / $row_height) == $::env(FLOORPLAN_ROWS)}] \
+    [format "core %.3f um high, %d rows, %s expected" [microns [$core dy]] [expr {round([microns [$core dy]] / $row_height)}] $::env(FLOORPLAN_ROWS)]
+  puts [format "check: core %.3f x %.3f um, aspect %.3f" [microns [$core dx]] [microns [$core dy]] $aspect]
+} else {
+  check [expr {abs($utilization - 63.0) <= 0.5}] [format "utilization at the floorplan %.2f%%, 63%% within 0.5" $utilization]
+  check [expr {abs($aspect - 1.5) <= 0.01}] [format "core aspect %.3f, 1.5 within 0.01" $aspect]
+  check [expr {[$core dx] == round(276.642 * [$block getDbUnitsPerMicron]) && [$core dy] == round(184.410 * [$block getDbUnitsPerMicron])}] \
+    [format "core %.3f x %.3f um, the outline's 276.642 x 184.410 um" [microns [$core dx]] [microns [$core dy]]]
+}
 ord::clear
 
 # Everything below reads the placed design
@@ -137,7 +155,9 @@ proc edge_order {edge} {
   }
   return [lsort -integer -index 1 $pins]
 }
-foreach stream {hist level field} width {128 64 64} edge {north east east} layers {{M5 M7} {M4 M6} {M4 M6}} pitch {0.288 0.576 0.576} {
+set hist_pitch 0.288
+if {[info exists ::env(FLOORPLAN_HIST_PITCH)] && $::env(FLOORPLAN_HIST_PITCH) ne ""} { set hist_pitch $::env(FLOORPLAN_HIST_PITCH) }
+foreach stream {hist level field} width {128 64 64} edge {north east east} layers {{M5 M7} {M4 M6} {M4 M6}} pitch [list $hist_pitch 0.576 0.576] {
   set expected [list ${stream}_tvalid ${stream}_tlast ${stream}_tready]
   for {set bit 0} {$bit < $width} {incr bit} { lappend expected ${stream}_tdata\[$bit\] }
   set order [edge_order $edge]

@@ -1,9 +1,13 @@
 # Bit-sliced placement check
 
 set layout_dir $::env(LAYOUT_DIR)
+
+# Take the floorplan and the scripted sites from the folder that placed the layout
+# The patched layout keeps the base's placement, so its checks read the base's floorplan and sites.
+set reference_dir [expr {[info exists ::env(LAYOUT_REFERENCE)] ? $::env(LAYOUT_REFERENCE) : $layout_dir}]
 set lanes $::env(LANES)
 set checked_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$layout_dir/place.odb"}]
-set sites_file $layout_dir/slices.tsv
+set sites_file $reference_dir/slices.tsv
 set failures 0
 proc check {ok text} {
   global failures
