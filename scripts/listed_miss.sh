@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
-# Run a check, and let it fail only where signoff/pending lists it
+# Run a check, and let it fail only where tb/pending lists it
 key="$1"
 shift
 if "$@"; then
   exit 0
 fi
-if [ -f signoff/pending ] && grep -q "^${key}[[:space:]]" signoff/pending; then
-  echo "ci: $key failed and is a listed miss: $(grep "^${key}[[:space:]]" signoff/pending | sed 's/^[^[:space:]]*[[:space:]]*//')"
+if [ -f tb/pending ] && grep -q "^${key}[[:space:]]" tb/pending; then
+  echo "ci: $key failed and is a listed miss: $(grep "^${key}[[:space:]]" tb/pending | sed 's/^[^[:space:]]*[[:space:]]*//')"
   exit 0
 fi
-echo "ci: $key failed and signoff/pending does not list it"
+echo "ci: $key failed and tb/pending does not list it"
 exit 1
