@@ -18,7 +18,7 @@ include tb/bench.mk
 include tests/power/power.mk
 
 .PHONY: all synth floorplan global place picture check-floorplan check-slices column-crossings early clean FORCE
-.PHONY: ci model-tests signoff-front flow-slack final-checks final-equiv
+.PHONY: ci model-tests signoff-front flow-slack final-checks final-equiv layouts layouts-block layouts-compact
 
 # Stage inputs
 # A stage reruns when the content of its inputs changes, not their dates. Each stage's .sha file is
@@ -32,15 +32,17 @@ PLACE_INPUTS := $(LAYOUT_DIR)/global.sha flow/place.tcl flow/reports.tcl tools/r
 # Settings of the floorplan stage, which a derivative gives on make's command line (empty for the block)
 # They reach the layout scripts through the environment and enter every stage's hash when set.
 FLOORPLAN_VARIABLES := FLOORPLAN_ROWS FLOORPLAN_UTILIZATION FLOORPLAN_CHANNELS FLOORPLAN_REGION_MARGIN FLOORPLAN_HIST_PITCH \
-  FLOORPLAN_LANE_COLUMNS FLOORPLAN_RESET_SITE FLOORPLAN_MOUTHS FLOORPLAN_EAST
+  FLOORPLAN_LANE_COLUMNS FLOORPLAN_RESET_SITE FLOORPLAN_MOUTHS FLOORPLAN_EAST \
+  FLOORPLAN_MARGIN_SIDES FLOORPLAN_LANE_ROWS FLOORPLAN_MOUTH_ROWS FLOORPLAN_GATE_CLEAR FLOORPLAN_STRAP_SHIFT GROUTE_M3_ADJUSTMENT \
+  GROUTE_UPPER_ADJUSTMENT
 $(foreach variable,$(FLOORPLAN_VARIABLES),$(eval $(variable) ?=))
 export $(FLOORPLAN_VARIABLES)
 FLOORPLAN_SETTINGS = $(strip $(foreach variable,$(FLOORPLAN_VARIABLES),$(if $($(variable)),$(variable)=$($(variable)))))
 
 define stage_hash
 	mkdir -p $(@D)
-	{ echo LANES=$(LANES)$(if $(FLOORPLAN_SETTINGS), $(FLOORPLAN_SETTINGS)); sha256sum $(1); } | sha256sum > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	new=$@.$$$$.new; { echo LANES=$(LANES)$(if $(FLOORPLAN_SETTINGS), $(FLOORPLAN_SETTINGS)); sha256sum $(1); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(SYNTH_DIR)/synth.sha: FORCE
@@ -115,30 +117,44 @@ early: $(LAYOUT_DIR)/place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff/early
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(ECO_DIR) $(BUILD)/eco $(BUILD)/signoff/early $(BUILD)/$(DESIGN_TOP)_placed.png \
-	  $(BUILD)/$(DESIGN_TOP)_routed.png
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(ECO_DIR) $(COMPACT_DIR) $(BUILD)/eco $(BUILD)/signoff/early \
+	  $(BUILD)/signoff/early_compact $(BUILD)/$(DESIGN_TOP)_placed.png $(BUILD)/$(DESIGN_TOP)_routed.png \
+	  $(BUILD)/$(DESIGN_TOP)_compact_routed.png
 
 # Reference model tests
 model-tests:
 	python3 -m unittest discover -s tests/model -v
 
-# Sign-off groups that need only the sources: lock, design and bench of the base, and of the ECO with its
-# mutants and coverage, since the changed RTL is the one that ships
+# Sign-off groups that need only the sources: lock, design and bench of the base, of the ECO with its
+# mutants and coverage, since the changed RTL is the one that ships, and of the derivative
 signoff-front: eco-source
 	@failed=""; \
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench -j $(TOOL_THREADS) \
 	  --out $(BUILD)/signoff/front || failed="$$failed base"; \
 	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench,mutants,coverage -j $(TOOL_THREADS) \
 	  --out $(BUILD)/signoff/front_eco || failed="$$failed eco"; \
+	signoff run signoff/$(DESIGN_TOP)_compact.toml --only lock,design,bench -j $(TOOL_THREADS) \
+	  --out $(BUILD)/signoff/front_compact || failed="$$failed compact"; \
 	if [ -n "$$failed" ]; then echo "signoff-front: FAILED:$$failed"; exit 1; fi
 
 # Slack and electrical figures of the flow's final layouts, and the checks on their databases
 flow-slack:
 	scripts/listed_miss.sh flow-slack python3 scripts/check_flow_slack.py $(LAYOUT_DIR)/final.log
 	scripts/listed_miss.sh flow-slack-eco python3 scripts/check_flow_slack.py $(ECO_DIR)/final.log
+	scripts/listed_miss.sh flow-slack-compact python3 scripts/check_flow_slack.py $(COMPACT_DIR)/final.log
 final-checks:
 	CHECK_DB=$(LAYOUT_DIR)/final.odb $(MAKE) --no-print-directory check-floorplan check-slices
-	CHECK_DB=$(ECO_DIR)/final.odb $(MAKE) --no-print-directory check-floorplan check-slices
+	$(MAKE) --no-print-directory eco-check-floorplan eco-check-slices
+	CHECK_DB=$(COMPACT_DIR)/final.odb $(MAKE) --no-print-directory compact-check-floorplan compact-check-slices
+
+# The base and the ECO, and the derivative, side by side
+# The copy that both read is written first, so that the two makes do not write it at once.
+layouts: eco-source
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse layouts-block layouts-compact
+layouts-block:
+	$(MAKE) --no-print-directory base eco
+layouts-compact:
+	$(MAKE) --no-print-directory compact
 
 # Equivalence of the ECO netlist with the changed RTL, and of the patched layout's netlist with the ECO netlist
 # The base's own proof is left to make equiv-final, since make base holds its layout to the signed-off one.
@@ -147,8 +163,8 @@ final-equiv:
 	  $(MAKE) --no-print-directory equiv-patch PATCH_GOLDEN=$(ECO_DIR)/synth.v PATCH_NETLIST=$(ECO_DIR)/final.v'
 
 # Continuous integration, the README's test command
-CI_STEPS := model-tests unit four-state eco-model-tests eco-unit eco-four-state signoff-front place early base eco \
-  flow-slack final-checks final-equiv
+CI_STEPS := model-tests unit four-state eco-model-tests eco-unit eco-four-state signoff-front place early layouts \
+  compact-early flow-slack final-checks final-equiv
 ci:
 	@for step in $(CI_STEPS); do echo "ci: $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

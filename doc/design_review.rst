@@ -625,3 +625,96 @@ findings, most severe first, with what was done:
      - SLVT spare gates raise the SLVT share and leakage.
      - Kept. The base's SLVT share is measured by ``make check-vt``.
      - ``make check-vt``.
+
+Review of the compact derivative
+--------------------------------
+
+The plan of release 1.5's derivative (floorplan, *Compact derivative*) was
+reviewed after its first placements and before any detailed routing, by a
+reviewer who had no part in it and was given only the requirements and the
+floorplan document. The reviewer worked the lane slices in the narrowest lane
+channel, the hold buffers at the histogram pins, the M6 tracks over the
+busiest column, the drop at the higher density, the clock trunk and the pins
+per edge length through the plan, and checked its arithmetic. The findings,
+most severe first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - severity
+     - failing case
+     - what was done
+     - covered by
+   * - 1
+     - serious
+     - Region margins of 1 um can't hold the capture registers: a ``DFFHQNx1``
+       is 1.08 um wide and its scan flop wider, so in the 128 rows beside each
+       histogram macro's read pins the crossbar, the write bus and the hold
+       buffers have no margin left.
+     - The margin is the block's 2 um on the side that a column's pins face,
+       and none on the back of a column, where no pin stands. Each lane
+       channel has one of each, so the lane regions keep their width.
+     - Runs record of the derivative, run 5; ``make compact-check-slices``.
+   * - 2
+     - serious
+     - The outline is 1.358:1 at 70%, where the requirements ask for 1.5:1 at
+       63%, and ``make check-floorplan`` holds those.
+     - The derivative's outline is release 1.5's own target: at least 70% at
+       683 rows, the widest such core, and a die goal of 48,063 um2 in its
+       sign-off configuration. The check holds the derivative to these, and
+       the block to 1.5:1 and 63%. The README lists the aspect as a departure
+       from the block's outline target.
+     - ``make compact-check-floorplan``; sign-off goal ``die_area_um2``.
+   * - 3
+     - moderate
+     - The lane regions fill 74 to 76%, above the target density of 0.7.
+     - The placer raises the target density of those regions to 0.77 by
+       itself, which the plan now says.
+     - Global placement log of each run.
+   * - 4
+     - moderate
+     - The plan compares the drop with the whole 2% although the requirements
+       share the drop between the levels of a hierarchy.
+     - The 2% is the block's share as the specification's limits give it
+       (``ir_drop_pct``); the plan says so.
+     - Sign-off's ir check of the derivative.
+   * - 5
+     - minor
+     - The estimate of the drop took a bump count in proportion to area and a
+       starting drop found nowhere in the plan.
+     - The plan counts the bumps that the derivative's die holds and starts
+       from release 1.4's measured 6.88 mV.
+     - Sign-off's ir check of the derivative.
+   * - 6
+     - minor
+     - The spare rule, one column for each 16 um of channel width, gives 120
+       modules, not 108.
+     - The rule counts the width of a channel's rows between the halos, which
+       gives the 108 that the flow placed. The plan says so.
+     - Global placement log.
+   * - 7
+     - minor
+     - The south edge holds 35 pins, not 33.
+     - Corrected.
+     - ``make compact-check-floorplan`` (pin edges).
+   * - 8
+     - minor
+     - The outline rule was stated the wrong way round: the fewest sites.
+     - The most whole sites that still give at least 70%.
+     - ``make compact-check-floorplan``, which also checks that one more site
+       drops below 70%.
+   * - 9
+     - minor
+     - The trunk's branch buffers at the die's middle would stand in the
+       mouth of column 4, where no rows are.
+     - The clock tree stage puts them 2 um either side of the middle of the
+       channel nearest the die's middle, the window channel, which the plan
+       now says.
+     - Clock tree log.
+
+The reviewer found sound: the lane columns between the straps, the histogram
+inputs' hold buffers in the window region, the field macros' hold buffers in
+the east region, the M6 supply over column 4, the clock trunk's length, the
+pin pitches on every edge, and the outline's and channels' arithmetic.

@@ -429,8 +429,8 @@ Clock tree
 ----------
 
 The trunk runs from a root buffer at the clock pin up the west lane channel
-to the middle channel, east along it at y = 94.4 um to two branch buffers at
-the die's middle, and to a tap buffer in each of the six channels between the
+to the middle channel, east along it at y = 94.4 um to two branch buffers 2 um
+either side of the middle of the channel nearest the die's middle, and to a tap buffer in each of the six channels between the
 columns. The tree builder builds the gated trees first, under the gates of the
 lanes, the window, the ingest, the streamers, the eight capture registers and
 the two configuration register groups, and then the trees under the taps,
@@ -592,20 +592,25 @@ standard cells after synthesis     81,517                  81,790
 flops                              13,691                  13,711
 cell area after scan replacement   12,614.4 um2            12,655.9 um2
 macro area                         19,662.7 um2            19,662.7 um2
-rows                               683                     683
-sites a row                        5,123                   4,636
-core                               276.642 x 184.410 um    250.344 x 184.410 um
+rows                               683                     685
+sites a row                        5,123                   4,622
+core                               276.642 x 184.410 um    249.588 x 184.950 um
 utilization                        63.27%                  70.01%
-aspect                             1.500                   1.358
-die                                280.962 x 188.730 um    254.664 x 188.730 um
-die area                           53,025.96 um2           48,062.71 um2
+aspect                             1.500                   1.349
+die                                280.962 x 188.730 um    253.908 x 189.270 um
+die area                           53,025.96 um2           48,057.17 um2
 =================================  ======================  ======================
 
-The die is 9.4% smaller. The height stays at 683 rows. The macro columns take
-168 um of it, and the middle channel the remaining 16.4 um, which carries the
-nets between the channels and the clock trunk (Middle channel). Fewer rows
-would narrow that channel, where global routing of the block was fullest, so
-the derivative gives up width alone, and the aspect falls to 1.36.
+The die is 9.4% smaller. The macro columns take 168 um of the height, and the
+middle channel the rest, which carries the nets between the channels and the
+clock trunk (Middle channel). Fewer rows would narrow that channel, where
+global routing of the block was fullest, so the derivative gives up width
+alone. At 683 rows (4,636 sites, a core of 250.344 um, 70.01%) the narrower
+channels on both sides of the middle channel left global routing one or two
+tracks short at the corners of S0 and S2 in every trial, whatever was moved
+there (runs record of the derivative). Two more rows, 685, widen the middle
+channel from 16.39 to 16.92 um, about 11 M4 and 8 M6 tracks, for 0.54 um of
+height and 0.76 um less width, and the aspect falls to 1.35.
 
 Channels
 ~~~~~~~~
@@ -618,60 +623,73 @@ their cells overfill.
 =========  ==============  ==============  ========  ===============  ==========
 channel    unit area       block's rule    region    region density   derivative
 =========  ==============  ==============  ========  ===============  ==========
-lanes A    1,368.0 um2     18.52 um        11.93 um  68%              15.66 um
-lanes B    2,732.6 um2     22.41 um        15.82 um  104%             26.73 um
+lanes A    1,368.0 um2     18.52 um        11.93 um  68%              15.55 um
+lanes B    2,732.6 um2     22.41 um        15.82 um  104%             26.46 um
 window     2,469.1 um2     36.23 um        33.64 um  --               33.80 um
-lanes C    1,366.0 um2     18.47 um        11.88 um  68%              15.66 um
-lanes D    2,738.1 um2     22.41 um        15.82 um  104%             26.78 um
+lanes C    1,366.0 um2     18.47 um        11.88 um  68%              15.55 um
+lanes D    2,738.1 um2     22.41 um        15.82 um  104%             26.51 um
 east       204.4 um2       15.15 um        13.86 um  --               14.56 um
 =========  ==============  ==============  ========  ===============  ==========
 
+The block's rule is shown at 683 rows, where it was tried. The derivative's
+widths are those at 685 rows.
+
 Global placement refused the block's rule (104% in lanes B). The derivative
-therefore shares by density. Each lane channel gets its two halos and two
-region margins and a width in proportion to its units. The window channel
-gets its two bases or the span of the histogram pins between the halos of the
-state columns, whichever is wider, and the east channel one base. The region
-margins beside the lane channels' macros drop from 2 um to 1 um, and the
-histogram pins from 0.288 um to 0.24 um apart. The lane regions then fill
-74 to 76% at global placement, the window region 54%, the east region 10%,
-and the cells of no channel 55% of the space left to them. The block's lane
-B region filled about 70%. The target density of global placement stays 0.7.
+therefore shares by density. Each lane channel gets its two halos, one region
+margin and a width in proportion to its units. The margin is the block's 2 um
+on the side that a column's pins face, where the capture registers, the
+crossbar, the histogram write bus and the hold buffers stand. The back of a
+column has no pins and gets no margin. Every lane channel has one side of
+each. The window channel gets its two bases or the span of the histogram pins
+between the halos of the state columns, whichever is wider, and the east
+channel one base. The histogram pins stand 0.24 um apart instead of 0.288 um.
+The lane regions then fill 74 to 76% at global placement, and the placer
+raises its target density of 0.7 to 0.77 in them by itself. The window region
+fills 54% and the east region 10%. The block's lane B region filled about
+70%.
 
 What the narrower channels leave
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Lane slices
-    Lanes A and C are 15.66 um wide, 11.07 um of region between the 1 um
-    margins. The capture registers stand in the margin beside each histogram
-    macro's read pins, one register a row, as in the block. The lane's
-    histogram column stands in the middle of the gap between two M9 straps
-    nearest the middle of the region, since a column under a strap put 64
-    registers beside its supply stacks at the middle channel's height, and
-    global routing left one horizontal track over there. Each column moves
-    0.3 to 2.2 um.
+    Lanes A and C are 15.55 um wide, 10.96 um of region beside a 2 um margin.
+    The capture registers stand in the margin beside each histogram macro's
+    read pins, one register a row, as in the block. The lane's histogram
+    column stands in the middle of the gap between the two M9 straps nearest
+    its place in the region, since a column under a strap put 64 registers
+    beside the strap's supply stacks, and global routing left a horizontal
+    track over there. Each column moves 0.1 to 2.2 um. The column is split at
+    the middle channel, bits 0 to 31 below it and 32 to 63 above it, because
+    the nets between the channels cross the narrow lane channels at the
+    middle channel's height, and in lanes C the registers there left them a
+    track short (runs record of the derivative).
 
 Hold buffers in front of the macro pins
-    A macro input can need several hold buffers. They stand in the 1 um
-    margins and at the regions' edges, which global placement fills to
-    74 to 76%, so the placement stage's legalizer shares that room with the
-    lane logic. The east channel, at 10%, has room for every field macro's.
+    A macro input can need several hold buffers. Beside the histogram macros
+    they stand in the 2 um margins, in the rows that the capture registers
+    leave, and at the regions' edges. The window region, at 54%, has room for
+    the state macros' and for the histogram inputs', and the east region, at
+    10%, for every field macro's.
 
 Supply straps
     The M9 straps keep their 10 um step and 1.6 um width, centred in the
-    narrower core from x = 4.032 um. A channel's rows cross a strap of each
-    net when they are at least 11.6 um wide. The narrowest rows are those of
-    lanes A and C, 13.07 um between the halos.
+    narrower core. A channel's rows cross a strap of each net when they are
+    at least 11.6 um wide. Lanes A and C have 12.96 um between the halos.
+    In the middle channel, where the rows stop 3 um short of the columns,
+    the rows of lanes A and C are narrower, 9.6 um, and still cross one strap
+    of each net at the straps' positions.
 
 Spare modules
-    A channel gets a column of modules for each 16 um of its width or part
-    of it, so lanes A and C get one column each instead of two: 108 modules
+    A channel gets a column of modules for each 16 um of the width of its
+    rows between the halos, or part of it. Lanes A and C and the window
+    channel get one column fewer than in the block: 108 modules
     in place of 144 (2,700 cells, 216 flops), and every sampled row site lies
-    within 21.9 um of a module of each type (21.2 um in the block).
+    within 22.2 um of a module of each type (21.2 um in the block).
 
 Pins on the shorter north edge
     The 131 histogram pins span 31.2 um at 0.24 um, over the window channel's
-    31.2 um of rows, from x = 96.0 to 127.2 um. Each layer has a pin every
-    0.48 um, ten M5 and seven or eight M7 tracks. The 33 scan, clock and
+    31.2 um of rows, from x = 95.6 to 126.8 um. Each layer has a pin every
+    0.48 um, ten M5 and seven or eight M7 tracks. The 35 scan, clock and
     reset pins share the south edge's 250 um as before, and the east edge
     keeps its height and its 134 pins.
 
@@ -689,17 +707,25 @@ given up.
 Power and clock
 ~~~~~~~~~~~~~~~
 
-The power is the block's, about 104 mW at the workload, in a core 9.4%
+The power is release 1.4's, 104.04 mW at the workload, in a core 9.4%
 smaller. The bump sites follow the block's plan: a 16 um pad every 40 um on
 each rail, on the M9 straps, written by ``scripts/power_sources.py`` from the
 derivative's final DEF into ``signoff/power_sources_compact.toml``. The
 block's own sites can't serve, because sign-off feeds a net at points on its
-wires, and the derivative's straps lie 1.85 um east of the block's and end at
-x = 252.5 um, short of the block's last column of bumps. The narrower die
-holds fewer bumps for the same current, about 10% more a bump, so the drop
-should rise from 6.9 mV to about 7.6 mV on the worse rail, against 14 mV.
+wires, and the derivative's straps, centred in its own core, lie 1.47 um east
+of the block's and end short of the block's last column of bumps. The narrower die
+loses whole columns of bumps: 35 VDD and 24 VSS bumps instead of 35 and 32.
+The VSS bumps each carry a third more current, so release 1.4's measured
+6.88 mV on VSS should become about 9.2 mV, against the 14 mV (2%) that the
+specification's limits give the block as its share of the chip's drop.
 
-The clock trunk runs along the middle channel as in the block, 26 um shorter,
+Every macro clock gate stands 5.5 um out from its macro's pin edge instead of
+3.5 um. At 3.5 um the gates of S0 and S2, with their two supply stacks, stood
+beside the line of stacks at the outer edge of the pin band, in the row below
+the middle channel through which the window's nets climb into it, and global
+routing left a vertical track over there.
+
+The clock trunk runs along the middle channel as in the block, 27 um shorter,
 with a tap in each of the six channels. The reset synchronizer's output
 register is fixed at the middle of the window channel before global
 placement. Left to the placer, which leaves so wide a net out, it followed

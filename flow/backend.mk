@@ -182,30 +182,41 @@ scan-shift: $(LAYOUT_DIR)/final.odb tests/scan/chains.tcl tests/scan/scan_shift_
 	  $(call run_scan_shift,$$corner,$$delays,$(SCAN_FILES),$(SCAN_DIR)) || failed=$$((failed + 1)); \
 	done; test $$failed -eq 0
 
-# Sign-off: the base and the ECO to GDS, sign-off of both, then the hand-off views and the own checks
-# The configurations run one after the other, since one run takes most of the memory of a 48 GB machine
-# (SIGNOFF_ARGS=--record renews both run records). The views and the picture come from the patched layout, which is
-# the release, and the views follow the ECO's sign-off run because the power model takes its workload
-# power from that run's report. The own checks run on both layouts, the ECO's through a make that takes
-# its final database as built. Every check runs even when an earlier one fails, and the target fails
-# unless both verdicts are SIGNOFF PASS and every check passed.
+# Sign-off: the base, the ECO and the derivative to GDS, sign-off of each, then the hand-off views and the own checks
+# One run takes 20 to 24 GB and two at once about 32 GB of a 48 GB machine, so the base and the ECO run one
+# after the other while the derivative runs beside them (SIGNOFF_ARGS=--record renews the run records). The
+# views and pictures come from the two layouts that ship, the patched layout and the derivative, after their
+# sign-off runs, because the power model takes its workload power from the run's report. The own checks run
+# on every layout, each through its own targets. Every check runs even when an earlier one fails, and the
+# target ends with one line for each configuration and fails unless every line passes.
 SIGNOFF_CHECKS := check-clock check-vt scan-shift scan-enable-tree check-slices check-floorplan
-ECO_CHECK_MAKE = $(MAKE) --no-print-directory -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final.gds LAYOUT_DIR=$(ECO_DIR) \
-  SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN_TOP)_eco/report.json
 SIGNOFF_ARGS ?=
-signoff: base eco
-	@failed=""; \
-	for config in $(DESIGN_TOP) $(DESIGN_TOP)_eco; do \
-	  signoff run signoff/$$config.toml -j $(TOOL_THREADS) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_$$config.log; \
-	  tail -1 $(BUILD)/signoff_$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-$$config"; \
+signoff: base eco compact
+	@rm -f $(BUILD)/signoff_*.log
+	@{ signoff run signoff/$(DESIGN_TOP).toml -j $(TOOL_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$(DESIGN_TOP).log 2>&1; \
+	  signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(TOOL_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$(DESIGN_TOP)_eco.log 2>&1; } & \
+	signoff run signoff/$(DESIGN_TOP)_compact.toml -j $(TOOL_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$(DESIGN_TOP)_compact.log 2>&1; \
+	wait
+	@base=""; eco=""; compact=""; \
+	for config in $(DESIGN_TOP) $(DESIGN_TOP)_eco $(DESIGN_TOP)_compact; do \
+	  echo "signoff: $$config"; sed -n '/^PASS\|^FAIL\|^OPEN\|^N\/A\|^SIGNOFF/p' $(BUILD)/signoff_$$config.log; \
 	done; \
-	$(ECO_CHECK_MAKE) views || failed="$$failed views"; \
-	$(ECO_CHECK_MAKE) picture-routed || failed="$$failed picture-routed"; \
+	tail -1 $(BUILD)/signoff_$(DESIGN_TOP).log | grep -q '^SIGNOFF PASS' || base="$$base sign-off"; \
+	tail -1 $(BUILD)/signoff_$(DESIGN_TOP)_eco.log | grep -q '^SIGNOFF PASS' || eco="$$eco sign-off"; \
+	tail -1 $(BUILD)/signoff_$(DESIGN_TOP)_compact.log | grep -q '^SIGNOFF PASS' || compact="$$compact sign-off"; \
+	$(MAKE) --no-print-directory eco-views || eco="$$eco views"; \
+	$(MAKE) --no-print-directory eco-picture-routed || eco="$$eco picture-routed"; \
+	$(MAKE) --no-print-directory compact-views || compact="$$compact views"; \
+	$(MAKE) --no-print-directory compact-picture-routed || compact="$$compact picture-routed"; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  CHECK_DB=$(LAYOUT_DIR)/final.odb $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	  CHECK_DB=$(ECO_DIR)/final.odb $(ECO_CHECK_MAKE) $$check || failed="$$failed $$check-eco"; \
+	  CHECK_DB=$(LAYOUT_DIR)/final.odb $(MAKE) --no-print-directory $$check || base="$$base $$check"; \
+	  $(MAKE) --no-print-directory eco-$$check || eco="$$eco $$check"; \
+	  CHECK_DB=$(COMPACT_DIR)/final.odb $(MAKE) --no-print-directory compact-$$check || compact="$$compact $$check"; \
 	done; \
-	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
-	$(MAKE) --no-print-directory eco-four-state || failed="$$failed four-state-eco"; \
-	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
-	echo "signoff: SIGNOFF PASS for both configurations, and every own check passed"
+	$(MAKE) --no-print-directory four-state || base="$$base four-state"; \
+	$(MAKE) --no-print-directory eco-four-state || { eco="$$eco four-state"; compact="$$compact four-state"; }; \
+	for config in base eco compact; do \
+	  eval "failed=\$$$$config"; \
+	  if [ -n "$$failed" ]; then echo "signoff: $$config FAILED:$$failed"; else echo "signoff: $$config SIGNOFF PASS, and every own check passed"; fi; \
+	done; \
+	test -z "$$base$$eco$$compact"

@@ -47,16 +47,18 @@ source flow/spares.tcl
 # the result assembler's cells packed into the corner, global routing left one or two vertical tracks over.
 # Repair buffers may still stand there, so the blockages go once the cells are spread.
 set mouth_blockages {}
+set mouth_rows 10
+if {[info exists ::env(FLOORPLAN_MOUTH_ROWS)] && $::env(FLOORPLAN_MOUTH_ROWS) ne ""} { set mouth_rows $::env(FLOORPLAN_MOUTH_ROWS) }
 foreach name {u_state_ram2 u_state_ram3} {
   set box [[$block findInst $name.u_macro] getBBox]
   set right [expr {[$box xMin] - round($halo_x * $dbu)}]
   set left [expr {$right - round(4.0 * $dbu)}]
   if {[$box yMax] < ([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2} {
     set top [$box yMax]
-    set bottom [expr {$top - round(10 * $row_height * $dbu)}]
+    set bottom [expr {$top - round($mouth_rows * $row_height * $dbu)}]
   } else {
     set bottom [$box yMin]
-    set top [expr {$bottom + round(10 * $row_height * $dbu)}]
+    set top [expr {$bottom + round($mouth_rows * $row_height * $dbu)}]
   }
   lappend mouth_blockages [odb::dbBlockage_create $block $left $bottom $right $top]
   puts [format "global: no cells at %.3f .. %.3f, %.3f .. %.3f um during spreading" [expr {double($left) / $dbu}] \

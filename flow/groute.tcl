@@ -31,10 +31,17 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 # on them to the multiplexers beside the lower macro's read pins, and they have no pin access.
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.20
+if {[info exists ::env(GROUTE_M3_ADJUSTMENT)] && $::env(GROUTE_M3_ADJUSTMENT) ne ""} {
+  set_global_routing_layer_adjustment M3 $::env(GROUTE_M3_ADJUSTMENT)
+}
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.05
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.05
+if {[info exists ::env(GROUTE_UPPER_ADJUSTMENT)] && $::env(GROUTE_UPPER_ADJUSTMENT) ne ""} {
+  set_global_routing_layer_adjustment M5 $::env(GROUTE_UPPER_ADJUSTMENT)
+  set_global_routing_layer_adjustment M7 $::env(GROUTE_UPPER_ADJUSTMENT)
+}
 
 # Route globally and stop on any overflow
 # The router writes its congestion report only when routes are left over the adjusted capacity.

@@ -7,6 +7,9 @@
 # the logic of its enable to it, rather than leaving that logic where the placer first put the gate.
 set gate_master [$db findMaster ICGx5_ASAP7_75t_L]
 set gate_clear [expr {round(3.5 * $dbu)}]
+if {[info exists ::env(FLOORPLAN_GATE_CLEAR)] && $::env(FLOORPLAN_GATE_CLEAR) ne ""} {
+  set gate_clear [expr {round($::env(FLOORPLAN_GATE_CLEAR) * $dbu)}]
+}
 
 set placed_gates 0
 foreach inst [$block getInsts] {

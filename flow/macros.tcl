@@ -52,7 +52,8 @@ foreach name $channel_names {
 # proportion to its cells. The window channel keeps its two bases or the span of the histogram pins
 # between the halos of the state columns, whichever is wider, and the east channel keeps one base.
 if {[info exists ::env(FLOORPLAN_CHANNELS)] && $::env(FLOORPLAN_CHANNELS) eq "density"} {
-  set region_margin $::env(FLOORPLAN_REGION_MARGIN)
+  set region_margin [expr {[info exists ::env(FLOORPLAN_REGION_MARGIN)] && $::env(FLOORPLAN_REGION_MARGIN) ne "" ? $::env(FLOORPLAN_REGION_MARGIN) : 2.0}]
+  set margin_sides [expr {[info exists ::env(FLOORPLAN_MARGIN_SIDES)] && $::env(FLOORPLAN_MARGIN_SIDES) eq "pins" ? 1 : 2}]
   set hist_pins [llength [lsearch -all -glob [lmap term [$block getBTerms] { $term getName }] hist_*]]
   set hist_span [expr {($hist_pins - 1) * $::env(FLOORPLAN_HIST_PITCH)}]
   dict set channel_floor window [expr {max(2 * $base_width, $hist_span + 2 * $halo_x)}]
@@ -64,7 +65,7 @@ if {[info exists ::env(FLOORPLAN_CHANNELS)] && $::env(FLOORPLAN_CHANNELS) eq "de
   set lane_overhead 0.0
   foreach name {lanes0 lanes1 lanes2 lanes3} {
     set lane_area [expr {$lane_area + [dict get $channel_area $name]}]
-    set lane_overhead [expr {$lane_overhead + 2 * $halo_x + 2 * $region_margin}]
+    set lane_overhead [expr {$lane_overhead + 2 * $halo_x + $margin_sides * $region_margin}]
   }
   if {[info exists ::env(FLOORPLAN_EAST)] && $::env(FLOORPLAN_EAST) eq "straps"} {
     dict set channel_floor window [expr {[dict get $channel_floor window] + $base_width - [dict get $channel_floor east]}]
@@ -74,7 +75,7 @@ if {[info exists ::env(FLOORPLAN_CHANNELS)] && $::env(FLOORPLAN_CHANNELS) eq "de
     if {[dict exists $channel_floor $name]} {
       set width [dict get $channel_floor $name]
     } else {
-      set width [expr {2 * $halo_x + 2 * $region_margin + $lane_free * [dict get $channel_area $name] / $lane_area}]
+      set width [expr {2 * $halo_x + $margin_sides * $region_margin + $lane_free * [dict get $channel_area $name] / $lane_area}]
     }
     dict set channel_width $name [expr {round($width / $site_width) * $site_width}]
   }

@@ -32,13 +32,29 @@ set region_margin 2.0
 if {[info exists ::env(FLOORPLAN_REGION_MARGIN)] && $::env(FLOORPLAN_REGION_MARGIN) ne ""} {
   set region_margin $::env(FLOORPLAN_REGION_MARGIN)
 }
+
+# Find the side of each column that its macros' pins face, for a derivative that keeps margins there alone
+# A lower macro in MY faces east and one in R0 faces west, and the upper ones are their mirror images.
+set pin_side_margins [expr {[info exists ::env(FLOORPLAN_MARGIN_SIDES)] && $::env(FLOORPLAN_MARGIN_SIDES) eq "pins"}]
+set pins_east_edges {}
+set pins_west_edges {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[$inst getOrient] in {MY R180}} { lappend pins_east_edges [[$inst getBBox] xMax] } else { lappend pins_west_edges [[$inst getBBox] xMin] }
+}
 foreach name $region_names span $region_boxes {
   lassign $span left right
   set margin [expr {$name in {window east} ? 0 : round($region_margin * $dbu)}]
+  set left_margin $margin
+  set right_margin $margin
+  if {$pin_side_margins} {
+    if {$left ni $pins_east_edges} { set left_margin 0 }
+    if {$right ni $pins_west_edges} { set right_margin 0 }
+  }
   if {$left > [$core xMin]} { incr left $halo }
   if {$right < [$core xMax]} { incr right -$halo }
-  incr left $margin
-  incr right -$margin
+  incr left $left_margin
+  incr right -$right_margin
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $left [$core yMin] $right [$core yMax]

@@ -124,6 +124,13 @@ if {[info exists ::env(FLOORPLAN_LANE_COLUMNS)] && $::env(FLOORPLAN_LANE_COLUMNS
   if {[llength $strap_gaps] == 0} { error "slices: no M9 straps found to keep the lane columns off" }
 }
 
+# Split each column at the middle channel, in a derivative, with bits 0 to 31 below it and 32 to 63 above
+# The nets between the channels cross the narrow lane channels at the middle channel's height, and the
+# registers there took the horizontal tracks that global routing was one short of.
+set split_columns [expr {[info exists ::env(FLOORPLAN_LANE_ROWS)] && $::env(FLOORPLAN_LANE_ROWS) eq "outside_middle"}]
+set band_low [[[$block findInst u_hist_ram0.u_macro] getBBox] yMax]
+set band_high [[[$block findInst u_hist_ram4.u_macro] getBBox] yMin]
+
 # Place each lane's histogram register as one column, spread across the channel and centred on the middle
 # of the columns
 for {set lane 0} {$lane < $lanes} {incr lane} {
@@ -142,7 +149,11 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   }
   set bottom [expr {$column_middle - 32 * $row_height_dbu}]
   for {set bit 0} {$bit < 64} {incr bit} {
-    place_register [dict get $lane_regs $lane,$bit] $x [expr {$bottom + $bit * $row_height_dbu + $row_height_dbu / 2}] 1
+    set y [expr {$bottom + $bit * $row_height_dbu + $row_height_dbu / 2}]
+    if {$split_columns} {
+      set y [expr {$bit < 32 ? $band_low - (32 - $bit) * $row_height_dbu + $row_height_dbu / 2 : $band_high + ($bit - 32) * $row_height_dbu + $row_height_dbu / 2}]
+    }
+    place_register [dict get $lane_regs $lane,$bit] $x $y 1
   }
 }
 close $layout_sites

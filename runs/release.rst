@@ -394,6 +394,42 @@ streamer's ``entry_data_q[2][62]``::
                                             5.1924   data required time
                                             1.6563   slack (MET)
 
+Figures
+~~~~~~~
+
+The release 1.3 column of the README's target table, moved here when the
+table took release 1.5. The figures come from the release runs above, at
+commit ``e0f0bb2``.
+
+=====================================  =======================  ===============================  ===========================
+target                                 specification's limit    release 1.3                      run
+=====================================  =======================  ===============================  ===========================
+setup, slow corner with 5% OCV         21 ps uncertainty        +7.1 ps (``hist_tvalid`` to      sign-off slack
+                                                                ``ready_q``)
+hold, fast corner                      8 ps uncertainty         +15.0 ps                         sign-off slack
+scan shift                             200 MHz                  met; 855 and 856 flops           sign-off slack,
+                                                                                                 ``make scan-shift``
+scan enable tree                       5 ns, 2.0 ns budget      13,727 ``SE`` pins               ``make scan-enable-tree``
+port budgets                           320 / 285 / 355 ps       met; worst +7.1 ps at            sign-off slack
+                                                                ``hist_tvalid``
+clock insertion delay                  at most 380 ps           340.2 ps slow                    ``make check-clock``
+clock skew, gated and ungated sinks    at most 60 ps            52.9 ps slow, 30.1 typical,      ``make check-clock``
+                                                                21.3 fast
+SLVT share                             at most 28% of cells     21.48% of 100,411                ``make check-vt``
+outline                                1.5:1, 63% utilization   core 276.642 x 184.410 um        ``make check-floorplan``
+routing layers                         signals M1 to M7,        no signal above M7               sign-off routing, frozen
+                                       power M8 and M9
+static IR drop                         at most 2% per rail      VDD 1.06%, VSS 1.11%             sign-off ir
+DRC and LVS                            clean                    0 router violations, DRC and     sign-off routing, drc, lvs
+                                                                LVS pass
+power at the workload                  at most 115 mW           101.76 mW                        sign-off power
+frame time                             282,000 cycles           70,047 cycles                    bench workload
+equivalence                            final netlist equal      pass                             sign-off equiv,
+                                       to the synthesized one                                    ``make final-equiv``
+cells                                  about 80,000 placed      81,517 and 100,411               synthesis, ``check-vt``
+mutants caught                         26 of 30, 14 of 20       29 of 30, 19 of 20               sign-off mutants
+=====================================  =======================  ===============================  ===========================
+
 Release 1.4 candidate
 ---------------------
 

@@ -1,0 +1,128 @@
+Compact derivative
+==================
+
+Release 1.5 lays out release 1.4's function, synthesized afresh from the
+ECO's copy, in an outline for at least 70% starting utilization (floorplan,
+*Compact derivative*). The outline came out at 683 rows of 4,636 sites, a
+core of 250.344 x 184.410 um, 70.01%. Each run below is ``make compact`` (or
+a trial folder of it, ``COMPACT_DIR``) from synthesis to global routing, and
+the global-routing stage stops on any overflow before it repairs. The figures
+are the flow's own lines: the placement stage's setup WNS with ideal clocks,
+the clock tree stage's slow setup WNS, and the overflow that ended global
+routing.
+
+First placement
+---------------
+
+The block's rule (a base of 14.58 um a channel, two for the window, the rest
+by unit area) left 31.1 um to share and gave lanes B and D 22.41 um. Global
+placement stopped at once::
+
+    Utilization 103.908 % exceeds 100% in region lanes1.
+
+The derivative's channels are shared by equal density in the lane regions
+since (run 2 onwards, floorplan document).
+
+Runs
+----
+
+===  ====================================================  ==========  ==========  =====================================
+run  change                                                place WNS   tree WNS    global routing
+===  ====================================================  ==========  ==========  =====================================
+1    the block's channel rule                              stopped     --          --
+2    channels by density, 1 um margins both sides,         -68.4 ps    -93.0 ps    13 edges, 1 track, horizontal, in
+     histogram pins at 0.24 um                                                     lanes C at mid height (x = 153.3)
+3    lane columns between M9 straps, reset register        -22.9 ps    -83.3 ps    1 edge, 1 track, vertical, at S3's
+     fixed in the window channel                                                   clock gate
+4a   run 3, east channel at the strap minimum and the      -6.9 ps     -30.6 ps    2 edges, up to 2 tracks, vertical,
+     window 1.6 um wider                                                           at the mouth of S2
+4b   run 3, mouth blockages of S2 and S3 kept through      -30.6 ps    -54.7 ps    4 edges, 1 track: 3 horizontal in
+     the placement stage                                                           lanes C at mid height, 1 vertical
+                                                                                   at the mouth of S3
+4c   runs 4a and 4b together                               -27.3 ps    -68.9 ps    2 edges, 1 track, vertical, at S3's
+                                                                                   clock gate
+5d   after the review: the 2 um margin on the pin side     0.0 ps      -39.1 ps    10 edges, 1 track, horizontal, in
+     of each column and none on the back, mouths kept                              lanes C at mid height (x = 151.1
+                                                                                   and 153.3)
+5e   run 5d, M3 adjustment 0.15                            0.0 ps      -39.1 ps    7 edges, up to 2 tracks, the same
+6    run 5d, lane columns split at the middle channel      0.0 ps      -40.4 ps    3 edges, 1 track, vertical, beside
+                                                                                   the clock gates of S0 and S2
+7    run 6, M3 adjustment 0.15                             0.0 ps      -40.4 ps    4 edges, 1 track, the same places
+8h   run 7, east channel at the strap minimum, window      0.0 ps      -14.2 ps    1 edge, 2 tracks, vertical, in the
+     1.6 um wider                                                                  halo at S2's upper corner
+8i   run 8h, histogram pins at 0.264 um, window 38.6 um    0.0 ps      -43.4 ps    3 edges, up to 2 tracks, the same
+9j   run 8h, mouth blockages 30 rows high                  0.0 ps      -41.8 ps    3 edges, up to 2 tracks, one at
+                                                                                   S2's corner
+9l   run 7, mouth blockages 30 rows high                   -25.1 ps    -60.0 ps    1 edge, 1 track, vertical, beside
+                                                                                   S0's clock gate
+10m  run 7, M5 and M7 adjustment 0                         0.0 ps      -40.4 ps    2 edges, 1 track, beside S2's gate
+10n  run 7, macro clock gates 5.5 um out                   -2.1 ps     -40.4 ps    1 edge, 1 track, vertical, at the
+                                                                                   edge of S2's pin band
+11o  runs 10m and 10n together                             -2.1 ps     -40.4 ps    1 edge, 1 track, horizontal, in
+                                                                                   S2's halo at the middle channel
+11p  run 11o, east channel at the strap minimum            0.0 ps      --          4 edges, 1 track
+12s  run 11o at 69%                                        0.0 ps      -42.9 ps    none; repaired -28.1 ps, TNS
+                                                                                   -216.7 ps (lane 3's updater)
+12r  run 11o at 685 rows (70.01%, 4,622 sites)             0.0 ps      -19.7 ps    none; repaired -7.5 ps, TNS
+                                                                                   -48.2 ps (``reset_q`` to
+                                                                                   ``field_tvalid``)
+===  ====================================================  ==========  ==========  =====================================
+
+Each run's placement WNS is the worst path with ideal clocks, and the tree
+stage's is before the port budgets are read again on the built tree, which
+global routing does. Until run 6 the worst path at every stage ran from the
+reset synchronizer's ``reset_q`` to ``field_tvalid``.
+
+Each trial folder of run 4 to run 12 (``build/compact_a`` and so on) was made
+with ``COMPACT_DIR`` and ``COMPACT_EXTRA`` on make's command line. Run 4b first
+stopped in the placement check, since the taps and clock gates under the kept
+blockages counted as overlaps. The blockages now go after legalization and
+before the check.
+
+Classes and fixes
+-----------------
+
+Channel share
+    The block's rule gives every channel a base, and at 70% the bases left
+    the two-lane regions overfull (run 1). Equal density in the lane regions
+    (run 2) placed at 74 to 76%.
+
+Reset synchronizer
+    ``reset_q`` drives every sync reset through a buffer tree that repair
+    builds later. The placer left the net out and drew the register to the
+    reset pin at the southwest corner, 235 um from ``field_tvalid``. Fixed at
+    the middle of the window channel (run 3), the path went from -68.4 ps to
+    -22.9 ps at placement, and it stood at -7.5 ps after repair at global
+    routing in run 12r, which the ECO stage has left to close.
+
+Lane C at mid height
+    The nets between the channels cross the narrow lane channels at the middle
+    channel's height. In lanes C, lane 3's histogram column stood there, first
+    under a VSS strap and its stack line (run 2), then between two straps
+    (runs 4b, 5d and 5e). Splitting every column at the middle channel (run 6)
+    removed these overflows.
+
+Corners of the state macros
+    From run 3 on, one or two tracks were short at the upper corner of S0 or
+    S2 or at their clock gates, where the window's nets climb into the middle
+    channel past the pin bands' line of supply stacks and the gates' own
+    stacks. Wider windows (runs 8h, 8i), taller mouth blockages (runs 9j, 9l),
+    more global-routing capacity (runs 5e, 7, 10m) and gates moved to 5.5 um
+    (run 10n) each moved the miss without removing it. The margins on the pin
+    side (run 5d) removed the timing loss that the 1 um margins caused at
+    placement (-22.9 ps to 0.0 ps). Two more rows (run 12r) widen the middle
+    channel by 0.54 um and route with no overflow at 70.01%. Run 12s at 69%
+    also routed, but left lane 3's updater 28 ps short, so the outline stays
+    at 70%.
+
+Detailed routing of run 12r
+---------------------------
+
+The first detailed routing of run 12r ended with 1,160 violations, 1,146 of
+them V8 cut spacing on VSS along the strap at x = 33.654 um, whose west edge
+lies over the ends of the rails beside H1. The grid added a V8 array where a
+strap crosses an M8 strap with no rail under the strap's centre, although the
+rail's end under the strap's edge already has a stack, and the two sets of
+cuts crowded each other. The array now stands only where no rail reaches
+under any part of the strap. The block's floorplan stage writes the same DEF
+with this rule, byte for byte.
