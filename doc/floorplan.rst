@@ -677,7 +677,11 @@ Supply straps
     at least 11.6 um wide. Lanes A and C have 12.96 um between the halos.
     In the middle channel, where the rows stop 3 um short of the columns,
     the rows of lanes A and C are narrower, 9.6 um, and still cross one strap
-    of each net at the straps' positions.
+    of each net at the straps' positions. The strap at x = 33.654 um covers
+    both the rail ends west of H1 and H1's edge, where the rails' stacks and
+    the V8 arrays of H1's and H5's stripes crowd each other. The routing stage
+    drops those rails' stacks there before detailed routing, and the rails
+    keep their stacks on the other straps (runs record of the derivative).
 
 Spare modules
     A channel gets a column of modules for each 16 um of the width of its

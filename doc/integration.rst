@@ -326,6 +326,60 @@ path from or to an SRAM. The kit's simulation model ORs each write into the
 old word, so simulate the netlist with the project's own SRAM models in the
 testbench folder.
 
+Compact derivative
+------------------
+
+Release 1.5 is a smaller block with release 1.4's function, ports, modes,
+scan, budgets and supply pins, laid out afresh for a narrower slot (floorplan,
+*Compact derivative*). ``make compact`` builds it in
+``build/zone_optimizer_compact``, and ``make compact-views`` writes its views
+in the same set of files as the block's, in that folder's ``views``.
+
+The derivative is a rectangle of 253.908 x 189.270 um (48,057.17 um2), origin
+at its lower left corner, with a core of 249.588 x 184.950 um (685 rows of
+4,622 sites) 2.16 um inside the die on every side. Its pins keep the block's
+edges, layers and order:
+
+=====  ============================================  ========  ================================================
+edge   ports                                         layers    position and order
+=====  ============================================  ========  ================================================
+south  ``clk``, ``rst_n``                            M5        x = 2.652 and 3.612 um
+south  ``scan_in[k]``, ``scan_out[k]``               M5        a pair for each chain, 0.96 um apart, from
+                                                               ``scan_in[0]`` at x = 9.468 um to
+                                                               ``scan_out[15]`` at x = 244.428 um, 15.6 um
+                                                               from pair to pair
+south  ``scan_en``                                   M5        x = 129.372 um
+north  ``hist_*`` (131 pins)                         M5, M7    pitch 0.24 um, ``hist_tvalid`` at x = 95.628 um
+                                                               to ``hist_tdata[127]`` at x = 126.828 um
+east   ``field_*`` (67 pins)                         M4, M6    pitch 0.576 um, ``field_tvalid`` at
+                                                               y = 36.444 um to ``field_tdata[63]`` at
+                                                               y = 74.460 um
+east   ``level_*`` (67 pins)                         M4, M6    pitch 0.576 um, ``level_tvalid`` at
+                                                               y = 75.612 um to ``level_tdata[63]`` at
+                                                               y = 113.628 um
+=====  ============================================  ========  ================================================
+
+The macros stand in the block's seven columns and orientations, with the
+middle channel from y = 86.160 to 103.080 um. The lower left corners of the
+outlines are:
+
+============  ===============================================  ===================================  ==================
+x (um)        instances (``.u_macro``), south to north         y (um)                               orientation
+============  ===============================================  ===================================  ==================
+2.160         ``u_hist_ram0``, ``u_hist_ram4``                 2.160, 103.080                       MY, R180
+34.432        ``u_hist_ram1``, ``u_hist_ram5``                 2.160, 103.080                       MY, R180
+77.612        ``u_state_ram0``, ``u_state_ram1``               2.160, 103.080                       MY, R180
+128.136       ``u_state_ram2``, ``u_state_ram3``               2.160, 103.080                       R0, MX
+160.408       ``u_hist_ram2``, ``u_hist_ram6``                 2.160, 103.080                       R0, MX
+203.642       ``u_hist_ram3``, ``u_hist_ram7``                 2.160, 103.080                       R0, MX
+220.470       ``u_field_ram0``, ``1``, ``2``, ``3``            2.160, 44.256, 102.984, 145.080      MY, MY, R180, R180
+============  ===============================================  ===================================  ==================
+
+Its M9 straps keep the block's 1.6 um width and 10 um step a net, from
+x = 3.354 um, and the sign-off's bump sites for it are in
+``signoff/power_sources_compact.toml``. Its timing, clock and power figures
+are those of its own views and sign-off run (README, Targets).
+
 Slice placement of a rebuilt netlist
 ------------------------------------
 

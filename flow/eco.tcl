@@ -102,7 +102,7 @@ proc pad_macro_holds {} {
   puts "eco: $padded SRAM data pins padded for hold"
 }
 
-# Repair in up to three rounds, each on the wires extracted after the last
+# Repair in up to five rounds, each on the wires extracted after the last
 # A round repairs with margins on slack, slew and load, so that its own new wires do not undo it, and
 # repairs setup after every other repair, which can cost it.
 # Aim setup 10 ps and hold 15 ps above zero. The flow's extraction has read up to 4 ps more setup slack
@@ -112,7 +112,7 @@ set setup_target 10
 set hold_target 15
 set rounds 0
 set results {}
-while {$rounds < 3} {
+while {$rounds < 5} {
   lassign [report_misses [expr {$rounds ? "after round $rounds" : "routed"}]] setup hold electrical
   dict set results $rounds [list $setup $hold $electrical]
   if {$setup >= $setup_target && $hold >= $hold_target && $electrical == 0} break
@@ -141,6 +141,10 @@ while {$rounds < 3} {
   }
   if {$rounds == 1 || $setup < 0} {
     repair_timing -setup -repair_tns 100 -setup_margin [expr {$setup_target + 2}] -skip_pin_swap
+
+    # Swap the LVT cells of the paths that a later round's repair leaves short, since repair keeps each
+    # cell's threshold and on the derivative it left a lane's updater 2.6 ps short with nothing changed
+    if {$rounds > 1} { swap_short_paths $setup_target }
   } elseif {$setup < $setup_target} {
     swap_short_paths $setup_target
   }

@@ -14,13 +14,6 @@ set strap_width 1.6
 set strap_pitch 10.0
 set step [expr {$strap_pitch / 2}]
 set x_offset [expr {fmod($core_width - $strap_width, $step) / 2}]
-
-# Move the straps of a derivative off a column's rail ends
-# A strap that covers both the rail ends beside a macro and the macro's edge gets the rails' stacks and the
-# macro stripes' V8 vias in one place, and their cuts broke the spacing rule along the whole column.
-if {[info exists ::env(FLOORPLAN_STRAP_SHIFT)] && $::env(FLOORPLAN_STRAP_SHIFT) ne ""} {
-  set x_offset [expr {$x_offset + $::env(FLOORPLAN_STRAP_SHIFT)}]
-}
 define_pdn_grid -name core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -175,12 +168,11 @@ foreach net_name {VDD VSS} {
       odb::dbSBox_create $swire $m8 $piece_low $low $piece_high $high STRIPE
       incr segments
 
-      # Join M9 where no stack stands, that is where the rail is absent under the whole strap
-      # A rail that ends under part of a strap gets a stack there too, whose cuts an array would crowd.
+      # Join M9 where no stack stands, that is where the rail is absent
       foreach column $crossed {
         set stacked 0
         foreach span [dict get $rails $rail] {
-          if {[lindex $span 0] < $column + $strap_dbu / 2 && [lindex $span 1] > $column - $strap_dbu / 2} { set stacked 1 }
+          if {[lindex $span 0] <= $column && [lindex $span 1] >= $column} { set stacked 1 }
         }
         if {!$stacked} {
           odb::dbSBox_create $swire $v8_via $column $rail STRIPE

@@ -19,6 +19,45 @@ proc report_slack {label} {
 }
 set_routing_layers -signal M2-M7 -clock M5-M7
 
+# Drop a rail's stack where its V8 via stands on a larger V8 via of the same net
+# Where a strap covers both the ends of the rails beside a macro and the macro's edge, the grid stacks the
+# rails there and also joins the macro stripes, or the M8 rail straps, to the strap across its width, and
+# the two sets of V8 cuts and M8 pads break the spacing and step rules. Such a rail keeps its stacks on
+# the other straps and its M8 strap.
+foreach net_name {VDD VSS} {
+  set large {}
+  set small {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+      if {[$via getBottomLayer] eq "NULL" || [[$via getBottomLayer] getName] ne "M8"} continue
+      if {[$box getDX] >= 1000} { lappend large $box } else { lappend small $box }
+    }
+  }
+  set dropped 0
+  foreach stack $small {
+    set crowded 0
+    foreach array $large {
+      if {[$stack xMin] < [$array xMax] && [$stack xMax] > [$array xMin] && [$stack yMin] < [$array yMax] && [$stack yMax] > [$array yMin]} { set crowded 1 }
+    }
+    if {!$crowded} continue
+    set x [expr {([$stack xMin] + [$stack xMax]) / 2}]
+    set y [expr {([$stack yMin] + [$stack yMax]) / 2}]
+    set parts {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] in {M1 M2 M9}} continue
+        if {[$box getDX] >= 1000 || [$box getDY] >= 1000} continue
+        if {abs(([$box xMin] + [$box xMax]) / 2 - $x) <= 150 && abs(([$box yMin] + [$box yMax]) / 2 - $y) <= 100} { lappend parts $box }
+      }
+    }
+    foreach box $parts { odb::dbSBox_destroy $box }
+    incr dropped
+  }
+  puts "route: $dropped stacks of $net_name dropped under larger V8 vias"
+}
+
 # Route in detail and allow no violation
 detailed_route -output_drc $layout_dir/route_drc.rpt -verbose 1
 if {![file exists $layout_dir/route_drc.rpt]} { error "route: the router wrote no violation report" }

@@ -66,6 +66,11 @@ run  change                                                place WNS   tree WNS 
 12r  run 11o at 685 rows (70.01%, 4,622 sites)             0.0 ps      -19.7 ps    none; repaired -7.5 ps, TNS
                                                                                    -48.2 ps (``reset_q`` to
                                                                                    ``field_tvalid``)
+13   run 12r, straps 0.3 um west                           -27.1 ps    -67.0 ps    1 edge, 1 track, beside S1's pin
+                                                                                   band
+13t  run 12r, straps 0.4 um west                           0.0 ps      -15.5 ps    1 edge, 1 track
+13u  run 12r, straps 1.5 um east                           0.0 ps      -18.4 ps    10 edges, 1 track
+13w  run 12r, straps 1.0 um west                           -2.8 ps     -23.4 ps    5 edges, 1 track
 ===  ====================================================  ==========  ==========  =====================================
 
 Each run's placement WNS is the worst path with ideal clocks, and the tree
@@ -119,10 +124,52 @@ Detailed routing of run 12r
 ---------------------------
 
 The first detailed routing of run 12r ended with 1,160 violations, 1,146 of
-them V8 cut spacing on VSS along the strap at x = 33.654 um, whose west edge
-lies over the ends of the rails beside H1. The grid added a V8 array where a
-strap crosses an M8 strap with no rail under the strap's centre, although the
-rail's end under the strap's edge already has a stack, and the two sets of
-cuts crowded each other. The array now stands only where no rail reaches
-under any part of the strap. The block's floorplan stage writes the same DEF
-with this rule, byte for byte.
+them V8 cut spacing on VSS along the strap at x = 33.654 um. That strap covers
+both the ends of the rails west of H1 and H1's edge. The grid had put a V8
+array where the strap crosses each rail's M8 strap, since no rail reaches the
+strap's centre, and also a stack on each rail end under the strap's edge, and
+the grid joins H1's and H5's M8 stripes to the strap across its whole width.
+An array rule that left out crossings with a stack under any part of the strap
+(run 13, in the derivative's folder) left 40 violations at the same strap, the
+rails' stacks against the macro stripes' arrays (26 cut spacing, 12 M8
+minimum step, 2 cut short), and changed the placement enough that global
+routing overflowed by one track.
+
+Moving the straps off the rail ends, by -0.3, -0.4, +1.5 and -1.0 um (runs
+13, 13t, 13u and 13w), also moved the placement, and global routing overflowed
+again, by one track at 1 to 10 edges. The grid of run 12r therefore stays as
+the floorplan stage builds it, and the routing stage, before detailed
+routing, drops a rail's stack wherever its V8 via stands on a larger V8 via of
+the same net (292 VSS stacks, all at that strap). Those rails keep their M8
+straps and their stacks on the other straps. The block has no such place, and
+its routing stage drops nothing.
+
+Final layout
+------------
+
+Run 14 is run 12r with that stage and an ECO stage that, after its first
+round, swaps the LVT cells of the paths still short for their SLVT twins when
+repair leaves setup below zero. Repair keeps each cell's threshold, and in
+run 12r its second and third rounds left lane 5's updater at -2.6 ps with
+nothing changed. The ECO stage may now take five rounds. The block's own ECO
+stage met its targets in two rounds and is unchanged.
+
+=======================  ===========================  ===========================
+stage                    slow setup WNS / TNS         hold WNS (fast)
+=======================  ===========================  ===========================
+global route, repaired   -7.5 ps / -48.2 ps           +12.0 ps
+detailed route           -2.9 ps / -10.9 ps           +9.9 ps
+ECO round 1              -5.0 ps                      +14.8 ps
+ECO round 2              -1.5 ps (409 cells swapped)  +14.8 ps
+ECO round 3              +3.2 ps (30 cells swapped)   +14.8 ps
+ECO rounds 4 and 5       +3.1 ps (25 and 15 swapped)  +14.8 ps
+final, round 3 kept      +3.2 ps / 0.0                +14.8 ps
+=======================  ===========================  ===========================
+
+Rounds 4 and 5 gained nothing, and the stage keeps its best round. The worst
+path is lane 5's updater, from ``valid_q[2]`` through the filter product's
+adder tree to ``filter_product_q[21]``, with its launch clock 14 ps later than
+its capture clock. The derivative's final DEF from the derivative's folder
+equals run 14's trial folder byte for byte (SHA-256 ``32ad5de0...``). The
+flow's figures read up to 4 ps more setup slack than sign-off at the slow
+corner (back-end notes), so the 3.2 ps are judged by sign-off alone.
