@@ -39,7 +39,7 @@ if {[info exists ::env(FLOORPLAN_UTILIZATION)] && $::env(FLOORPLAN_UTILIZATION) 
   set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
   set wider [expr {100 * $used / ([microns [$core dx]] + $site_width) / [microns [$core dy]]}]
   check [expr {$utilization >= $wanted}] [format "utilization at the floorplan %.2f%%, at least %s%%" $utilization $wanted]
-  check [expr {$wider < $wanted}] [format "one more site a row gives %.2f%%, below %s%%, so the core is the widest that holds it" $wider $wanted]
+  check [expr {$wider < $wanted}] [format "one more site a row gives %.3f%%, below %s%%, so the core is the widest that holds it" $wider $wanted]
   check [expr {round([microns [$core dy]] / $row_height) == $::env(FLOORPLAN_ROWS)}] \
     [format "core %.3f um high, %d rows, %s expected" [microns [$core dy]] [expr {round([microns [$core dy]] / $row_height)}] $::env(FLOORPLAN_ROWS)]
   puts [format "check: core %.3f x %.3f um, aspect %.3f" [microns [$core dx]] [microns [$core dy]] $aspect]
