@@ -578,6 +578,17 @@ stage, which ``make compact`` gives on make's command line
 ``build/zone_optimizer_compact``. With no settings the scripts build the
 block's layout byte for byte, which ``make base`` checks.
 
+.. image:: layout_compact.png
+   :width: 600
+   :alt: Routed layout of the compact derivative, cells shaded by channel
+
+The picture shows the derivative's routed layout, drawn by
+``flow/picture.tcl`` from its final DEF (``make compact-picture-routed``),
+with the block's colours: lane 0, lanes 1 and 2, the window channel, lane 3,
+lanes 4 and 5 and the field streamer from west to east, and the cells of no
+channel in brown. The middle channel is 0.54 um taller than the block's, and
+the lane histogram columns stand above and below it.
+
 Outline
 ~~~~~~~
 
