@@ -733,6 +733,8 @@ loses whole columns of bumps: 35 VDD and 24 VSS bumps instead of 35 and 32.
 The VSS bumps each carry a third more current, so release 1.4's measured
 6.88 mV on VSS should become about 9.2 mV, against the 14 mV (2%) that the
 specification's limits give the block as its share of the chip's drop.
+Sign-off read 11.60 mV on VSS and 9.89 mV on VDD. The estimate left out the
+rails beside H1 that lose their stacks at one strap (Supply straps above).
 
 Every macro clock gate stands 5.5 um out from its macro's pin edge instead of
 3.5 um. At 3.5 um the gates of S0 and S2, with their two supply stacks, stood

@@ -14,6 +14,21 @@ zone_optimizer,setup_slack_ns,0.015428
 zone_optimizer,synth_cells,81517
 zone_optimizer,timed_endpoints,73563
 zone_optimizer,wire_length_um,1.02761e+06
+zone_optimizer_compact,bench_frame_cycles,70047
+zone_optimizer_compact,bench_iteration_cycles,5441
+zone_optimizer_compact,cell_area_um2,15537
+zone_optimizer_compact,core_area_um2,42825.5
+zone_optimizer_compact,die_area_um2,48057.2
+zone_optimizer_compact,excepted_endpoints,4
+zone_optimizer_compact,exceptions,5
+zone_optimizer_compact,hold_slack_ns,0.014084
+zone_optimizer_compact,max_delays_ns,0.4
+zone_optimizer_compact,period_ns,0.625
+zone_optimizer_compact,power_mw,105.549
+zone_optimizer_compact,setup_slack_ns,0.007838
+zone_optimizer_compact,synth_cells,81790
+zone_optimizer_compact,timed_endpoints,73447
+zone_optimizer_compact,wire_length_um,1.11551e+06
 zone_optimizer_eco,bench_frame_cycles,70047
 zone_optimizer_eco,bench_iteration_cycles,5441
 zone_optimizer_eco,cell_area_um2,15268.8
