@@ -42,6 +42,10 @@ base-F            6         final    +11.7      0.0    +15.1       0         0  
 base-signoff      6         signoff  +15.4      0.0    +14.9       0         0            15,165 (106,374 cells)
 patch-cells       6         final    +11.7      0.0    +14.8       n/a       0            n/a (1,005 new cells)
 release-1.4       6         signoff  +15.1      0.0    +14.8       n/a       0            15,269 (107,379 cells)
+compact-2         6         groute   n/a        n/a    n/a         13        n/a          n/a
+compact-12r       6         groute   -7.5       -48.2  +12.0       0         n/a          n/a
+compact-14        6         final    +3.2       0.0    +14.8       0         0            n/a (109,443 cells)
+compact-record    6         signoff  +7.8       0.0    +14.1       n/a       0            15,537 (109,443 cells)
 ================  ========  =======  =========  =====  ==========  ========  ===========  =========================
 
 Records: ``sizing.rst`` (the lane count), ``first_placement.rst`` (the first placements),
@@ -77,3 +81,7 @@ the rebuilt base, recorded in ``eco.rst``. release-1.4 is the release run of
 the patched layout's configuration, recorded in ``release.rst``.
 ``eco_netlist.rst`` records the reference of the patched layout's equivalence
 check, which is no flow run.
+The compact rows are the derivative of release 1.5, recorded in
+``compact.rst``: its first run that reached global routing, the run at 685
+rows that first routed globally with no overflow, the final layout, and its
+sign-off run with ``--record``.
