@@ -695,3 +695,128 @@ clock gate::
                                             1.6710   slack (MET)
 
 Shift-mode hold is the functional path above, at +14.8 ps.
+
+Release 1.5
+-----------
+
+Release 1.5 adds the compact derivative (runs record ``compact.rst``). The
+derivative's run record was made with ``--record`` on the working build of
+commit ``4275d0b`` (``SIGNOFF PASS``, 28 checks, the record check not
+compared), and the base's and the ECO's records were renewed at commit
+``29a59d2`` from a fresh build whose base and patched layouts had the
+signed-off DEFs, with their rows unchanged. They were committed in the release
+commit ``0b27c2c``.
+
+The release run of 1.5 was one ``make -j 2 signoff`` in a fresh clone at
+``0b27c2c`` with ``build`` linked to an empty folder, a second fresh clone at
+that commit with ``make compact`` and then ``signoff run
+signoff/zone_optimizer_compact.toml --release -j 4``, and ``.ci/run`` on an
+export of that commit without history, with an empty ``HOME``. The two
+clones, the export and the working build built the same final DEFs, byte for
+byte: the base ``4f64e518...``, the patched layout ``055b90a1...`` and the
+derivative ``32ad5de0...``.
+
+First clone, ``make signoff``. The base's and then the ECO's sign-off ran
+beside the derivative's, then the views and pictures of the patched layout and
+the derivative, then the own checks on each layout::
+
+    signoff: zone_optimizer
+    SIGNOFF PASS zone_optimizer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: zone_optimizer_eco
+    SIGNOFF PASS zone_optimizer_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: zone_optimizer_compact
+    SIGNOFF PASS zone_optimizer_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS: check_views
+    PASS: check_view_gds
+    PASS: check_clock
+    PASS: check_vt
+    scan: PASS, 1545 bits checked on 16 chains
+    scan_enable_tree: PASS
+    PASS: check_slices
+    PASS: check_floorplan
+    four_state: PASS
+    signoff: base SIGNOFF PASS, and every own check passed
+    signoff: eco SIGNOFF PASS, and every own check passed
+    signoff: compact SIGNOFF PASS, and every own check passed
+
+Second clone, the derivative's release bars::
+
+    PASS  rtl          7 of 7 items passed, 1323 s
+    PASS  drc          3 of 3 items passed, 3158 s
+    PASS  mutants      2 of 2 items passed, 3238 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS zone_optimizer_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The excerpt of the first clone keeps one line of each kind, of the derivative
+where the checks repeat for each layout; each check passed on all three
+layouts, and scan shift passed at both corners on each. The log holds no
+warning of an overridden make recipe. The pictures equal ``doc/layout.png`` and
+``doc/layout_compact.png`` byte for byte.
+
+The second clone's report marks the run as a release run with nothing left
+unrun, and gives the README's figures: +7.8 ps of setup, +14.1 ps of hold,
+105.55 mW at the workload, a drop of 1.41% (9.89 mV) on VDD and 1.66%
+(11.60 mV) on VSS, a die of 48,057.17 um2 against the goal of 48,058 um2, and
+29 of 30 and 19 of 20 mutants caught. Its functional timing reports equal the
+first clone's byte for byte. The rtl check's note reads "not a full proof: 247
+of 43382 compare points rest on 20000 random cycles", all in the lanes'
+product registers.
+
+The export without history passed CI, 14 steps in 47 minutes, with the three
+layouts built and their final DEFs checked as above::
+
+    ci: 14 passed, 0 failed
+
+Worst paths
+~~~~~~~~~~~
+
+From the first clone's sign-off reports of the derivative (times in ns). The
+worst setup path at the slow corner in functional mode runs through lane 1's
+updater, from ``valid_q[2]`` through the filter product's adder tree::
+
+    Startpoint: g_lane[1].u_updater.valid_q[2]$_SDFF_PP0_
+    Endpoint: g_lane[1].u_updater.filter_product_q[21]$_DFF_P_
+    Path Type: max
+                        0.0344    0.0042    0.3169 ^ g_lane[1].u_updater.valid_q[2]$_SDFF_PP0_/CLK (SDFHx4_ASAP7_75t_L)
+        12    7.6557    0.0355    0.0712    0.3881 v g_lane[1].u_updater.valid_q[2]$_SDFF_PP0_/QN (SDFHx4_ASAP7_75t_L)
+         1    1.7100    0.0674    0.0410    0.6528 ^ g_lane[1].u_updater._2818_/CON (FAx1_ASAP7_75t_L)
+         1    0.5695    0.0231    0.0213    0.8630 ^ g_lane[1].u_updater._2877_/Y (XNOR2x1_ASAP7_75t_SL)
+                                            0.8631   data arrival time
+                        0.0173    0.0006    0.8883 ^ g_lane[1].u_updater.filter_product_q[21]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 -0.0210    0.8673   clock uncertainty
+                                  0.0291    0.8964   clock reconvergence pessimism
+                                 -0.0255    0.8709   library setup time
+                                            0.0078   slack (MET)
+
+The worst hold path at the fast corner is the scan input of the next flop on
+a chain, from the same register::
+
+    Startpoint: g_lane[1].u_updater.valid_q[2]$_SDFF_PP0_
+    Endpoint: g_lane[1].u_updater.new_level_q[4]$_DFF_P_
+    Path Type: min
+                        0.0219    0.0035    0.1892 ^ g_lane[1].u_updater.valid_q[2]$_SDFF_PP0_/CLK (SDFHx4_ASAP7_75t_L)
+        12    8.0448    0.0186    0.0330    0.2222 v g_lane[1].u_updater.valid_q[2]$_SDFF_PP0_/QN (SDFHx4_ASAP7_75t_L)
+                        0.0186    0.0003    0.2225 v g_lane[1].u_updater.new_level_q[4]$_DFF_P_/SI (SDFHx2_ASAP7_75t_L)
+                        0.0141    0.0023    0.2131 ^ g_lane[1].u_updater.new_level_q[4]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_L)
+                                  0.0080    0.2211   clock uncertainty
+                                 -0.0189    0.2022   clock reconvergence pessimism
+                                  0.0057    0.2079   library hold time
+                                            0.0146   slack (MET)
+
+The worst shift-mode path at the slow corner is ``scan_en``, 2.0 ns after the
+reference register's clock, through 22 buffers and inverters of its tree to
+the clock gate of lane 2::
+
+    Startpoint: scan_en (input port clocked by clk)
+    Endpoint: g_lane[2].u_clock_gate.u_cell
+    Path Type: max
+                                  2.0000    2.3074 ^ input external delay
+         1    1.1385    0.0125    0.0021    2.3095 ^ scan_en (in)
+         5   24.9839    0.1138    0.0832    4.2566 ^ load_slew253681/Y (BUFx3_ASAP7_75t_L)
+                        0.1165    0.0104    4.2670 ^ g_lane[2].u_clock_gate.u_cell/SE (ICGx2_ASAP7_75t_L)
+                                            4.2670   data arrival time
+                        0.0084    0.0001    5.1651 ^ g_lane[2].u_clock_gate.u_cell/CLK (ICGx2_ASAP7_75t_L)
+                                 -0.0210    5.1441   clock uncertainty
+                                 -0.0561    5.0879   library setup time
+                                            0.8210   slack (MET)
