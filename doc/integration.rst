@@ -380,6 +380,11 @@ x = 3.354 um, and the sign-off's bump sites for it are in
 ``signoff/power_sources_compact.toml``. Its timing, clock and power figures
 are those of its own views and sign-off run (README, Targets).
 
+Its 16 chains hold 870 or 871 flops, its 216 spare flops among them, and the
+chains of 871 flops (2, 4, 6, 9, 11, 13 and 15 on this layout) return the
+pattern inverted. ``make compact-scan-shift`` writes the order of each chain
+and flushes all 16 through the derivative's final netlist at 200 MHz.
+
 Slice placement of a rebuilt netlist
 ------------------------------------
 

@@ -111,6 +111,9 @@ no tlast on the counted last beat             that beat and every beat up to and
 Note that a lost ``hist_tlast`` therefore also costs the packet that follows,
 because the drop runs to the next ``hist_tlast``.
 
+Dropped beats, and a header that carries ``hist_tlast``, never wait for a
+buffer or a frame start.
+
 Registers
 ---------
 
@@ -165,7 +168,8 @@ Output streams
 Each frame gives 512 beats on ``level_`` and 1,024 beats on ``field_``, each
 stream ending with ``tlast`` on its last beat. The two streams are
 independent. Either may be stalled by its ``tready`` for as long as you like
-without losing data.
+without losing data. From a frame's first beat to its last, ``tvalid`` stays
+high, so a stream sends a beat on every cycle in which its ``tready`` is high.
 
 Level beat ``m`` carries zones ``4m`` to ``4m+3`` in raster order (zone ``z``
 is row ``z / 64``, column ``z mod 64``). Zone ``4m+s`` is in bits
@@ -185,10 +189,10 @@ situation                                             outcome
 ====================================================  =====================================================
 histogram frame received, optimizer busy              the frame waits in its buffer. It starts once the
                                                       previous frame has read all its output words
-both histogram buffers hold frames, a third header    the header is accepted, then ``hist_tready`` stays
-arrives                                               low until a buffer is free
-configuration header while a received frame waits     the header is accepted, then ``hist_tready`` stays
-to start                                              low until that frame has started, so the packet
+both histogram buffers hold frames, a third legal     the header is accepted, then ``hist_tready`` stays
+histogram header without ``hist_tlast`` arrives       low until a buffer is free
+configuration header without ``hist_tlast`` while a   the header is accepted, then ``hist_tready`` stays
+received frame waits to start                         low until that frame has started, so the packet
                                                       applies to the frames after it in the stream
 configuration packet while a frame runs, with no      written into the shadow registers at once. The
 frame waiting                                         running frame keeps its active configuration
@@ -201,9 +205,9 @@ first frame after reset                               every zone's level and fil
                                                       its first pass
 ====================================================  =====================================================
 
-With both outputs always ready, a frame takes about 52,000 cycles from its
-header to the last output beat at 8 lanes. The specification derives the
-figure for each lane count.
+The verification document gives, for each lane count, the cycles that a frame
+takes from its header to its last output beat with both outputs always ready
+(Verification, *Results*). The delivered block has 6 lanes.
 
 Reset
 -----
@@ -218,11 +222,12 @@ the first cycle after reset ends, and a header offered then is accepted.
 
 A reset clears both histogram buffers, the shadow and active registers (to
 their reset values), the zone state flag and both output streams. A frame cut
-by reset in any phase is lost. A packet cut on ``hist_`` is lost, and the
-decoder expects a header when reset ends, so the beats after reset that still
-belong to the cut packet are read as a malformed header and dropped up to its
-``hist_tlast``. An output stream cut by reset stops without ``tlast``. The next
-beat on that stream after reset is the first beat of the next frame.
+by reset in any phase is lost. A packet cut on ``hist_`` is lost. From the
+first beat after reset the decoder applies the packet rules, so a beat of the
+cut packet that is not a legal header is dropped up to its ``hist_tlast``, and
+one that reads as a legal header starts that packet. An output stream cut by
+reset stops without ``tlast``. The next beat on that stream after reset is the
+first beat of the next frame.
 
 Scan
 ----

@@ -572,13 +572,16 @@ at most 16 columns a cycle.
 Throughput
 ~~~~~~~~~~
 
-A frame's cycles are the ingest of 1,025 beats, the 256-cycle initialization
-after reset, 12 iterations of a gain pass and an update pass, each a pass's
-cycles from the table above plus its drain (about 30 cycles for the gain pass
-and 20 for the update pass), the closing pass, and the 1,024-beat field
-stream. At 8 lanes that is about 1,025 + 12 x (2,046 + 2,036) + 2,046 + 1,024,
-or 53,100 cycles (37.7 us). The specification's limit is 200 us, or 282,000
-cycles. At 4 lanes a frame takes about 91,000 cycles.
+A frame's cycles, from its header to its last output beat with both outputs
+ready, are the ingest (the header's decode cycle and 1,024 data beats, 1,025
+cycles), the 256-cycle initialization after reset, 12 iterations of a gain
+pass and an update pass, each iteration two passes of the cycles in the table
+above and their drains (42 cycles together), the closing pass, to which its
+drain, the frame's start and the start of the streams add 38 cycles, and the
+1,024-beat field stream. At 8 lanes that is 1,025 + 256 + 12 x (2 x 2,016 +
+42) + (2,016 + 38) + 1,024 = 53,247 cycles (37.8 us), the workload figure of
+the verification document (Verification, *Results*), which gives it for each
+lane count. The specification's limit is 200 us, or 282,000 cycles.
 
 Unit boundaries
 ---------------

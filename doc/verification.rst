@@ -96,8 +96,7 @@ held             always low
 Reset
 ~~~~~
 
-``rst_n`` starts high and falls a quarter period into the run, because the
-first stage of the reset synchronizer is set only by a falling edge. Every
+``rst_n`` starts high and falls a quarter period into the run. Every
 reset holds ``rst_n`` low for 4 cycles, the specification's minimum. The
 internal reset follows at the first rising edge after ``rst_n`` falls, so a
 transfer at that edge is still a normal transfer and is checked as such.
