@@ -156,11 +156,13 @@ layouts-block:
 layouts-compact:
 	$(MAKE) --no-print-directory compact
 
-# Equivalence of the ECO netlist with the changed RTL, and of the patched layout's netlist with the ECO netlist
+# Equivalence of the ECO netlist with the changed RTL, and of the patched layout's netlist with the ECO netlist,
+# then of the derivative's final netlist with the changed RTL
 # The base's own proof is left to make equiv-final, since make base holds its layout to the signed-off one.
 final-equiv:
 	scripts/listed_miss.sh flow-equiv sh -c '$(MAKE) --no-print-directory equiv-eco && \
 	  $(MAKE) --no-print-directory equiv-patch PATCH_GOLDEN=$(ECO_DIR)/synth.v PATCH_NETLIST=$(ECO_DIR)/final.v'
+	scripts/listed_miss.sh flow-equiv-compact $(MAKE) --no-print-directory equiv-compact
 
 # Continuous integration, the README's test command
 CI_STEPS := model-tests unit four-state eco-model-tests eco-unit eco-four-state signoff-front place early layouts \

@@ -658,8 +658,8 @@ placed, mutant                                         RTL                   no 
 final, mutant                                          placed, paired        no answer, fails    31 s
 =====================================================  ====================  ==================  ========
 
-The whole chain passed in 36 s. CI runs the proofs of the patched layout
-instead (below), since ``make base`` holds the base's layout to the signed-off
+The whole chain passed in 36 s. CI runs the proofs of the patched layout and
+of the derivative instead (below), since ``make base`` holds the base's layout to the signed-off
 one. Only a proof is a pass. A fault in the final
 netlist ends the paired proof without an answer within a minute, and the
 diagnosis in its log names the changed cell as its first suspect. A fault in
@@ -736,3 +736,32 @@ base cell (``g_lane[0].u_clock_gate.u_cell``) stood one site to the east, the
 comparison printed ``base cells moved 1`` and ``FAIL`` and exited with 1. The
 metal-only stage failed the same way on a scratch copy that added one cell
 before routing (runs record, *Level ceiling patch on spare cells*).
+
+The derivative
+~~~~~~~~~~~~~~
+
+Release 1.5 synthesizes the changed RTL afresh and lays it out by the
+block's flow, so its final netlist is proved as the base's is. ``make
+equiv-compact`` runs the two proofs of ``make equiv-final`` on the
+derivative's folder, in ``build/equiv_compact``: the placed netlist against
+the changed RTL, then the final netlist against the placed one with every
+register paired with its namesake. CI runs it within ``make final-equiv``,
+and fails when either proof fails or gives no answer. Sign-off's equiv check
+compares the derivative's final netlist with its synthesized one.
+
+The figures come from the derivative rebuilt from an empty build, whose final
+DEF equals the signed-off one (runs record, *Compact derivative*, *Final
+netlist proof*). The mutant is a copy of the final netlist with one AND2 in
+``g_lane[1].u_updater`` (``_2215_``) made an OR2.
+
+=====================================================  ====================  ==================  ========
+netlist                                                proved against        result              time
+=====================================================  ====================  ==================  ========
+placed                                                 changed RTL           equivalent          49 s
+final                                                  placed, paired        equivalent          4 s
+final, mutant                                          placed, paired        not equivalent,     4 s
+                                                                             fails
+=====================================================  ====================  ==================  ========
+
+The mutant's proof ended with exit 1, and its diagnosis named the changed
+cell as the first suspect.

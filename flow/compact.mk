@@ -1,6 +1,6 @@
 # Release 1.5: the compact derivative of release 1.4
 
-.PHONY: compact compact-synth compact-place compact-early compact-power-sources
+.PHONY: compact compact-synth compact-place compact-early compact-power-sources equiv-compact
 
 # The derivative synthesizes the changed RTL of the ECO's copy afresh and lays it out by the block's flow in
 # an outline that the floorplan stage derives for at least COMPACT_UTILIZATION percent at COMPACT_ROWS rows.
@@ -30,6 +30,11 @@ compact: eco-source
 # Constraints and taps of the derivative's placed design, before routing
 compact-early: compact-place
 	signoff run signoff/$(DESIGN_TOP)_compact.toml --early $(COMPACT_DIR)/place.def --out $(BUILD)/signoff/early_compact
+
+# Equivalence of the derivative's final netlist with the changed RTL, chained as the base's: its placed
+# netlist against the RTL, then its final netlist against the placed one with registers paired
+equiv-compact: eco-source
+	$(COMPACT_MAKE) EQUIV_DIR=$(BUILD)/equiv_compact equiv-final
 
 # Bump sites of the derivative, from its final DEF by the block's plan
 compact-power-sources: compact

@@ -72,7 +72,8 @@ source flow/port_margin.tcl
 report_slack "global route"
 
 # Repair on the global routes, keeping a margin on slew and load for the detailed wires
-# Aim at the ECO stage's targets of 10 ps setup and 12 ps hold, so that the ECO has little left to do.
+# Aim at the ECO stage's targets of 10 ps setup and 15 ps hold, so that the ECO has little left to do. Hold is
+# repaired to 12 ps here, and the ECO stage takes it to its target.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 10

@@ -173,3 +173,33 @@ its capture clock. The derivative's final DEF from the derivative's folder
 equals run 14's trial folder byte for byte (SHA-256 ``32ad5de0...``). The
 flow's figures read up to 4 ps more setup slack than sign-off at the slow
 corner (back-end notes), so the 3.2 ps are judged by sign-off alone.
+
+Final netlist proof
+-------------------
+
+``make equiv-compact`` proves the derivative's final netlist equal to the
+changed RTL, as ``make equiv-final`` does the base's, and CI runs it within
+``make final-equiv``. It was run on the derivative rebuilt by ``make compact``
+from an empty build with the scripts of the commit that adds this record
+(its only change to a layout script is a comment in the global-routing
+script), on a new machine at 4 threads. The
+flow's final figures were those of run 14 (slow setup +3.2 ps, fast hold
++14.8 ps), and the final DEF equalled the signed-off one (SHA-256
+``32ad5de0...``).
+
+::
+
+    equiv: writing build/equiv_compact/place.v from build/zone_optimizer_compact/place.odb
+    equiv: 8565 tap, filler and decap cells without pins dropped
+    equiv: the RTL synthesizes to build/zone_optimizer_compact/synth.v
+    equiv: PASS, place.v equals the RTL (49 s)
+    equiv: PASS, final.v equals the placed netlist, and so the RTL (4 s)
+
+The target took 56 s of wall time. The synthesized netlist, proved alone
+against the changed RTL with ``make compact-equiv
+NETLIST=build/zone_optimizer_compact/synth.v EQUIV_DIR=build/equiv_compact``, was equivalent in 51 s.
+
+Given a copy of the final netlist with ``g_lane[1].u_updater._2215_`` made an
+OR2 instead of an AND2 (``FINAL_NETLIST=``), the paired proof ended
+"NOT-EQUIVALENT (exit 1)" in 4 s, its diagnosis named ``_2215_`` as the first
+suspect, and the target failed with exit 2.
