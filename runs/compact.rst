@@ -203,3 +203,16 @@ Given a copy of the final netlist with ``g_lane[1].u_updater._2215_`` made an
 OR2 instead of an AND2 (``FINAL_NETLIST=``), the paired proof ended
 "NOT-EQUIVALENT (exit 1)" in 4 s, its diagnosis named ``_2215_`` as the first
 suspect, and the target failed with exit 2.
+
+An export of commit ``57e26e6`` without history passed CI (``.ci/run`` with
+an empty ``HOME``, "ci: 14 passed, 0 failed", 1,629 s). Its final-equiv step
+printed, for the derivative:
+
+::
+
+    equiv: PASS, place.v equals the RTL (48 s)
+    equiv: PASS, final.v equals the placed netlist, and so the RTL (3 s)
+
+The export's three final DEFs had the signed-off SHA-256 figures: base
+``4f64e518...``, patched layout ``055b90a1...`` and derivative
+``32ad5de0...``.
