@@ -8,7 +8,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # SRAM hold margin
 # Every SRAM input asks for 50 ps of hold, and the wires at the macro pin edges gain delay from placement
 # to extraction, so paths into the macros keep 18 ps of hold margin beyond the clock's own uncertainty.
-set_clock_uncertainty -hold 26 [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+# A pin with an uncertainty for one check alone would leave the other check's value to the timer, so the
+# macro clock pins are given both: the clock's 21 ps for setup and 26 ps for hold.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+set_clock_uncertainty -setup 21 $sram_clock_pins
+set_clock_uncertainty -hold 26 $sram_clock_pins
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }

@@ -290,8 +290,9 @@ budgets count from the mean arrival of the built tree (see Timing). Repair then
 runs with both corners loaded. The functional SDC gives the SRAM clock pins
 26 ps of hold uncertainty, 18 ps more than the clock's own, because the macros
 ask for 50 ps of hold and their inputs gain wire delay between placement and
-extraction. The flow and sign-off read the same SDC, so the margin holds in
-both.
+extraction. It gives the same pins the clock's 21 ps for setup as well, so
+that no check at a macro is left to the timer's default. The flow and sign-off
+read the same SDC, so the margin holds in both.
 
 Scan enable
 -----------
