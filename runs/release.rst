@@ -820,3 +820,42 @@ the clock gate of lane 2::
                                  -0.0210    5.1441   clock uncertainty
                                  -0.0561    5.0879   library setup time
                                             0.8210   slack (MET)
+
+Setup and hold uncertainty at the SRAM clock pins
+-------------------------------------------------
+
+Commit ``80d8e6a`` gives the SRAM clock pins of the functional SDC the
+clock's 21 ps of setup uncertainty beside their 26 ps of hold uncertainty,
+where they had a hold value alone. On the base's final layout, with the
+previous and with the new SDC, the worst setup path into an SRAM
+(``u_state_ram0``) showed the same uncertainty and slack at the slow corner::
+
+    -21.00  893.67   clock uncertainty
+             38.93   slack (MET)
+
+and the worst hold path into an SRAM ``26.00`` of uncertainty.
+
+The working checkout at ``80d8e6a`` built the base, the patched layout and the
+derivative from an empty ``build`` with ``make base``, ``make eco`` and ``make
+compact``. The three final DEFs equal the signed-off ones, byte for byte:
+the base ``4f64e518...`` (its DEF check passed), the patched layout
+``055b90a1...`` and the derivative ``32ad5de0...``. One ``make signoff`` on
+that build then ended::
+
+    SIGNOFF PASS zone_optimizer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zone_optimizer_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS zone_optimizer_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: base SIGNOFF PASS, and every own check passed
+    signoff: eco SIGNOFF PASS, and every own check passed
+    signoff: compact SIGNOFF PASS, and every own check passed
+
+The sdc check passed 20 of 20 items and the record check 17 of 17 in each
+configuration. The figures equal those of the release runs of 1.4 and 1.5:
+setup +15.4 ps and hold +14.9 ps on the base, setup +15.1 ps and hold
++14.8 ps on the patched layout, setup +7.8 ps and hold +14.1 ps on the
+derivative. The hand-off views of the patched layout and of the derivative
+were written again by that run and carry the new SDC text. An export of
+``80d8e6a`` without history passed CI with an empty ``HOME``
+(``ci: 14 passed, 0 failed``, in about 35 minutes beside the sign-off runs),
+with the same three final DEFs. This run was on the working build and not in
+a fresh clone.
